@@ -1,0 +1,117 @@
+Interface
+=========
+
+Ports
+-----
+
+Every port except the clocks, the resets and the scan ports has a register
+right behind it (inputs) or in front of it (outputs). Budgets count from the
+mean clock arrival at the port registers, with an ``sg13g2_buf_2`` driver and
+20 fF on every port.
+
+=====================  =====  =========  ========  ==================================
+port                   dir    clock      budget    function
+=====================  =====  =========  ========  ==================================
+``clk_main``           in                          main clock, 120.24 MHz
+``rst_main_n``         in     async                ``clk_main`` domain reset, low
+``fe_data0..7[15:0]``  in     clk_main   3.3 ns    front-end ports, one per chip
+``fc_strobe``          in     clk_main   4.2 ns    high in phase 0 of every crossing
+``fc_cmd[3:0]``        in     clk_main   4.2 ns    fast command, read in phase 0
+``up_data[15:0]``      out    clk_main   3.7 ns    uplink word
+``up_frame``           out    clk_main   3.7 ns    high with a frame header
+``clk_ctl``            in                          control clock, 40 MHz
+``rst_ctl_n``          in     async                ``clk_ctl`` domain reset, low
+``ctl_req``            in     clk_ctl    10 ns     request
+``ctl_we``             in     clk_ctl    10 ns     1 for a write
+``ctl_addr[7:0]``      in     clk_ctl    10 ns     register address
+``ctl_wdata[15:0]``    in     clk_ctl    10 ns     write data
+``ctl_ack``            out    clk_ctl    10 ns     acknowledge
+``ctl_rdata[15:0]``    out    clk_ctl    10 ns     read data
+``scan_en``            in     both       10 ns     scan shift enable (shift mode)
+``scan_mode``          in     static               test mode, bypasses reset synchronizers
+``scan_in[7:0]``       in     both       10 ns     scan chain inputs (shift mode)
+``scan_out[7:0]``      out    both       10 ns     scan chain outputs (shift mode)
+=====================  =====  =========  ========  ==================================
+
+In functional use ``scan_en``, ``scan_mode`` and ``scan_in`` are 0.
+
+Control port
+------------
+
+The control port is a four-phase request/acknowledge handshake on
+``clk_ctl``:
+
+1. The master sets ``ctl_we``, ``ctl_addr`` and ``ctl_wdata`` and raises
+   ``ctl_req`` in the same or a later cycle. It holds all four until it sees
+   ``ctl_ack`` high.
+2. The port carries out the transfer in the ``clk_main`` domain and raises
+   ``ctl_ack``. After a read, ``ctl_rdata`` holds the register value while
+   ``ctl_ack`` is high. After a write, ``ctl_rdata`` is 0.
+3. The master lowers ``ctl_req``, and the port lowers ``ctl_ack`` and
+   returns ``ctl_rdata`` to 0. The next request may be raised once
+   ``ctl_ack`` is low.
+
+``ctl_req`` is a level, so a request that is high while either domain is in
+reset is carried out once both resets have ended, and a request that meets a
+reset of either domain halfway is carried out again from the start. A read
+then returns the value after the reset, and a repeated write leaves the same
+result. ``ctl_ack`` is low during a ``clk_ctl`` reset and during a
+``clk_main`` reset, and it never rises for a transfer that was carried out
+before a reset that is not carried out again after it.
+
+A transfer takes about three ``clk_main`` cycles and six ``clk_ctl`` cycles
+from ``ctl_req`` to ``ctl_ack``.
+
+Registers
+---------
+
+Registers are 16 bits wide and live in the ``clk_main`` domain. Bits not
+listed read as 0 and ignore writes. Unlisted addresses read as 0, ignore
+writes and still acknowledge.
+
+=========  ==================  ====  ==========  ==========================================
+address    name                type  reset       contents
+=========  ==================  ====  ==========  ==========================================
+``0x00``   ``VERSION``         RO    ``0x0100``  design revision (``0x0200`` for the two-class revision)
+``0x01``   ``LATENCY``         RW    500         [8:0] trigger latency *L* in crossings (1 to 504)
+``0x02``   ``FE_DELAY``        RW    0           [2p+1:2p] delay of port *p* in crossings
+``0x04``   ``DERAND_FILL``     RO    0           [11:0] derandomizer words not yet read by the arbiter
+``0x05``   ``CROSSING``        RO    0           [11:0] crossing number of the current crossing
+``0x08``   ``CLASS_LOW``       --    0           reserved for class thresholds of chips 0 to 3
+``0x09``   ``CLASS_HIGH``      --    0           reserved for class thresholds of chips 4 to 7
+``0x10+c`` ``TRUNC_COUNT[c]``  CNT   0           stubs of chip *c* dropped at a full window
+``0x18``   ``FC_PARITY_ERRORS`` CNT  0           fast commands with bad parity
+``0x19``   ``ACCEPTS``         CNT   0           accepts executed
+``0x1A``   ``ACCEPT_DROPS``    CNT   0           accepts dropped at a full accept queue
+``0x1B``   ``DERAND_OVERFLOWS`` CNT  0           packets stored as an overflow header
+``0x1C``   ``TAG_ERRORS``      CNT   0           accepts that read a stale tag
+``0x1D``   ``NODATA_ACCEPTS``  CNT   0           accepts for crossings written before the last reset
+``0x20+c`` ``HIGH_DROPS[c]``   --    0           reserved for dropped high-class stubs of chip *c*
+=========  ==================  ====  ==========  ==========================================
+
+Counters (CNT) are 16 bits, count up and stay at ``0xFFFF``. A write of any
+value clears a counter. Reserved registers (--) read as 0 and ignore writes
+in this revision.
+
+``LATENCY`` is used by an accept at its decode edge. ``FE_DELAY`` takes
+effect at the next crossing, and the records of the three crossings after a
+change may mix words of the old and new delay. It should be set before the
+front-end chips send data.
+
+Simultaneous events
+-------------------
+
+=============================================  =====================================================
+events in one cycle or crossing                outcome
+=============================================  =====================================================
+counter increment and control clear            the counter is loaded with the increment (1 or 2), so no event is lost
+control read and counter increment             the read returns the value before the increment
+accept with resync in one command              the accept is kept and gives the first packet after the resync
+accept with crossing reset in one command      both execute, and the packet header carries crossing number 0
+crossing reset within a window                 the frame header carries the number of the window's offset-0 crossing, counted before the reset
+resync with crossing reset in one command      both execute, and the new window's header carries crossing number 0
+derandomizer line write and arbiter line read  the write goes first, and the read waits for the next free cycle
+accept while four accepts wait                 the accept is dropped and counted in ``ACCEPT_DROPS``
+fast command with bad parity                   no bit is executed, and ``FC_PARITY_ERRORS`` counts once
+``LATENCY`` write and accept in one cycle      the accept uses the value before the write
+=============================================  =====================================================

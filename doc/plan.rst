@@ -1,0 +1,321 @@
+Concentrator core specification
+===============================
+
+The concentrator core (``conc_core``) is the digital core of a strip-module
+front-end chip. Every 25 ns it takes one bunch crossing from each of eight
+front-end chips, keeps every crossing for the trigger latency, builds one
+24-word uplink frame per window of eight crossings from the stubs, and fills
+the rest of each frame with sparsified readout packets of accepted crossings.
+It sits between the chip's link receivers and its uplink serializer and is
+laid out as one flat block in IHP SG13G2 with 14 SRAM macros.
+
+Ports, the register map and the outcome of simultaneous events are given in
+:doc:`interface`. This document gives the function, the pipeline, the
+floorplan and the clocking.
+
+Clocks and crossings
+--------------------
+
+Every unit except the control port runs on ``clk_main`` (8.316 ns, three
+times the 40.08 MHz crossing clock). The control port runs on ``clk_ctl``
+(25.0 ns), which is asynchronous to ``clk_main``.
+
+A crossing occupies three ``clk_main`` cycles, called phases 0, 1 and 2.
+``fc_strobe`` is high in phase 0. The phase counter restarts at 0 whenever
+``fc_strobe`` is high and otherwise counts 0, 1, 2, 0, so a missing strobe
+does not stop the design. After a ``clk_main`` reset nothing is processed
+until the first strobe, and the crossing that it opens is the first crossing
+after reset.
+
+In this document cycle *n* is the clock period that ends at rising edge *n*.
+An input that is at a port in cycle *n* is sampled by edge *n*, and an output
+that is at a port in cycle *n* was launched by edge *n* - 1. The crossing
+slot of a crossing is the cycle of its strobe, written *s*.
+
+Front-end input
+---------------
+
+Each front-end port delivers one crossing as three 16-bit words, word 0 in
+phase 0, word 1 in phase 1 and word 2 in phase 2. The three words form a
+48-bit record ``{word0, word1, word2}`` of four 12-bit slots, most
+significant first:
+
+======  ===========  ===================================
+bits    slot         contents
+======  ===========  ===================================
+47:36   stub 0       strip [47:40], bend [39:36]
+35:24   stub 1       strip [35:28], bend [27:24]
+23:12   cluster 0    first strip [23:16], width [15:12]
+11:0    cluster 1    first strip [11:4], width [3:0]
+======  ===========  ===================================
+
+A slot whose strip is ``8'hFF`` is empty. The bend is a 4-bit two's
+complement number and the width is unsigned.
+
+The chip aligns the phase of the eight ports but not the crossing. Port *p*
+may deliver a crossing up to three crossings earlier than the latest port,
+so ``fe_input`` delays port *p* by ``FE_DELAY[p]`` crossings (0 to 3). A
+crossing is named after the slot in which the latest port, with delay 0,
+delivers it, and the fast command that arrives in the same slot belongs to
+it. Each port holds its port register and eleven delay words, which is
+enough for a delay of three crossings (three crossings plus two words of the
+next one).
+
+The aligned record of crossing *X* is registered at edge *s*\ :sub:`X` + 3
+and is handed to the latency store and the stub window together with the
+crossing's window offset, its crossing number and its write count.
+
+Fast commands
+-------------
+
+``fc_cmd`` is read in phase 0 only. Bit 0 is accept, bit 1 crossing reset,
+bit 2 resync and bit 3 even parity over bits 0 to 2 (bit 3 equals the XOR of
+bits 0 to 2). A command with bad parity is not executed and is counted in
+``FC_PARITY_ERRORS``. Several command bits may be set at once, and each is
+executed.
+
+Three counters follow the crossings:
+
+* The write count (17 bits) gives the latency-store address (bits 8:0) and
+  the lap number stored as tag (bits 16:9). It is 0 for the first crossing
+  after a ``clk_main`` reset and counts every crossing. Crossing reset and
+  resync never move it.
+* The crossing number (12 bits) is carried in frame and packet headers.
+  Crossing reset sets the number of the crossing that carries the command
+  to 0, and the following crossings count up from there. It wraps at 4096.
+* The window offset (3 bits) is 0 for the first crossing after reset and
+  for a crossing that carries a resync, and counts 0 to 7 otherwise.
+
+Latency store
+-------------
+
+Every crossing is written into the eight hit macros (one per chip, 512 x 32)
+and the four stub macros (512 x 64, chips 2\ *k* and 2\ *k* + 1 in macro
+*k*) at the address given by its write count:
+
+==========  ===============================================================
+macro       word
+==========  ===============================================================
+hit *c*     ``{tag[7:0], cluster0[11:0], cluster1[11:0]}`` of chip *c*
+stub *k*    ``{8'h00, tag[7:0], stubs of chip 2k, stubs of chip 2k+1}``,
+            each chip as ``{stub0[11:0], stub1[11:0]}``
+==========  ===============================================================
+
+Crossing *X* is written at edge *s*\ :sub:`X` + 5. Every macro is written
+at edges of one residue modulo 3, and reads use the other edges.
+
+An accept in crossing *A* requests crossing *A* - *L*, where *L* is the
+``LATENCY`` register. Its write count is the write count of *A* minus *L*,
+modulo 2\ :sup:`17`. The read returns the tags of all twelve macros, and a
+tag that differs from the expected lap number makes the packet a no-data
+packet and counts once in ``TAG_ERRORS``.
+
+An accept for a crossing written before the last ``clk_main`` reset finds a
+write count below zero before the first lap has completed. It gets a
+no-data packet and counts in ``NODATA_ACCEPTS``, and the store is not read.
+
+Latency limits
+~~~~~~~~~~~~~~
+
+An accept that does not wait reads at edge *s*\ :sub:`A` + 3 and crossing
+*A* - *L* is written at edge *s*\ :sub:`A` - 3\ *L* + 5. The read must come
+after that write, so *L* must be at least 1. The entry is overwritten by
+crossing *A* - *L* + 512 at edge *s*\ :sub:`A` + 3(512 - *L*) + 5. An accept
+that waits *q* crossings in the accept queue reads 3\ *q* cycles later, and
+the read must still come first, so *L* + *q* must be at most 512. The queue
+holds four waiting accepts and releases one every three crossings, so an
+accept waits at most eight crossings. *L* therefore lies between 1 and
+504. The register holds any 9-bit value, and values outside this range are
+detected as tag errors where they read a stale entry.
+
+Stub window
+-----------
+
+The stub window gathers the stubs of eight consecutive crossings (window
+offsets 0 to 7) into a list of at most ``WINDOW_STUBS`` entries (16). Each
+entry has 18 bits:
+
+=====  ===============
+bits   field
+=====  ===============
+17:15  window offset
+14:12  chip
+11:4   strip
+3:0    bend
+=====  ===============
+
+Entries are in window order: by window offset, then chip 0 to 7, then stub 0
+and stub 1. Empty slots give no entry. A stub that would be entry number
+``WINDOW_STUBS`` or later is dropped, counted in ``TRUNC_COUNT[chip]``, and
+sets the window's truncation flag. Two stubs of one chip dropped in one
+crossing count 2.
+
+The window closes after offset 7 and is handed to the frame arbiter in a
+second buffer, which it keeps for the whole frame while the next window
+fills.
+
+Uplink frame
+------------
+
+The uplink carries one 16-bit word per cycle, so exactly one frame of 24
+words is sent per window. ``up_frame`` is high with the frame header and low
+otherwise. A frame has:
+
+* position 0: the frame header;
+* positions 1 to *S*: the *S* = ceil(18 *n* / 16) stub words of the
+  window's *n* entries (at most 18 words, so readout keeps at least 5);
+* positions *S* + 1 to 23: readout words.
+
+The frame header is:
+
+=====  ===============================================================
+bits   field
+=====  ===============================================================
+15:11  *n*, the number of entries (0 to 16)
+10     truncation flag
+9      reserved, 0 (the final RTL drop sets it to flag class order)
+8:0    bits 8:0 of the crossing number of the window's offset-0 crossing
+=====  ===============================================================
+
+The entries are joined into one bit stream, entry 0 first and each entry
+most significant bit first. Stub word *k* holds stream bits 16\ *k* to
+16\ *k* + 15, the first of them in bit 15. The last word is padded with
+zeros.
+
+A readout word is the next word of the readout stream, or the idle word
+``16'h0000`` when no complete packet word is waiting. Idle words are never
+sent inside a packet.
+
+The last input word of a window is word 2 of its offset-7 crossing at the
+delay-0 ports, in cycle *s* + 2. Its header is at ``up_data`` in cycle
+*s* + 8, six cycles later (limit 9):
+
+=======================  ===================================
+edge                     step
+=======================  ===================================
+*s* + 2                  port register holds word 2
+*s* + 3                  aligned record
+*s* + 4                  compaction, stage 1 (dense list)
+*s* + 5                  compaction, stage 2 (window list)
+*s* + 6                  window closed, frame position 0
+*s* + 7                  ``up_data`` register holds the header
+=======================  ===================================
+
+Readout packets
+---------------
+
+Each accept gives exactly one packet in the readout stream, unless it is
+dropped at a full accept queue. A packet starts with its header:
+
+=====  ===============================================================
+bits   field
+=====  ===============================================================
+15     1 (so no header equals the idle word)
+14     overflow: the packet did not fit and is the header alone
+13     no data: a stale or pre-reset crossing, and the header alone
+12     0
+11:0   crossing number of the crossing in which the accept arrived
+=====  ===============================================================
+
+A normal packet continues with the 32-bit slot map in two words (slots 31
+to 16, then 15 to 0) and the 12-bit contents of its non-empty slots in slot
+order, joined and packed most significant bit first like stub words, with
+the last word padded with zeros. Slot 4\ *c* and 4\ *c* + 1 are stubs 0 and
+1 of chip *c*, and slots 4\ *c* + 2 and 4\ *c* + 3 its clusters 0 and 1. A
+packet of *k* non-empty slots has 3 + ceil(12 *k* / 16) words, 27 at most.
+
+The readout share of the uplink is at least 5 words per frame, 25.05 million
+words per second. Full packets of 27 words then carry 928 kHz of accepts, so
+the 750 kHz average uses 81% of the worst-case share.
+
+Accept queue and readout engine
+-------------------------------
+
+An accept enters the readout engine at once if the engine started its last
+packet three or more crossings before, and otherwise waits in the accept
+queue of four entries. The queue releases one accept every three crossings.
+An accept that finds four accepts waiting is dropped and counted in
+``ACCEPT_DROPS``. A queued accept that waited *q* crossings has its packet
+complete at most 3\ *q* cycles later than an accept that did not wait.
+
+For an accept in crossing *A* that does not wait, the stages are:
+
+============================  ===========================================
+edge                          step
+============================  ===========================================
+*s*                           fast-command register
+*s* + 1                       decode, read count, queue or engine entry
+*s* + 2                       read address at the macro pins
+*s* + 3                       macro read
+*s* + 4                       read data captured at the macro pins
+*s* + 5                       transport, slot map, count and length
+*s* + 6                       compaction into the packet stream
+*s* + 7 to *s* + 11           line registers at the derandomizer pins
+*s* + 8 to *s* + 12           line writes (at most five), commit
+============================  ===========================================
+
+The packet is complete in the derandomizer at edge *s* + 12, twelve cycles
+after the accept was at ``fc_cmd`` (limit 14). An assertion in the readout
+engine fails if an accept that did not wait is not committed within 14
+cycles of its arrival.
+
+Derandomizer
+------------
+
+The derandomizer is a circular queue of 2048 words in 256 lines of 128 bits
+(eight words), held in two 256 x 64 macros that are written and read
+together. Word *w* of a line is bits 127 - 16\ *w* to 112 - 16\ *w*. Packets
+follow each other without gaps, so a packet may start anywhere in a line and
+takes at most five line writes. Each line write sets the bit mask of the
+words that it carries, so a line shared by two packets keeps the first
+packet's words. The commit pointer moves past a packet only after its last
+line is written, and the frame arbiter reads no word beyond it.
+
+A packet of *m* words is stored only if *m* + 8 words are free. Otherwise
+its header alone is stored with the overflow flag, into the eight-word
+reserve if need be, and counted in ``DERAND_OVERFLOWS``. Within the trigger
+rule a header arrives at most every nine cycles while at least five words
+leave every 24, so the reserve cannot run out.
+
+Line writes have priority over the frame arbiter's line reads. The readout
+engine leaves at least one free cycle between the line writes of two
+packets.
+
+Frame arbiter
+-------------
+
+The arbiter decides each uplink word in one cycle from registered inputs:
+the closed window's entry count, the frame position and whether its
+prefetch buffer holds a committed readout word. The prefetch buffer holds two
+lines (16 words) and reads a line from the derandomizer whenever a line's
+worth of space is free and committed words are waiting, so it covers a
+five-cycle write burst.
+
+Resync and resets
+-----------------
+
+A resync in crossing *R* makes *R* the offset-0 crossing of a new window.
+In the same cycle it empties the window being filled, the closed window, the
+accept queue, the readout engine's stages, the derandomizer and the prefetch
+buffer. From cycle *s*\ :sub:`R` + 3 the uplink sends idle words with
+``up_frame`` low until the header of the window that starts at *R*, so the
+frame and the packet in progress are cut. An accept that arrives with the
+resync is kept and is the first packet after it.
+
+``rst_main_n`` and ``rst_ctl_n`` are asserted asynchronously and released
+through a two-stage synchronizer in their own domain. ``scan_mode`` bypasses
+both synchronizers.
+
+A ``clk_main`` reset returns every ``clk_main`` register to its reset value,
+the configuration registers and counters included. The macros keep their
+contents. While it lasts, the front-end and fast-command inputs are ignored,
+the uplink sends ``16'h0000`` with ``up_frame`` low, and the control port
+completes no transfer. After it ends, the first strobe opens crossing 0 of
+window 0 with write count 0 and crossing number 0, and the first frame
+header is at ``up_data`` in cycle *s* + 8 of that window's offset-7
+crossing.
+
+A ``clk_ctl`` reset clears the control port only. Each reset also clears the
+other domain's half of the control handshake through a reset synchronizer in
+that domain, so a transfer that meets a reset in either domain waits and is
+carried out after it, with the register contents as they are then.
