@@ -1,0 +1,165 @@
+module ctl_regs
+  import conc_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        hs_rst_n,
+  input  logic        scan_en,
+  input  logic        req_level,
+  input  logic        access_we,
+  input  logic [7:0]  access_addr,
+  input  logic [15:0] access_wdata,
+  output logic        ack_level,
+  output logic [15:0] access_rdata,
+  output logic [8:0]  cfg_latency,
+  output logic [15:0] cfg_fe_delay,
+  input  logic [15:0] trunc_drops,
+  input  logic        parity_error,
+  input  logic        accept,
+  input  logic        accept_drop,
+  input  logic        derand_overflow,
+  input  logic        tag_error,
+  input  logic        nodata_accept,
+  input  logic [11:0] derand_fill,
+  input  logic [11:0] crossing_now
+);
+
+  localparam logic [7:0] ADDR_VERSION = 8'h00;
+  localparam logic [7:0] ADDR_LATENCY = 8'h01;
+  localparam logic [7:0] ADDR_FE_DELAY = 8'h02;
+  localparam logic [7:0] ADDR_DERAND_FILL = 8'h04;
+  localparam logic [7:0] ADDR_CROSSING = 8'h05;
+  localparam logic [7:0] ADDR_COUNTERS = 8'h10;
+
+  // TRUNC_COUNT[0..7], FC_PARITY_ERRORS, ACCEPTS, ACCEPT_DROPS, DERAND_OVERFLOWS, TAG_ERRORS, NODATA_ACCEPTS
+  localparam int COUNTERS = CHIPS + 6;
+
+  logic                req_synced;
+  logic                access;
+  logic                write;
+  logic                latency_clk;
+  logic                fe_delay_clk;
+  logic [COUNTERS-1:0] counter_select;
+  logic [1:0]          increment [COUNTERS];
+  logic [15:0]         count [COUNTERS];
+  logic [15:0]         count_next [COUNTERS];
+  logic [15:0]         read_data;
+
+  // handshake half
+  sync_2ff u_req_sync (
+    .clk(clk),
+    .rst_n(hs_rst_n),
+    .d(req_level),
+    .q(req_synced)
+  );
+
+  assign access = req_synced & ~ack_level;
+  assign write = access & access_we;
+
+  always_ff @(posedge clk or negedge hs_rst_n) begin
+    if (!hs_rst_n) begin
+      ack_level <= 1'b0;
+    end else begin
+      ack_level <= req_synced;
+    end
+  end
+
+  always_ff @(posedge clk or negedge hs_rst_n) begin
+    if (!hs_rst_n) begin
+      access_rdata <= '0;
+    end else if (access) begin
+      access_rdata <= read_data;
+    end
+  end
+
+  // configuration registers
+  // Both gates also open while rst_n is low. The registers then see clock edges during reset and take their
+  // reset values in simulation too, where a reset that is already low at the start has no falling edge.
+  clock_gate u_latency_gate (
+    .clk(clk),
+    .enable(!rst_n || (write && access_addr == ADDR_LATENCY)),
+    .test_enable(scan_en),
+    .gated_clk(latency_clk)
+  );
+
+  always_ff @(posedge latency_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_latency <= LATENCY_RESET;
+    end else begin
+      cfg_latency <= access_wdata[8:0];
+    end
+  end
+
+  clock_gate u_fe_delay_gate (
+    .clk(clk),
+    .enable(!rst_n || (write && access_addr == ADDR_FE_DELAY)),
+    .test_enable(scan_en),
+    .gated_clk(fe_delay_clk)
+  );
+
+  always_ff @(posedge fe_delay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_fe_delay <= '0;
+    end else begin
+      cfg_fe_delay <= access_wdata;
+    end
+  end
+
+  // event counters
+  for (genvar c = 0; c < CHIPS; c++) begin : g_trunc
+    assign increment[c] = trunc_drops[2*c+1:2*c];
+  end
+
+  assign increment[CHIPS] = {1'b0, parity_error};
+  assign increment[CHIPS+1] = {1'b0, accept};
+  assign increment[CHIPS+2] = {1'b0, accept_drop};
+  assign increment[CHIPS+3] = {1'b0, derand_overflow};
+  assign increment[CHIPS+4] = {1'b0, tag_error};
+  assign increment[CHIPS+5] = {1'b0, nodata_accept};
+
+  // A clear loads the increment of its own cycle, so an event that meets a clear is not lost.
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      logic [16:0] sum;
+      counter_select[i] = access_addr == ADDR_COUNTERS + 8'(i);
+      sum = {1'b0, count[i]} + 17'(increment[i]);
+      if (write && counter_select[i]) begin
+        count_next[i] = 16'(increment[i]);
+      end else begin
+        count_next[i] = sum[15:0] | {16{sum[16]}};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        count[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < COUNTERS; i++) begin
+        count[i] <= count_next[i];
+      end
+    end
+  end
+
+  // read multiplexer
+  always_comb begin
+    read_data = '0;
+    case (access_addr)
+      ADDR_VERSION: read_data = VERSION;
+      ADDR_LATENCY: read_data = 16'(cfg_latency);
+      ADDR_FE_DELAY: read_data = cfg_fe_delay;
+      ADDR_DERAND_FILL: read_data = 16'(derand_fill);
+      ADDR_CROSSING: read_data = 16'(crossing_now);
+      default: begin
+        for (int i = 0; i < COUNTERS; i++) begin
+          if (counter_select[i]) begin
+            read_data = count[i];
+          end
+        end
+      end
+    endcase
+  end
+
+endmodule

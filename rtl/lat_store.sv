@@ -1,0 +1,180 @@
+module lat_store
+  import conc_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        scan_en,
+
+  input  logic                        rec_valid,
+  input  logic [CHIPS*48-1:0]         rec_data,
+  input  logic [COUNT_BITS-1:0]       rec_count,
+
+  input  logic                        rd_req,
+  input  logic [COUNT_BITS-1:0]       rd_count,
+
+  output logic                        cap_valid,
+  output logic [CHIPS*32-1:0]         cap_hit,
+  output logic [STUB_MACROS*64-1:0]   cap_stub
+);
+
+  logic [7:0] write_tag;
+  logic [7:0] lap_unused;
+  logic       read_issued;
+  logic       read_done;
+
+  assign write_tag = rec_count[COUNT_BITS-1:9];
+
+  // the lap of a read is checked by the readout
+  assign lap_unused = rd_count[COUNT_BITS-1:9];
+
+  // read tracking for the capture rows
+  // with regular strobes a read never meets a write. If one does, the write
+  // is kept, and the missing cap_valid makes the readout flag a stale tag.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+      read_done <= 1'b0;
+      cap_valid <= 1'b0;
+    end else begin
+      read_issued <= rd_req & ~rec_valid;
+      read_done <= read_issued;
+      cap_valid <= read_done;
+    end
+  end
+
+  // hit macros, one per chip
+  for (genvar c = 0; c < CHIPS; c++) begin : g_hit
+    logic [8:0]  address;
+    logic        enable;
+    logic        write;
+    logic [31:0] write_data;
+    logic [31:0] read_data;
+    logic [31:0] capture;
+    logic        write_clock;
+    logic        read_clock;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        address <= '0;
+        enable <= 1'b0;
+        write <= 1'b0;
+      end else begin
+        address <= rec_valid ? rec_count[8:0] : rd_count[8:0];
+        enable <= rec_valid | rd_req;
+        write <= rec_valid;
+      end
+    end
+
+    clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (rec_valid),
+      .test_enable (scan_en),
+      .gated_clk   (write_clock)
+    );
+
+    always_ff @(posedge write_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        write_data <= '0;
+      end else begin
+        write_data <= {write_tag, rec_data[48*c+23 -: 24]};
+      end
+    end
+
+    sram_512x32 u_sram (
+      .clk   (clk),
+      .enable(enable),
+      .write (write),
+      .addr  (address),
+      .wdata (write_data),
+      .wmask ('1),
+      .rdata (read_data)
+    );
+
+    clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_done),
+      .test_enable (scan_en),
+      .gated_clk   (read_clock)
+    );
+
+    always_ff @(posedge read_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        capture <= '0;
+      end else begin
+        capture <= read_data;
+      end
+    end
+
+    assign cap_hit[32*c+31 -: 32] = capture;
+  end
+
+  // stub macros, chips 2k and 2k+1
+  for (genvar k = 0; k < STUB_MACROS; k++) begin : g_stub
+    logic [8:0]  address;
+    logic        enable;
+    logic        write;
+    logic [55:0] write_data;
+    logic [63:0] read_data;
+    logic [55:0] capture;
+    logic [7:0]  pad_unused;
+    logic        write_clock;
+    logic        read_clock;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        address <= '0;
+        enable <= 1'b0;
+        write <= 1'b0;
+      end else begin
+        address <= rec_valid ? rec_count[8:0] : rd_count[8:0];
+        enable <= rec_valid | rd_req;
+        write <= rec_valid;
+      end
+    end
+
+    clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (rec_valid),
+      .test_enable (scan_en),
+      .gated_clk   (write_clock)
+    );
+
+    always_ff @(posedge write_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        write_data <= '0;
+      end else begin
+        write_data <= {write_tag, rec_data[96*k+47 -: 24], rec_data[96*k+95 -: 24]};
+      end
+    end
+
+    sram_512x64 u_sram (
+      .clk   (clk),
+      .enable(enable),
+      .write (write),
+      .addr  (address),
+      .wdata ({8'h00, write_data}),
+      .wmask ('1),
+      .rdata (read_data)
+    );
+
+    clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (read_done),
+      .test_enable (scan_en),
+      .gated_clk   (read_clock)
+    );
+
+    // the zero top byte is written but never read back
+    always_ff @(posedge read_clock or negedge rst_n) begin
+      if (!rst_n) begin
+        capture <= '0;
+      end else begin
+        capture <= read_data[55:0];
+      end
+    end
+
+    assign pad_unused = read_data[63:56];
+    assign cap_stub[64*k+63 -: 64] = {8'h00, capture};
+  end
+
+endmodule
