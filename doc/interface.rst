@@ -59,8 +59,11 @@ result. ``ctl_ack`` is low during a ``clk_ctl`` reset and during a
 ``clk_main`` reset, and it never rises for a transfer that was carried out
 before a reset that is not carried out again after it.
 
-A transfer takes about three ``clk_main`` cycles and six ``clk_ctl`` cycles
-from ``ctl_req`` to ``ctl_ack``.
+A transfer takes three ``clk_main`` cycles on the main side, and ``ctl_ack``
+rises five ``clk_ctl`` edges after ``ctl_req`` is sampled. A master that lowers
+``ctl_req`` before ``ctl_ack`` rises still has its transfer carried out, and
+``ctl_ack`` is then high for one cycle. A new request is taken only after the
+previous acknowledge has fallen on both sides.
 
 Registers
 ---------
@@ -73,15 +76,15 @@ writes and still acknowledge.
 address    name                type  reset       contents
 =========  ==================  ====  ==========  ==========================================
 ``0x00``   ``VERSION``         RO    ``0x0100``  design revision (``0x0200`` for the two-class revision)
-``0x01``   ``LATENCY``         RW    500         [8:0] trigger latency *L* in crossings (1 to 504)
+``0x01``   ``LATENCY``         RW    500         [8:0] trigger latency *L* in crossings (1 to 500)
 ``0x02``   ``FE_DELAY``        RW    0           [2p+1:2p] delay of port *p* in crossings
-``0x04``   ``DERAND_FILL``     RO    0           [11:0] derandomizer words not yet read by the arbiter
+``0x04``   ``DERAND_FILL``     RO    0           [11:0] committed derandomizer words not yet fetched by the arbiter
 ``0x05``   ``CROSSING``        RO    0           [11:0] crossing number of the current crossing
 ``0x08``   ``CLASS_LOW``       --    0           reserved for class thresholds of chips 0 to 3
 ``0x09``   ``CLASS_HIGH``      --    0           reserved for class thresholds of chips 4 to 7
 ``0x10+c`` ``TRUNC_COUNT[c]``  CNT   0           stubs of chip *c* dropped at a full window
 ``0x18``   ``FC_PARITY_ERRORS`` CNT  0           fast commands with bad parity
-``0x19``   ``ACCEPTS``         CNT   0           accepts executed
+``0x19``   ``ACCEPTS``         CNT   0           accepts executed, dropped ones included
 ``0x1A``   ``ACCEPT_DROPS``    CNT   0           accepts dropped at a full accept queue
 ``0x1B``   ``DERAND_OVERFLOWS`` CNT  0           packets stored as an overflow header
 ``0x1C``   ``TAG_ERRORS``      CNT   0           accepts that read a stale tag
@@ -111,7 +114,7 @@ accept with crossing reset in one command      both execute, and the packet head
 crossing reset within a window                 the frame header carries the number of the window's offset-0 crossing, counted before the reset
 resync with crossing reset in one command      both execute, and the new window's header carries crossing number 0
 derandomizer line write and arbiter line read  the write goes first, and the read waits for the next free cycle
-accept while four accepts wait                 the accept is dropped and counted in ``ACCEPT_DROPS``
+accept while four accepts wait                 the accept is dropped and counted in ``ACCEPT_DROPS``, unless the queue releases one in the same crossing, in which case it is kept
 fast command with bad parity                   no bit is executed, and ``FC_PARITY_ERRORS`` counts once
 ``LATENCY`` write and accept in one cycle      the accept uses the value before the write
 =============================================  =====================================================

@@ -110,9 +110,10 @@ modulo 2\ :sup:`17`. The read returns the tags of all twelve macros, and a
 tag that differs from the expected lap number makes the packet a no-data
 packet and counts once in ``TAG_ERRORS``.
 
-An accept for a crossing written before the last ``clk_main`` reset finds a
-write count below zero before the first lap has completed. It gets a
-no-data packet and counts in ``NODATA_ACCEPTS``, and the store is not read.
+An accept for a crossing written before the last ``clk_main`` reset is
+recognized while the write count has not yet passed 511 since the reset and
+the write count of *A* is below *L*. It gets a no-data packet and counts in
+``NODATA_ACCEPTS``, and the tags are not checked.
 
 Latency limits
 ~~~~~~~~~~~~~~
@@ -122,11 +123,16 @@ An accept that does not wait reads at edge *s*\ :sub:`A` + 3 and crossing
 after that write, so *L* must be at least 1. The entry is overwritten by
 crossing *A* - *L* + 512 at edge *s*\ :sub:`A` + 3(512 - *L*) + 5. An accept
 that waits *q* crossings in the accept queue reads 3\ *q* cycles later, and
-the read must still come first, so *L* + *q* must be at most 512. The queue
-holds four waiting accepts and releases one every three crossings, so an
-accept waits at most eight crossings. *L* therefore lies between 1 and
-504. The register holds any 9-bit value, and values outside this range are
-detected as tag errors where they read a stale entry.
+the read must still come first, so *L* + *q* must be at most 512.
+
+The engine starts at most one accept every three crossings, and an accept is
+queued only behind at most three others. In the worst case the engine has
+just started an accept in the crossing in which the new one arrives, so the
+new accept starts four engine slots, or twelve crossings, later. With *q* at
+most 12, *L* lies between 1 and 500, and the reset value of 500 is the upper
+limit. Values outside this range are not supported. Such an accept may read
+an entry of another crossing, which the tag check catches only when its lap
+differs.
 
 Stub window
 -----------
@@ -173,7 +179,7 @@ bits   field
 =====  ===============================================================
 15:11  *n*, the number of entries (0 to 16)
 10     truncation flag
-9      reserved, 0 (the final RTL drop sets it to flag class order)
+9      reserved, 0 in this revision
 8:0    bits 8:0 of the crossing number of the window's offset-0 crossing
 =====  ===============================================================
 
@@ -232,11 +238,16 @@ Accept queue and readout engine
 -------------------------------
 
 An accept enters the readout engine at once if the engine started its last
-packet three or more crossings before, and otherwise waits in the accept
-queue of four entries. The queue releases one accept every three crossings.
-An accept that finds four accepts waiting is dropped and counted in
-``ACCEPT_DROPS``. A queued accept that waited *q* crossings has its packet
-complete at most 3\ *q* cycles later than an accept that did not wait.
+packet three or more crossings before and no accept is waiting. Otherwise it
+waits in the accept queue of four entries, which releases one accept every
+three crossings. The release of a crossing is decided before its own accept
+is queued, so an accept that arrives in the crossing in which the queue
+releases one of four finds three waiting and is kept. An accept that finds
+four waiting is dropped and counted in ``ACCEPT_DROPS``. A queued accept that
+waited *q* crossings has its packet complete 3\ *q* cycles later than an
+accept that did not wait. Every executed accept counts in ``ACCEPTS``,
+dropped ones included, and a no-data accept takes its turn in the queue and
+the engine like any other.
 
 For an accept in crossing *A* that does not wait, the stages are:
 
@@ -273,7 +284,9 @@ line is written, and the frame arbiter reads no word beyond it.
 
 A packet of *m* words is stored only if *m* + 8 words are free. Otherwise
 its header alone is stored with the overflow flag, into the eight-word
-reserve if need be, and counted in ``DERAND_OVERFLOWS``. Within the trigger
+reserve if need be, and counted in ``DERAND_OVERFLOWS``. A no-data packet is
+a header of one word and passes the same check, so it can carry both flags.
+A packet of *n* lines is committed at edge *s* + 7 + *n*. Within the trigger
 rule a header arrives at most every nine cycles while at least five words
 leave every 24, so the reserve cannot run out.
 
@@ -287,9 +300,13 @@ Frame arbiter
 The arbiter decides each uplink word in one cycle from registered inputs:
 the closed window's entry count, the frame position and whether its
 prefetch buffer holds a committed readout word. The prefetch buffer holds two
-lines (16 words) and reads a line from the derandomizer whenever a line's
-worth of space is free and committed words are waiting, so it covers a
-five-cycle write burst.
+lines (16 words). It requests a line read whenever committed words are
+waiting and eight words of space are free, counting the word that leaves in
+the same cycle as free. The line's data can be sent four cycles after the
+read is granted, so with five line writes in a row blocking reads this rule
+keeps the buffer from running dry inside a packet, with no cycle to spare. A
+line that is only partly committed gives its committed words, and the line
+is read again later for the rest.
 
 Resync and resets
 -----------------
@@ -299,8 +316,11 @@ In the same cycle it empties the window being filled, the closed window, the
 accept queue, the readout engine's stages, the derandomizer and the prefetch
 buffer. From cycle *s*\ :sub:`R` + 3 the uplink sends idle words with
 ``up_frame`` low until the header of the window that starts at *R*, so the
-frame and the packet in progress are cut. An accept that arrives with the
-resync is kept and is the first packet after it.
+frame and the packet in progress are cut, and a receiver can see a header
+followed by fewer stub words than it announces. Every window whose offset-0
+crossing came before *R* is discarded, including one that was complete but
+not yet closed. An accept that arrives with the resync is kept and is the
+first packet after it.
 
 ``rst_main_n`` and ``rst_ctl_n`` are asserted asynchronously and released
 through a two-stage synchronizer in their own domain. ``scan_mode`` bypasses
@@ -314,6 +334,13 @@ completes no transfer. After it ends, the first strobe opens crossing 0 of
 window 0 with write count 0 and crossing number 0, and the first frame
 header is at ``up_data`` in cycle *s* + 8 of that window's offset-7
 crossing.
+
+A strobe that comes early and cuts a crossing short is not supported. The
+cut crossing is counted and its command executed, but its record is lost,
+and the window that contains it may be merged with the next one or lost.
+The design is back in step at the next window. A macro read that meets a
+write, which only irregular strobes can cause, loses the read, and the packet
+becomes a tag-error header.
 
 A ``clk_ctl`` reset clears the control port only. Each reset also clears the
 other domain's half of the control handshake through a reset synchronizer in

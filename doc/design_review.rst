@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it and recomputing its budgets. Each fault
+that could be shown with a failing case is listed below with the fix that the
+specification now carries and the testbench run or flow run that covers it.
+Runs are named as the testbench's plusargs (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Every slot full and every window over capacity leave 5 readout words
+       per frame (25.05 Mwords/s). With one 16-bit word per slot a packet is
+       33 words and 750 kHz needs 24.75 Mwords/s (98.8%), so random accepts
+       lose packets.
+     - serious
+     - A packet is a header, a 32-bit slot map and packed 12-bit contents,
+       27 words at most, so 750 kHz uses 81% of the worst-case share.
+     - ``workload``: full occupancy, random accepts under the trigger rule at
+       a 750 kHz average with bursts of eight, ``accept_khz`` at least 750 and
+       ``lost_packets`` 0.
+   * - DR-2
+     - Crossing reset once per orbit (3564 crossings) with latency 500. A tag
+       or address taken from the resettable crossing number gives false
+       mismatches or reads a wrong crossing as valid.
+     - serious
+     - Address and tag come from the free-running write count, which crossing
+       reset and resync never move. The crossing number only appears in
+       headers.
+     - ``orbit``: crossing reset every 3564 crossings, latency 500, every
+       packet checked, ``TAG_ERRORS`` 0.
+   * - DR-3
+     - A tag equal to the low crossing bits cannot see an entry one lap stale,
+       so after a reset alone the first 500 accepts read old entries as valid.
+     - serious
+     - The tag is the lap number (write count bits 16:9). Accepts for
+       crossings written before the last reset get a no-data packet. The
+       latency limits are 1 and 500 crossings.
+     - ``main_reset``: a reset in mid-traffic followed by accepts in the
+       first lap. ``latency_limits``: runs at 1 and 500 and one outside.
+   * - DR-4
+     - A resync nine cycles after an accept empties the derandomizer while
+       the packet's last lines are still written, so packet data is later
+       read as a header.
+     - serious
+     - Resync clears the readout engine's stages, the accept queue, the
+       derandomizer and the prefetch buffer in the same cycle. An accept sent
+       with the resync is kept.
+     - ``resync``: a resync at each of the 14 cycles after an accept, the
+       stream parsed and checked after each.
+   * - DR-5
+     - With 2 words free, three accepts at three-crossing spacing find no
+       room, and the third overflow header has none either.
+     - serious
+     - A packet is stored only if eight words stay free. Overflow headers may
+       use the reserve.
+     - ``overflow``: the derandomizer filled at the trigger-rule limit, every
+       accept answered, ``DERAND_OVERFLOWS`` consistent.
+   * - DR-6
+     - A ``clk_main`` reset after the ack of a control read has been sampled
+       lets ``ctl_ack`` rise with cleared data while the main logic is still
+       in reset.
+     - serious
+     - Each reset also clears the other domain's half of the handshake
+       through a reset synchronizer in that domain, so the transfer is
+       carried out after the reset.
+     - ``main_reset`` and ``ctl_reset``: each reset alone during a read and a
+       write, and an access in the first cycle after each reset.
+   * - DR-7
+     - Accepts three cycles apart make the second packet complete 15 cycles
+       after its accept and starve the arbiter inside a packet.
+     - serious
+     - Accepts closer than three crossings wait in the accept queue. The
+       engine leaves a free cycle between two packets' line writes, and the
+       arbiter only sends complete packets.
+     - ``close_accepts``: accepts one and two crossings apart with stub-free
+       windows, the stream parsed and checked.
+   * - DR-8
+     - A 150 um north band over one column cannot hold the front-end delay
+       lines and the stub window, let alone the final drop's 8%.
+     - serious
+     - The derandomizer macros sit above the macro blocks and the north band
+       runs the whole width at about 290 um, at no more than 50% local
+       density.
+     - North-band density map of the first placement, in ``runs/``.
+   * - DR-9
+     - A macro column that holds the derandomizer pair is 1328 um tall and
+       does not fit the 51% outline.
+     - serious
+     - Both macro columns are about 1030 um tall with the south band. The
+       outline can shrink to about 1880 by 1250 um by narrowing the spine and
+       the north band.
+     - The floorplan check in CI (``scripts/check_floorplan.py``).
+   * - DR-10
+     - A port delayed by three crossings must hold three crossings and two
+       words of the next one, 11 words, not 9.
+     - minor
+     - Eleven delay words per port.
+     - ``align``: port delays 0 and 3.
+   * - DR-11
+     - Four macro rows and two 40 um channels need 845 um, not 795 um.
+     - minor
+     - The hit block is 843 by 845 um.
+     - The floorplan check in CI.
+   * - DR-12
+     - With the derandomizer's write registers at its pins the fifth line of
+       a packet is written at cycle 14, with no margin.
+     - minor
+     - The slot-map count moves into the transport stage and one compaction
+       stage remains, so a packet is complete 12 cycles after its accept.
+     - The 14-cycle assertion in ``readout``, active in every run.
