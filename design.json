@@ -21,19 +21,53 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_main", "period_ns": 8.316, "target_ns": 8.316},
-    {"port": "clk_ctl", "period_ns": 25.0, "target_ns": 25.0}
+    {
+      "port": "clk_main",
+      "period_ns": 8.316,
+      "target_ns": 8.316
+    },
+    {
+      "port": "clk_ctl",
+      "period_ns": 25.0,
+      "target_ns": 25.0
+    }
   ],
-  "reset": {"port": "rst_main_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_main_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_ctl_n", "active": "low", "sync": false}
+    {
+      "port": "rst_ctl_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "conc_core_tb",
-    "files": ["tb/conc_core_tb.sv"],
+    "files": [
+      "tb/conc_core_tb.sv"
+    ],
     "inc": [],
-    "data": [],
-    "plusargs": ["+test=workload"]
+    "data": [
+      "tests/cases/model_in.hex",
+      "tests/cases/model_out.hex"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=orbit",
+      "+test=latency_limits",
+      "+test=main_reset",
+      "+test=ctl_reset",
+      "+test=resync",
+      "+test=overflow",
+      "+test=close_accepts",
+      "+test=align",
+      "+test=registers",
+      "+test=vectors"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/plan.rst",
   "model": "model/conc_model.py",
@@ -43,7 +77,15 @@
     "RM_IHPSG13_1P_256x64_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

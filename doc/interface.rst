@@ -60,7 +60,8 @@ result. ``ctl_ack`` is low during a ``clk_ctl`` reset and during a
 before a reset that is not carried out again after it.
 
 A transfer takes three ``clk_main`` cycles on the main side, and ``ctl_ack``
-rises five ``clk_ctl`` edges after ``ctl_req`` is sampled. A master that lowers
+rises at the fifth ``clk_ctl`` edge, counting the edge that samples
+``ctl_req``. A master that lowers
 ``ctl_req`` before ``ctl_ack`` rises still has its transfer carried out, and
 ``ctl_ack`` is then high for one cycle. A new request is taken only after the
 previous acknowledge has fallen on both sides.

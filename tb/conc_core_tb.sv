@@ -1,0 +1,2134 @@
+module conc_core_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int HISTORY = 32768;
+  localparam int PACKETS = 8192;
+  localparam int FRAMES = 4096;
+  localparam int SENT_LOG = 262144;
+  localparam int VECTOR_LINES = 16384;
+  localparam int VECTOR_WORDS = 65536;
+
+  // counter index is the register address minus 0x10
+  localparam int COUNTERS = 14;
+  localparam int CNT_PARITY = 8;
+  localparam int CNT_ACCEPTS = 9;
+  localparam int CNT_DROPS = 10;
+  localparam int CNT_OVERFLOWS = 11;
+  localparam int CNT_TAG = 12;
+  localparam int CNT_NODATA = 13;
+
+  localparam logic [7:0] REG_VERSION = 8'h00;
+  localparam logic [7:0] REG_LATENCY = 8'h01;
+  localparam logic [7:0] REG_FE_DELAY = 8'h02;
+  localparam logic [7:0] REG_DERAND_FILL = 8'h04;
+  localparam logic [7:0] REG_CROSSING = 8'h05;
+  localparam logic [7:0] REG_COUNTERS = 8'h10;
+
+  localparam int DATA_RANDOM = 0;
+  localparam int DATA_VECTORS = 1;
+
+  localparam int NEVER = -1000000;
+
+  localparam int JOB_TRANSFER = 0;
+  localparam int JOB_EXPECT = 1;
+  localparam int JOB_COUNTER = 2;
+  localparam int JOB_CROSSING = 3;
+
+  // ports
+  logic clk_main;
+  logic rst_main_n;
+  logic [15:0] fe_data [8];
+  logic fc_strobe;
+  logic [3:0] fc_cmd;
+  logic clk_ctl;
+  logic rst_ctl_n;
+  logic ctl_req;
+  logic ctl_we;
+  logic [7:0] ctl_addr;
+  logic [15:0] ctl_wdata;
+  wire ctl_ack;
+  wire [15:0] ctl_rdata;
+  wire [15:0] up_data;
+  wire up_frame;
+  logic scan_en;
+  logic scan_mode;
+  logic [7:0] scan_in;
+  wire [7:0] scan_out;
+
+  conc_core dut (
+    .clk_main(clk_main),
+    .rst_main_n(rst_main_n),
+    .fe_data0(fe_data[0]),
+    .fe_data1(fe_data[1]),
+    .fe_data2(fe_data[2]),
+    .fe_data3(fe_data[3]),
+    .fe_data4(fe_data[4]),
+    .fe_data5(fe_data[5]),
+    .fe_data6(fe_data[6]),
+    .fe_data7(fe_data[7]),
+    .fc_strobe(fc_strobe),
+    .fc_cmd(fc_cmd),
+    .clk_ctl(clk_ctl),
+    .rst_ctl_n(rst_ctl_n),
+    .ctl_req(ctl_req),
+    .ctl_we(ctl_we),
+    .ctl_addr(ctl_addr),
+    .ctl_wdata(ctl_wdata),
+    .ctl_ack(ctl_ack),
+    .ctl_rdata(ctl_rdata),
+    .up_data(up_data),
+    .up_frame(up_frame),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name;
+  int seed;
+  real period_ns;
+  int watchdog_cycles;
+  int error_count;
+  bit trace_uplink;
+  int unsigned random_state;
+
+  // crossing engine
+  int cycle;
+  int xt;
+  int phase;
+  bit strobe_run;
+  bit checks_on;
+  bit main_reset_request;
+  bit main_release_request;
+  bit main_live;
+  bit epoch_first;
+  int main_release_cycle;
+  realtime main_reset_time;
+  int delay_now [8];
+  int delay_next [8];
+  bit delay_switch_request;
+
+  // stimulus
+  int data_mode;
+  int stub_percent;
+  int cluster_percent;
+  int stub_cap;
+  int block_length;
+  int generated_up_to;
+  bit [3:0] plan_command [int];
+  bit plan_no_strobe [int];
+  bit auto_accept;
+  int auto_next;
+  int auto_gap_low;
+  int auto_gap_high;
+
+  // crossing history
+  logic [47:0] record [HISTORY][8];
+  int cross_cycle [HISTORY];
+  bit cross_live [HISTORY];
+  bit cross_no_strobe [HISTORY];
+  bit [3:0] cross_command [HISTORY];
+  int cross_count [HISTORY];
+  int cross_number [HISTORY];
+  int counter_snapshot [HISTORY][COUNTERS];
+
+  // model state
+  int write_count;
+  int crossing_number;
+  int window_offset;
+  int latency_reg;
+  int fe_delay_reg;
+  int counter_total [COUNTERS];
+  int counter_base_low [COUNTERS];
+  int counter_base_high [COUNTERS];
+  logic [17:0] window_entry [16];
+  int window_count;
+  bit window_truncated;
+  int window_number;
+
+  // latency store
+  logic [47:0] store_record [512][8];
+  int store_lap [512];
+  int pending_writes [$];
+
+  // accept queue and packets
+  int queue_accepts [$];
+  int last_start;
+  int packet_next;
+  logic [15:0] packet_word [PACKETS][27];
+  int packet_length [PACKETS];
+  int packet_cross [PACKETS];
+  int packet_count [PACKETS];
+  int packet_number [PACKETS];
+  int packet_latency [PACKETS];
+  int packet_start [PACKETS];
+  int packet_stored [PACKETS];
+  int packet_position [PACKETS];
+  int accept_first_xt;
+  realtime accept_first_time;
+  realtime accept_last_time;
+  int accepts_seen;
+
+  // frames
+  int frame_next;
+  logic [15:0] frame_word [FRAMES][19];
+  int frame_stub_words [FRAMES];
+  int frame_header_cycle [FRAMES];
+  int frame_last_input [FRAMES];
+
+  // uplink parser
+  int expected_frames [$];
+  int expected_packets [$];
+  int cut_cycle [$];
+  int cut_cross [$];
+  int active_frame;
+  int frame_position;
+  int seen_stub_words;
+  int current_packet;
+  int current_word;
+  bit hunting;
+  bit overflow_allowed;
+  int packets_intact;
+  int packets_lost;
+  int packets_cut;
+  int overflow_headers;
+  int header_latency_max;
+  int stored_words;
+  int sent_words;
+  int last_cut;
+  int sent_log [SENT_LOG];
+
+  // readout stream by structure alone
+  logic [15:0] seen_frame_words [$];
+  logic [15:0] seen_readout_words [$];
+  int structure_remaining;
+  int structure_map_left;
+  int structure_slots;
+
+  // control port
+  int ctl_request_delay;
+  int ctl_hold;
+  int ctl_req_cycle;
+  int ctl_ack_cycle;
+  realtime ctl_ack_time;
+  bit monitor_request;
+  bit monitor_ack;
+  bit monitor_reset;
+  bit monitor_pending = 1'b0;
+  realtime control_reset_seen = 0;
+
+  // derandomizer fill reads, judged at the end
+  int fill_value [$];
+  int fill_from [$];
+  int fill_to [$];
+
+  // vectors
+  logic [400:0] vector_in [VECTOR_LINES];
+  logic [16:0] vector_out [VECTOR_WORDS];
+  int vector_crossings;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 40)
+      $display("ERROR cycle %0d crossing %0d: %s", cycle, xt, message);
+    if (error_count == 40)
+      $display("ERROR further errors are counted only");
+  endfunction
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % unsigned'(high - low + 1));
+  endfunction
+
+  function automatic int saturate(int value);
+    if (value < 0)
+      return 0;
+    if (value > 65535)
+      return 65535;
+    return value;
+  endfunction
+
+  // clocks
+  initial begin : main_clock
+    real half;
+    period_ns = 8.316;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    half = period_ns / 2.0;
+    clk_main = 1'b0;
+    forever #(half) clk_main = ~clk_main;
+  end
+
+  // clk_ctl edges fall on odd picoseconds and clk_main edges on even ones, so the two never coincide
+  initial begin : control_clock
+    clk_ctl = 1'b0;
+    #3.701;
+    forever #12.5 clk_ctl = ~clk_ctl;
+  end
+
+  // record generation
+  function automatic logic [11:0] make_slot(bit present);
+    logic [11:0] slot;
+    slot[3:0] = 4'(random_word());
+    if (present)
+      slot[11:4] = 8'(random_range(0, 254));
+    else
+      slot[11:4] = 8'hFF;
+    return slot;
+  endfunction
+
+  function automatic void generate_record(int crossing);
+    int h;
+    int stubs;
+    int stub_chance;
+    int cluster_chance;
+    bit present;
+    logic [47:0] value;
+    h = crossing % HISTORY;
+    stubs = 0;
+    stub_chance = stub_percent;
+    cluster_chance = cluster_percent;
+    if (block_length > 0 && (crossing / block_length) % 2 == 1)
+      stub_chance = 0;
+    for (int chip = 0; chip < 8; chip++) begin
+      if (data_mode == DATA_VECTORS) begin
+        if (crossing < vector_crossings)
+          record[h][chip] = vector_in[crossing][48*chip +: 48];
+        else
+          record[h][chip] = '1;
+      end else begin
+        for (int slot = 0; slot < 4; slot++) begin
+          if (slot < 2) begin
+            present = random_range(0, 99) < stub_chance && (stub_cap < 0 || stubs < stub_cap);
+            if (present)
+              stubs++;
+          end else begin
+            present = random_range(0, 99) < cluster_chance;
+          end
+          value[47 - 12*slot -: 12] = make_slot(present);
+        end
+        record[h][chip] = value;
+      end
+    end
+  endfunction
+
+  // latency store
+  function automatic void apply_writes(int edge_limit);
+    int x;
+    int hx;
+    int address;
+    while (pending_writes.size() > 0) begin
+      x = pending_writes[0];
+      hx = x % HISTORY;
+      if (cross_cycle[hx] + 5 >= edge_limit)
+        break;
+      void'(pending_writes.pop_front());
+      address = cross_count[hx] % 512;
+      store_lap[address] = cross_count[hx] / 512;
+      for (int chip = 0; chip < 8; chip++)
+        store_record[address][chip] = record[hx][chip];
+    end
+  endfunction
+
+  // stub window
+  function automatic void close_window(int h);
+    logic [287:0] bits;
+    int f;
+    int words;
+    f = frame_next % FRAMES;
+    frame_next++;
+    bits = '0;
+    for (int i = 0; i < window_count; i++)
+      bits[287 - 18*i -: 18] = window_entry[i];
+    words = (18 * window_count + 15) / 16;
+    frame_word[f][0] = {5'(window_count), window_truncated, 1'b0, 9'(window_number)};
+    for (int k = 0; k < words; k++)
+      frame_word[f][1 + k] = bits[287 - 16*k -: 16];
+    frame_stub_words[f] = words;
+    frame_header_cycle[f] = cross_cycle[h] + 8;
+    frame_last_input[f] = cross_cycle[h] + 2;
+    expected_frames.push_back(f);
+  endfunction
+
+  function automatic void window_step(int h);
+    logic [11:0] slot;
+    if (window_offset == 0) begin
+      window_count = 0;
+      window_truncated = 1'b0;
+      window_number = crossing_number;
+    end
+    for (int chip = 0; chip < 8; chip++) begin
+      for (int stub = 0; stub < 2; stub++) begin
+        slot = (stub == 0) ? record[h][chip][47:36] : record[h][chip][35:24];
+        if (slot[11:4] != 8'hFF) begin
+          if (window_count < 16) begin
+            window_entry[window_count] = {3'(window_offset), 3'(chip), slot};
+            window_count++;
+          end else begin
+            counter_total[chip]++;
+            window_truncated = 1'b1;
+          end
+        end
+      end
+    end
+    if (window_offset == 7)
+      close_window(h);
+  endfunction
+
+  // readout engine
+  function automatic int new_packet(int crossing);
+    int p;
+    p = packet_next % PACKETS;
+    packet_next++;
+    packet_cross[p] = crossing;
+    packet_count[p] = write_count;
+    packet_number[p] = crossing_number;
+    packet_latency[p] = latency_reg;
+    packet_stored[p] = -1;
+    return p;
+  endfunction
+
+  function automatic void build_packet(int p, int address);
+    logic [383:0] bits;
+    logic [31:0] map;
+    logic [11:0] value;
+    int slots;
+    int words;
+    int chip;
+    bits = '0;
+    map = '0;
+    slots = 0;
+    for (int slot = 0; slot < 32; slot++) begin
+      chip = slot / 4;
+      value = store_record[address][chip][47 - 12*(slot % 4) -: 12];
+      if (value[11:4] != 8'hFF) begin
+        map[slot] = 1'b1;
+        bits[383 - 12*slots -: 12] = value;
+        slots++;
+      end
+    end
+    words = (12 * slots + 15) / 16;
+    packet_word[p][1] = map[31:16];
+    packet_word[p][2] = map[15:0];
+    for (int k = 0; k < words; k++)
+      packet_word[p][3 + k] = bits[383 - 16*k -: 16];
+    packet_length[p] = 3 + words;
+  endfunction
+
+  function automatic void engine_start(int p, int t);
+    int h;
+    int target;
+    int address;
+    int lap;
+    h = t % HISTORY;
+    last_start = t;
+    if (t - packet_cross[p] > longest_wait)
+      longest_wait = t - packet_cross[p];
+    packet_start[p] = cross_cycle[h];
+    packet_word[p][0] = {4'b1000, 12'(packet_number[p])};
+    packet_length[p] = 1;
+    if (packet_count[p] < packet_latency[p]) begin
+      packet_word[p][0][13] = 1'b1;
+      counter_total[CNT_NODATA]++;
+    end else begin
+      target = (packet_count[p] - packet_latency[p]) & 32'h1FFFF;
+      address = target % 512;
+      lap = target / 512;
+      apply_writes(cross_cycle[h] + 3);
+      if (store_lap[address] < 0)
+        fail($sformatf("stimulus: the accept of crossing %0d reads a store entry never written", packet_cross[p]));
+      if (store_lap[address] != lap) begin
+        packet_word[p][0][13] = 1'b1;
+        counter_total[CNT_TAG]++;
+      end else begin
+        build_packet(p, address);
+      end
+    end
+    expected_packets.push_back(p);
+  endfunction
+
+  function automatic void model_crossing(int t, bit [3:0] command);
+    int h;
+    bit parity_good;
+    bit accept;
+    bit resync;
+    int p;
+    h = t % HISTORY;
+    cross_live[h] = main_live;
+    if (!main_live)
+      return;
+    if (epoch_first) begin
+      write_count = 0;
+      crossing_number = 0;
+      window_offset = 0;
+      epoch_first = 1'b0;
+    end else begin
+      write_count = (write_count + 1) & 32'h1FFFF;
+      crossing_number = (crossing_number + 1) % 4096;
+      window_offset = (window_offset + 1) % 8;
+    end
+
+    parity_good = command[3] == ^command[2:0];
+    accept = 1'b0;
+    resync = 1'b0;
+    if (!parity_good) begin
+      counter_total[CNT_PARITY]++;
+    end else begin
+      if (command[1])
+        crossing_number = 0;
+      if (command[2]) begin
+        window_offset = 0;
+        resync = 1'b1;
+      end
+      accept = command[0];
+    end
+    cross_count[h] = write_count;
+    cross_number[h] = crossing_number;
+    pending_writes.push_back(t);
+    window_step(h);
+
+    if (resync) begin
+      queue_accepts.delete();
+      last_start = NEVER;
+      cut_cycle.push_back(cross_cycle[h] + 3);
+      cut_cross.push_back(t);
+    end
+
+    // queue release, then the new accept
+    if (queue_accepts.size() > 0 && t - last_start >= 3) begin
+      p = queue_accepts.pop_front();
+      engine_start(p, t);
+    end
+    if (accept) begin
+      counter_total[CNT_ACCEPTS]++;
+      accepts_seen++;
+      if (accepts_seen == 1) begin
+        accept_first_time = $realtime;
+        accept_first_xt = t;
+      end
+      accept_last_time = $realtime;
+      if (queue_accepts.size() == 0 && t - last_start >= 3) begin
+        p = new_packet(t);
+        engine_start(p, t);
+      end else if (queue_accepts.size() >= 4) begin
+        counter_total[CNT_DROPS]++;
+      end else begin
+        p = new_packet(t);
+        queue_accepts.push_back(p);
+      end
+    end
+  endfunction
+
+  function automatic void model_main_reset();
+    main_live = 1'b0;
+    apply_writes(cycle);
+    pending_writes.delete();
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_total[i] = 0;
+      counter_base_low[i] = 0;
+      counter_base_high[i] = 0;
+    end
+    latency_reg = 500;
+    fe_delay_reg = 0;
+    for (int port = 0; port < 8; port++) begin
+      delay_now[port] = 0;
+      delay_next[port] = 0;
+    end
+    delay_switch_request = 1'b0;
+    queue_accepts.delete();
+    last_start = NEVER;
+    expected_frames.delete();
+    expected_packets.delete();
+    cut_cycle.delete();
+    cut_cross.delete();
+    active_frame = -1;
+    current_packet = -1;
+    hunting = 1'b0;
+    structure_remaining = 0;
+    structure_map_left = 0;
+    stored_words = 0;
+    sent_words = 0;
+    last_cut = cycle;
+  endfunction
+
+  // main-domain pins, one call per clk_main cycle
+  function automatic void new_crossing();
+    int h;
+    bit [3:0] command;
+    h = xt % HISTORY;
+    command = 4'b0000;
+    apply_writes(cycle);
+    while (generated_up_to < xt + 3) begin
+      generated_up_to++;
+      generate_record(generated_up_to);
+    end
+    cross_cycle[h] = cycle;
+    cross_no_strobe[h] = plan_no_strobe.exists(xt);
+    if (cross_no_strobe[h])
+      plan_no_strobe.delete(xt);
+    if (data_mode == DATA_VECTORS) begin
+      if (xt < vector_crossings)
+        command = vector_in[xt][387:384];
+    end else if (plan_command.exists(xt)) begin
+      command = plan_command[xt];
+      plan_command.delete(xt);
+    end else if (auto_accept && xt >= auto_next) begin
+      command = 4'b1001;
+      auto_next = xt + random_range(auto_gap_low, auto_gap_high);
+    end
+    cross_command[h] = command;
+    model_crossing(xt, command);
+    for (int i = 0; i < COUNTERS; i++)
+      counter_snapshot[h][i] = counter_total[i];
+  endfunction
+
+  function automatic void drive_crossing();
+    bit release_now;
+    int h;
+    release_now = 1'b0;
+    phase = (phase == 2) ? 0 : phase + 1;
+    if (phase == 0) begin
+      // Release in a strobe cycle, so the next strobe opens crossing 0 however many edges the synchronizer takes.
+      if (main_release_request && rst_main_n === 1'b0) begin
+        rst_main_n = 1'b1;
+        main_release_request = 1'b0;
+        main_release_cycle = cycle;
+        release_now = 1'b1;
+      end
+      if (delay_switch_request) begin
+        for (int port = 0; port < 8; port++)
+          delay_now[port] = delay_next[port];
+        delay_switch_request = 1'b0;
+      end
+      xt = xt + 1;
+      new_crossing();
+      if (release_now) begin
+        main_live = 1'b1;
+        epoch_first = 1'b1;
+      end
+    end
+    h = xt % HISTORY;
+    for (int port = 0; port < 8; port++)
+      fe_data[port] = record[(xt + delay_now[port]) % HISTORY][port][47 - 16*phase -: 16];
+    fc_strobe = phase == 0 && !cross_no_strobe[h];
+    fc_cmd = (phase == 0) ? cross_command[h] : 4'(random_word());
+  endfunction
+
+  // uplink parser
+  function automatic bit header_matches(logic [15:0] word, int p);
+    if (word === packet_word[p][0])
+      return 1'b1;
+    return word[14] === 1'b1 && (word & 16'hBFFF) === packet_word[p][0];
+  endfunction
+
+  function automatic void occupancy_check(int p, bit overflow);
+    int decision;
+    int occupancy;
+    int size;
+    decision = packet_start[p] + 1;
+    if (decision < last_cut)
+      decision = last_cut;
+    if (cycle - decision >= SENT_LOG)
+      return;
+    size = packet_length[p];
+    occupancy = stored_words - sent_log[decision % SENT_LOG];
+    if (overflow && occupancy <= 2040 - size)
+      fail($sformatf("overflow header for crossing %0d with %0d words held and %0d to store", packet_cross[p], occupancy, size));
+    if (!overflow && occupancy > 2040 - size + 32)
+      fail($sformatf("packet of crossing %0d stored with %0d words held, past the reserve", packet_cross[p], occupancy));
+  endfunction
+
+  function automatic void begin_packet(int p, logic [15:0] word);
+    bit overflow;
+    overflow = word !== packet_word[p][0];
+    occupancy_check(p, overflow);
+    sent_words++;
+    if (overflow) begin
+      counter_total[CNT_OVERFLOWS]++;
+      overflow_headers++;
+      packets_lost++;
+      packet_position[p] = stored_words;
+      packet_stored[p] = 1;
+      stored_words += 1;
+      if (!overflow_allowed)
+        fail($sformatf("overflow header %h for the accept of crossing %0d", word, packet_cross[p]));
+      return;
+    end
+    packet_position[p] = stored_words;
+    packet_stored[p] = packet_length[p];
+    stored_words += packet_length[p];
+    if (packet_length[p] == 1) begin
+      packets_intact++;
+    end else begin
+      current_packet = p;
+      current_word = 1;
+    end
+  endfunction
+
+  function automatic void structure_word(logic [15:0] word);
+    if (structure_remaining == 0 && structure_map_left == 0) begin
+      if (word === 16'h0000)
+        return;
+      seen_readout_words.push_back(word);
+      if (word[14] !== 1'b1 && word[13] !== 1'b1)
+        structure_map_left = 2;
+      structure_slots = 0;
+      return;
+    end
+    seen_readout_words.push_back(word);
+    if (structure_map_left > 0) begin
+      structure_slots += $countones(word);
+      structure_map_left--;
+      if (structure_map_left == 0)
+        structure_remaining = (12 * structure_slots + 15) / 16;
+      return;
+    end
+    structure_remaining--;
+  endfunction
+
+  function automatic void readout_word(logic [15:0] word);
+    int p;
+    int found;
+    int depth;
+    int committed;
+    structure_word(word);
+    if (current_packet >= 0) begin
+      p = current_packet;
+      if (word !== packet_word[p][current_word]) begin
+        fail($sformatf("packet of crossing %0d word %0d is %h, expected %h", packet_cross[p], current_word, word, packet_word[p][current_word]));
+        packets_lost++;
+        current_packet = -1;
+        hunting = 1'b1;
+        return;
+      end
+      sent_words++;
+      current_word++;
+      if (current_word == packet_length[p]) begin
+        packets_intact++;
+        current_packet = -1;
+      end
+      return;
+    end
+    if (word === 16'h0000) begin
+      if (expected_packets.size() > 0) begin
+        p = expected_packets[0];
+        committed = packet_start[p] + 7 + (stored_words % 8 + packet_length[p] + 7) / 8;
+        if (cycle > committed + 12)
+          fail($sformatf("idle readout word while the packet of crossing %0d, committed by cycle %0d, waits", packet_cross[p], committed));
+      end
+      return;
+    end
+    found = -1;
+    depth = hunting ? 8 : 1;
+    for (int j = 0; j < expected_packets.size() && j < depth; j++) begin
+      if (header_matches(word, expected_packets[j])) begin
+        found = j;
+        break;
+      end
+    end
+    if (found < 0) begin
+      if (!hunting) begin
+        if (expected_packets.size() == 0)
+          fail($sformatf("readout word %h with no packet outstanding", word));
+        else
+          fail($sformatf("readout word %h, expected the header %h of crossing %0d", word, packet_word[expected_packets[0]][0], packet_cross[expected_packets[0]]));
+      end
+      hunting = 1'b1;
+      return;
+    end
+    for (int j = 0; j < found; j++) begin
+      packets_lost++;
+      void'(expected_packets.pop_front());
+    end
+    hunting = 1'b0;
+    p = expected_packets.pop_front();
+    begin_packet(p, word);
+  endfunction
+
+  function automatic void apply_cut(int resync_cross, int at_cycle);
+    int keep [$];
+    while (expected_frames.size() > 0 && frame_header_cycle[expected_frames[expected_frames.size() - 1]] >= at_cycle)
+      void'(expected_frames.pop_back());
+    foreach (expected_packets[j])
+      if (packet_cross[expected_packets[j]] >= resync_cross)
+        keep.push_back(expected_packets[j]);
+    expected_packets = keep;
+    active_frame = -1;
+    if (current_packet >= 0)
+      packets_cut++;
+    current_packet = -1;
+    hunting = 1'b0;
+    structure_remaining = 0;
+    structure_map_left = 0;
+    stored_words = 0;
+    sent_words = 0;
+    last_cut = at_cycle;
+  endfunction
+
+  function automatic void uplink_step();
+    logic [15:0] word;
+    logic frame;
+    int f;
+    word = up_data;
+    frame = up_frame;
+    if (trace_uplink)
+      $display("uplink cycle %0d frame %b word %h", cycle, frame, word);
+    if (rst_main_n !== 1'b1) begin
+      if (word !== 16'h0000 || frame !== 1'b0)
+        fail($sformatf("uplink sends %h with up_frame %b during a main reset", word, frame));
+      return;
+    end
+    while (cut_cycle.size() > 0 && cut_cycle[0] <= cycle) begin
+      apply_cut(cut_cross[0], cut_cycle[0]);
+      void'(cut_cycle.pop_front());
+      void'(cut_cross.pop_front());
+    end
+    while (expected_frames.size() > 0 && frame_header_cycle[expected_frames[0]] + 3 < cycle) begin
+      fail($sformatf("no frame header at cycle %0d (expected %h)", frame_header_cycle[expected_frames[0]], frame_word[expected_frames[0]][0]));
+      void'(expected_frames.pop_front());
+    end
+
+    // frame header
+    if (frame === 1'b1) begin
+      if (expected_frames.size() > 0 && frame_header_cycle[expected_frames[0]] <= cycle + 3) begin
+        f = expected_frames.pop_front();
+        if (cycle - frame_last_input[f] > header_latency_max)
+          header_latency_max = cycle - frame_last_input[f];
+        if (cycle != frame_header_cycle[f])
+          fail($sformatf("frame header %0d cycles after the last input word, expected 6", cycle - frame_last_input[f]));
+        if (word !== frame_word[f][0])
+          fail($sformatf("frame header %h, expected %h", word, frame_word[f][0]));
+        active_frame = f;
+        frame_position = 0;
+        seen_frame_words.push_back(word);
+        seen_stub_words = (18 * int'(word[15:11]) + 15) / 16;
+      end else begin
+        fail($sformatf("unexpected frame header %h", word));
+        active_frame = -1;
+      end
+      return;
+    end
+    if (frame !== 1'b0) begin
+      fail("up_frame is unknown");
+      return;
+    end
+
+    // stub words, readout words and idle outside frames
+    if (active_frame >= 0) begin
+      frame_position++;
+      if (frame_position >= 24)
+        active_frame = -1;
+    end
+    if (active_frame < 0) begin
+      if (word !== 16'h0000)
+        fail($sformatf("uplink word %h outside a frame", word));
+      return;
+    end
+    if (frame_position <= seen_stub_words)
+      seen_frame_words.push_back(word);
+    if (frame_position <= frame_stub_words[active_frame]) begin
+      if (word !== frame_word[active_frame][frame_position])
+        fail($sformatf("stub word %0d of frame %h is %h, expected %h", frame_position, frame_word[active_frame][0], word, frame_word[active_frame][frame_position]));
+      return;
+    end
+    readout_word(word);
+  endfunction
+
+  always @(negedge clk_main) begin
+    cycle = cycle + 1;
+    if (checks_on)
+      uplink_step();
+    sent_log[cycle % SENT_LOG] = sent_words;
+    if (main_reset_request && rst_main_n === 1'b1) begin
+      rst_main_n = 1'b0;
+      main_reset_request = 1'b0;
+      main_reset_time = $realtime;
+      model_main_reset();
+    end
+    if (strobe_run) begin
+      drive_crossing();
+    end else begin
+      if (main_release_request && rst_main_n === 1'b0) begin
+        rst_main_n = 1'b1;
+        main_release_request = 1'b0;
+        main_release_cycle = cycle;
+        main_live = 1'b1;
+        epoch_first = 1'b1;
+      end
+      fc_strobe = 1'b0;
+      fc_cmd = 4'(random_word());
+      for (int port = 0; port < 8; port++)
+        fe_data[port] = 16'(random_word());
+    end
+    if (cycle > watchdog_cycles) begin
+      fail("watchdog expired");
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // One process runs every control handshake and judges its result, which keeps the build small.
+  int ctl_job_posted = 0;
+  int ctl_job_done = 0;
+  int ctl_job_kind;
+  bit ctl_job_write;
+  logic [7:0] ctl_job_address;
+  logic [15:0] ctl_job_data;
+  logic [15:0] ctl_job_value;
+  logic [15:0] ctl_job_expected;
+  int ctl_job_pulse;
+  int transfers_timed = 0;
+  int longest_wait = 0;
+  realtime ctl_ack_fall_time = 0;
+
+  initial begin : control_agent
+    int count;
+    int pulse;
+    bit quiet;
+    bit timed;
+    forever begin
+      wait (ctl_job_posted != ctl_job_done);
+      if (ctl_request_delay < 0)
+        repeat (random_range(0, 8))
+          @(negedge clk_ctl);
+      @(negedge clk_ctl);
+      ctl_we = ctl_job_write;
+      ctl_addr = ctl_job_address;
+      ctl_wdata = ctl_job_data;
+      if (ctl_request_delay < 0 ? random_range(0, 1) == 1 : ctl_request_delay > 0)
+        @(negedge clk_ctl);
+      quiet = $realtime - ctl_ack_fall_time > 6 * 25.0 && $realtime - control_reset_seen > 10 * 25.0;
+      ctl_req = 1'b1;
+      ctl_req_cycle = cycle;
+
+      // wait for the ack, or drop the request early when asked to
+      pulse = ctl_job_pulse;
+      count = 0;
+      do begin
+        @(negedge clk_ctl);
+        count++;
+        if (pulse > 0 && count == pulse)
+          ctl_req = 1'b0;
+      end while (ctl_ack !== 1'b1 && count < 400);
+      if (count >= 400)
+        fail($sformatf("no ctl_ack for address %h", ctl_job_address));
+      // count is the clk_ctl edge of the ack, the edge that samples ctl_req being the first
+      timed = quiet && $realtime - control_reset_seen > 10 * 25.0 && count < 400;
+      if (timed)
+        transfers_timed++;
+      if (timed && count != 5)
+        fail($sformatf("ctl_ack rose at clk_ctl edge %0d from the one that samples ctl_req, expected 5", count));
+      ctl_job_value = ctl_rdata;
+      ctl_ack_cycle = cycle;
+      ctl_ack_time = $realtime;
+      if (ctl_job_write) begin
+        if (ctl_job_value !== 16'h0000)
+          fail($sformatf("ctl_rdata %h with the ack of a write", ctl_job_value));
+        register_written(ctl_job_address, ctl_job_data);
+      end
+
+      // release
+      if (pulse == 0)
+        repeat (ctl_hold < 0 ? random_range(0, 2) : ctl_hold)
+          @(negedge clk_ctl);
+      ctl_req = 1'b0;
+      ctl_we = 1'(random_word());
+      ctl_addr = 8'(random_word());
+      ctl_wdata = 16'(random_word());
+      count = 0;
+      do begin
+        @(negedge clk_ctl);
+        count++;
+      end while (ctl_ack !== 1'b0 && count < 400);
+      if (count >= 400)
+        fail("ctl_ack stays high after ctl_req fell");
+      if (pulse > 0 && count != 1)
+        fail($sformatf("ctl_ack high for %0d cycles after a request that fell early", count));
+      ctl_ack_fall_time = $realtime;
+      judge_job();
+      ctl_job_done++;
+    end
+  end
+
+  task automatic post_job(int kind, bit write, logic [7:0] address, logic [15:0] data, logic [15:0] expected);
+    ctl_job_pulse = 0;
+    ctl_job_kind = kind;
+    ctl_job_write = write;
+    ctl_job_address = address;
+    ctl_job_data = data;
+    ctl_job_expected = expected;
+    ctl_job_posted++;
+    wait (ctl_job_done == ctl_job_posted);
+  endtask
+
+  task automatic ctl_read(input logic [7:0] address, output logic [15:0] value);
+    post_job(JOB_TRANSFER, 1'b0, address, 16'h0000, 16'h0000);
+    value = ctl_job_value;
+  endtask
+
+  task automatic ctl_write(input logic [7:0] address, input logic [15:0] data);
+    post_job(JOB_TRANSFER, 1'b1, address, data, 16'h0000);
+  endtask
+
+  function automatic int total_at(int index, int at_cycle);
+    int h;
+    for (int x = xt; x >= 0 && x > xt - 200; x--) begin
+      h = x % HISTORY;
+      if (cross_cycle[h] <= at_cycle)
+        return counter_snapshot[h][index];
+    end
+    return 0;
+  endfunction
+
+  function automatic void register_written(logic [7:0] address, logic [15:0] data);
+    int index;
+    if (address == REG_LATENCY)
+      latency_reg = int'(data[8:0]);
+    if (address == REG_FE_DELAY)
+      fe_delay_reg = int'(data);
+    if (int'(address) >= int'(REG_COUNTERS) && int'(address) < int'(REG_COUNTERS) + COUNTERS) begin
+      index = int'(address) - int'(REG_COUNTERS);
+      counter_base_low[index] = total_at(index, ctl_req_cycle - 6);
+      counter_base_high[index] = total_at(index, ctl_ack_cycle);
+    end
+  endfunction
+
+  always @(negedge clk_ctl) begin
+    #1;
+    if (checks_on) begin
+      if ((rst_ctl_n !== 1'b1 || rst_main_n !== 1'b1) && ctl_ack !== 1'b0)
+        fail("ctl_ack is not low during a reset");
+      if (ctl_ack !== 1'b0 && ctl_ack !== 1'b1)
+        fail("ctl_ack is unknown");
+      if (ctl_ack === 1'b0 && ctl_rdata !== 16'h0000)
+        fail($sformatf("ctl_rdata %h while ctl_ack is low", ctl_rdata));
+      if (ctl_ack === 1'b1 && !monitor_ack && !monitor_pending)
+        fail("ctl_ack rose without a request");
+      if (ctl_ack === 1'b0 && monitor_ack && monitor_request && !monitor_reset && rst_ctl_n === 1'b1 && rst_main_n === 1'b1)
+        fail("ctl_ack fell while ctl_req was high");
+    end
+    monitor_request = ctl_req === 1'b1;
+    monitor_ack = ctl_ack === 1'b1;
+    monitor_reset = rst_ctl_n !== 1'b1 || rst_main_n !== 1'b1;
+    if (monitor_ack || monitor_reset)
+      monitor_pending = 1'b0;
+    if (monitor_request && !monitor_ack)
+      monitor_pending = 1'b1;
+    if (monitor_reset)
+      control_reset_seen = $realtime;
+  end
+
+  // register checks
+  function automatic bit crossing_in_window(int value, int from_cycle, int to_cycle);
+    int h;
+    bit any;
+    any = 1'b0;
+    for (int x = xt; x >= 0 && x > xt - 400; x--) begin
+      h = x % HISTORY;
+      if (cross_cycle[h] > to_cycle)
+        continue;
+      if (cross_cycle[h] < main_release_cycle)
+        break;
+      if (cross_live[h])
+        any = 1'b1;
+      if (cross_live[h] && cross_number[h] == value)
+        return 1'b1;
+      if (cross_cycle[h] < from_cycle)
+        break;
+    end
+    return !any && value == 0;
+  endfunction
+
+  function automatic void judge_counter(int index, logic [15:0] value);
+    int low;
+    int high;
+    low = saturate(total_at(index, ctl_req_cycle - 6) - counter_base_high[index]);
+    high = saturate(total_at(index, ctl_ack_cycle) - counter_base_low[index]);
+    if (int'(value) < low || int'(value) > high || $isunknown(value)) begin
+      if (low == high)
+        fail($sformatf("counter %h reads %0d, expected %0d", int'(REG_COUNTERS) + index, value, low));
+      else
+        fail($sformatf("counter %h reads %0d, expected %0d to %0d", int'(REG_COUNTERS) + index, value, low, high));
+    end
+  endfunction
+
+  function automatic void judge_job();
+    logic [15:0] value;
+    value = ctl_job_value;
+    case (ctl_job_kind)
+      JOB_EXPECT:
+        if (value !== ctl_job_expected)
+          fail($sformatf("register %h reads %h, expected %h", ctl_job_address, value, ctl_job_expected));
+      JOB_COUNTER:
+        judge_counter(int'(ctl_job_address) - int'(REG_COUNTERS), value);
+      JOB_CROSSING:
+        if ($isunknown(value) || value[15:12] != 0 || !crossing_in_window(int'(value), ctl_req_cycle - 6, ctl_ack_cycle))
+          fail($sformatf("CROSSING reads %h, no crossing of that number during the read", value));
+      default: ;
+    endcase
+  endfunction
+
+  task automatic pulse_job(int pulse, bit write, logic [7:0] address, logic [15:0] data, logic [15:0] expected);
+    ctl_job_kind = JOB_EXPECT;
+    ctl_job_write = write;
+    ctl_job_address = address;
+    ctl_job_data = data;
+    ctl_job_expected = expected;
+    ctl_job_pulse = pulse;
+    ctl_job_posted++;
+    wait (ctl_job_done == ctl_job_posted);
+  endtask
+
+  task automatic check_counter(int index);
+    post_job(JOB_COUNTER, 1'b0, REG_COUNTERS + 8'(index), 16'h0000, 16'h0000);
+  endtask
+
+  task automatic check_counters();
+    for (int index = 0; index < COUNTERS; index++)
+      check_counter(index);
+  endtask
+
+  task automatic clear_counter(int index);
+    ctl_write(REG_COUNTERS + 8'(index), 16'(random_word()));
+  endtask
+
+  task automatic check_read(logic [7:0] address, logic [15:0] expected);
+    post_job(JOB_EXPECT, 1'b0, address, 16'h0000, expected);
+  endtask
+
+  task automatic check_crossing_register();
+    post_job(JOB_CROSSING, 1'b0, REG_CROSSING, 16'h0000, 16'h0000);
+  endtask
+
+  function automatic int register_job(int address);
+    if (address >= int'(REG_COUNTERS) && address < int'(REG_COUNTERS) + COUNTERS)
+      return JOB_COUNTER;
+    if (address == int'(REG_CROSSING))
+      return JOB_CROSSING;
+    return JOB_EXPECT;
+  endfunction
+
+  function automatic logic [15:0] register_value(int address);
+    if (address == int'(REG_VERSION))
+      return 16'h0100;
+    if (address == int'(REG_LATENCY))
+      return 16'(latency_reg);
+    if (address == int'(REG_FE_DELAY))
+      return 16'(fe_delay_reg);
+    return 16'h0000;
+  endfunction
+
+  task automatic check_register(int address);
+    post_job(register_job(address), 1'b0, 8'(address), 16'h0000, register_value(address));
+  endtask
+
+  // test helpers
+  task automatic wait_crossings(int count);
+    int target;
+    target = xt + count;
+    wait (xt >= target);
+  endtask
+
+  task automatic wait_until_crossing(int target);
+    wait (xt >= target);
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk_main);
+  endtask
+
+  function automatic bit [3:0] command_bits(bit accept, bit crossing_reset, bit resync);
+    return {accept ^ crossing_reset ^ resync, resync, crossing_reset, accept};
+  endfunction
+
+  function automatic void plan(int at, bit accept, bit crossing_reset, bit resync);
+    plan_command[at] = command_bits(accept, crossing_reset, resync);
+  endfunction
+
+  function automatic void plan_accepts(int crossings [$]);
+    foreach (crossings[i])
+      plan_command[crossings[i]] = 4'b1001;
+  endfunction
+
+  function automatic void plan_spaced(int first, int count, int spacing);
+    int crossings [$];
+    for (int i = 0; i < count; i++)
+      crossings.push_back(first + i * spacing);
+    plan_accepts(crossings);
+  endfunction
+
+  task automatic start_strobes();
+    phase = 2;
+    strobe_run = 1'b1;
+    wait (xt >= 0);
+  endtask
+
+  task automatic set_data(int stubs, int clusters, int cap);
+    stub_percent = stubs;
+    cluster_percent = clusters;
+    stub_cap = cap;
+  endtask
+
+  task automatic start_accepts(int first, int low, int high);
+    auto_gap_low = low;
+    auto_gap_high = high;
+    auto_next = first;
+    auto_accept = 1'b1;
+  endtask
+
+  task automatic pause_accepts();
+    auto_accept = 1'b0;
+    wait_crossings(2);
+  endtask
+
+  task automatic write_latency(int value);
+    bit was_on;
+    was_on = auto_accept;
+    pause_accepts();
+    ctl_write(REG_LATENCY, 16'(value));
+    wait_crossings(1);
+    if (was_on)
+      start_accepts(xt + 3, auto_gap_low, auto_gap_high);
+  endtask
+
+  task automatic main_reset(int hold_cycles);
+    main_reset_request = 1'b1;
+    wait (rst_main_n === 1'b0);
+    wait_cycles(hold_cycles);
+    main_release_request = 1'b1;
+    wait (main_release_request == 1'b0);
+  endtask
+
+  task automatic drain(int limit);
+    int start;
+    start = cycle;
+    auto_accept = 1'b0;
+    while ((queue_accepts.size() > 0 || expected_packets.size() > 0 || current_packet >= 0) && cycle - start < limit)
+      @(negedge clk_main);
+    if (queue_accepts.size() > 0 || expected_packets.size() > 0 || current_packet >= 0) begin
+      fail($sformatf("%0d packets still missing after %0d cycles", queue_accepts.size() + expected_packets.size() + (current_packet >= 0), limit));
+      packets_lost += queue_accepts.size() + expected_packets.size() + (current_packet >= 0 ? 1 : 0);
+      queue_accepts.delete();
+      expected_packets.delete();
+      current_packet = -1;
+    end
+    wait_cycles(30);
+  endtask
+
+  task automatic quiesce(int limit);
+    set_data(0, 0, -1);
+    block_length = 0;
+    drain(limit);
+    wait_crossings(10);
+  endtask
+
+  task automatic power_up();
+    rst_main_n = 1'b0;
+    rst_ctl_n = 1'b0;
+    fc_strobe = 1'b0;
+    fc_cmd = 4'b0000;
+    for (int port = 0; port < 8; port++)
+      fe_data[port] = 16'hFFFF;
+    ctl_req = 1'b0;
+    ctl_we = 1'b0;
+    ctl_addr = 8'h00;
+    ctl_wdata = 16'h0000;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = 8'h00;
+    wait_cycles(6);
+    checks_on = 1'b1;
+    wait_cycles(4);
+    @(negedge clk_ctl);
+    #2;
+    rst_ctl_n = 1'b1;
+    main_release_request = 1'b1;
+    wait (main_release_request == 1'b0);
+    wait_cycles(4);
+  endtask
+
+  // workload
+  task automatic test_workload();
+    int count;
+    int gaps [];
+    bit in_burst [];
+    int bursts;
+    int total;
+    int target;
+    int crossing;
+    int index;
+    int first;
+    int difference;
+    int mean;
+    int burst_gaps;
+    real span_ns;
+    real khz;
+    int lost;
+    count = 760;
+    void'($value$plusargs("accepts=%d", count));
+    if (count < 20)
+      count = 20;
+    watchdog_cycles = count * 52 * 3 * 2 + 20000;
+    set_data(100, 100, -1);
+    start_strobes();
+
+    // gaps of at least three crossings averaging 52, with bursts of eight at spacing 3
+    gaps = new[count - 1];
+    in_burst = new[count - 1];
+    bursts = count / 40;
+    if (bursts < 1)
+      bursts = 1;
+    for (int i = 0; i < count - 1; i++)
+      in_burst[i] = 1'b0;
+    for (int b = 0; b < bursts; b++) begin
+      index = b * ((count - 1) / bursts) + random_range(0, (count - 1) / bursts - 8);
+      for (int i = 0; i < 7; i++)
+        in_burst[index + i] = 1'b1;
+    end
+    target = (count - 1) * 52;
+    burst_gaps = 0;
+    for (int i = 0; i < count - 1; i++)
+      if (in_burst[i])
+        burst_gaps++;
+    mean = (target - 3 * burst_gaps) / (count - 1 - burst_gaps);
+    total = 0;
+    for (int i = 0; i < count - 1; i++) begin
+      gaps[i] = in_burst[i] ? 3 : random_range(3, 2 * mean - 3);
+      total += gaps[i];
+    end
+    difference = target - total;
+    while (difference != 0) begin
+      index = random_range(0, count - 2);
+      if (in_burst[index])
+        continue;
+      if (difference > 0) begin
+        gaps[index]++;
+        difference--;
+      end else if (gaps[index] > 3) begin
+        gaps[index]--;
+        difference++;
+      end
+    end
+
+    // accepts from crossing 505, once every accept reads a crossing written after reset
+    first = 505;
+    crossing = first;
+    plan(crossing, 1'b1, 1'b0, 1'b0);
+    for (int i = 0; i < count - 1; i++) begin
+      crossing += gaps[i];
+      plan(crossing, 1'b1, 1'b0, 1'b0);
+    end
+    wait_until_crossing(crossing + 1);
+    $display("FIGURE workload_start_ns %0.1f", accept_first_time);
+    $display("FIGURE workload_end_ns %0.1f", accept_last_time);
+    quiesce(40000);
+    check_counters();
+    check_read(REG_DERAND_FILL, 16'h0000);
+
+    span_ns = accept_last_time - accept_first_time;
+    khz = (span_ns > 0.0) ? packets_intact / span_ns * 1.0e6 : 0.0;
+    lost = packets_lost;
+    $display("FIGURE accepts %0d", accepts_seen);
+    $display("FIGURE accept_khz %0.1f", khz);
+    $display("FIGURE lost_packets %0d", lost);
+    if (khz < 750.0)
+      fail($sformatf("accept rate %0.1f kHz is below 750", khz));
+    if (lost != 0)
+      fail($sformatf("%0d packets lost", lost));
+  endtask
+
+  // crossing reset once per orbit
+  task automatic test_orbit();
+    int orbit_start;
+    int orbits;
+    int last;
+    int at;
+    orbit_start = 620;
+    orbits = 2;
+    void'($value$plusargs("orbits=%d", orbits));
+    last = orbit_start + 3564 * (orbits - 1) + 560;
+    watchdog_cycles = last * 3 + 20000;
+    set_data(6, 60, -1);
+    for (int k = 0; k < orbits; k++)
+      plan(orbit_start + 3564 * k, k == orbits - 1, 1'b1, 1'b0);
+
+    // a few crossings without a strobe, one of them carrying an accept
+    for (int k = 0; k < 8; k++) begin
+      at = random_range(40, last - 40);
+      if (!plan_command.exists(at))
+        plan_no_strobe[at] = 1'b1;
+    end
+    plan_no_strobe[orbit_start + 40] = 1'b1;
+    plan(orbit_start + 40, 1'b1, 1'b0, 1'b0);
+
+    start_strobes();
+    start_accepts(505, 3, 40);
+    wait_until_crossing(orbit_start + 30);
+    auto_accept = 1'b0;
+    wait_until_crossing(orbit_start + 44);
+    start_accepts(orbit_start + 47, 3, 40);
+    wait_until_crossing(last);
+    quiesce(20000);
+    check_counters();
+    check_read(REG_DERAND_FILL, 16'h0000);
+  endtask
+
+  // latency at and beyond its limits
+  task automatic test_latency_limits();
+    watchdog_cycles = 30000;
+    ctl_write(REG_LATENCY, 16'd1);
+    set_data(8, 50, -1);
+    start_strobes();
+    start_accepts(2, 3, 9);
+    wait_until_crossing(120);
+    pause_accepts();
+    plan_spaced(xt + 5, 6, 1);
+    wait_crossings(30);
+    plan_spaced(xt + 5, 10, 2);
+    wait_crossings(40);
+    check_counter(CNT_TAG);
+    check_counter(CNT_NODATA);
+
+    // the upper limit, with queued accepts that wait the longest, twelve crossings
+    write_latency(500);
+    wait_until_crossing(530);
+    for (int k = 0; k < 2; k++) begin
+      plan_spaced(xt + 5, 14, 1);
+      wait_crossings(50);
+      plan_spaced(xt + 5, 10, 2);
+      wait_crossings(50);
+    end
+    start_accepts(xt + 3, 3, 9);
+    wait_crossings(60);
+    pause_accepts();
+    wait_crossings(20);
+    check_counter(CNT_TAG);
+    check_counter(CNT_NODATA);
+    check_counter(CNT_DROPS);
+
+    // outside the limits a late read finds the entry of the next lap
+    write_latency(501);
+    plan_spaced(xt + 5, 7, 1);
+    wait_crossings(40);
+    write_latency(504);
+    plan_spaced(xt + 5, 6, 1);
+    wait_crossings(40);
+    write_latency(511);
+    plan_spaced(xt + 5, 1, 1);
+    wait_crossings(10);
+    plan_spaced(xt + 5, 2, 1);
+    wait_crossings(20);
+    write_latency(0);
+    plan_spaced(xt + 5, 3, 5);
+    wait_crossings(30);
+    check_counter(CNT_TAG);
+    write_latency(3);
+    plan_spaced(xt + 5, 4, 3);
+    wait_crossings(20);
+    quiesce(5000);
+    check_counters();
+    clear_counter(CNT_TAG);
+    check_counter(CNT_TAG);
+    check_read(REG_DERAND_FILL, 16'h0000);
+  endtask
+
+  // main reset in traffic and across control transfers
+  task automatic read_across_main_reset(int delay, int previous);
+    logic [15:0] value;
+    int expected;
+    fork
+      ctl_read(REG_LATENCY, value);
+      begin
+        wait (ctl_req === 1'b1);
+        wait_cycles(delay);
+        main_reset(6);
+      end
+    join
+    expected = (ctl_ack_time < main_reset_time) ? previous : 500;
+    if (value !== 16'(expected))
+      fail($sformatf("LATENCY read across a main reset %0d cycles into the request gives %h, expected %h", delay, value, expected));
+  endtask
+
+  task automatic write_across_main_reset(int delay, int data);
+    int expected;
+    fork
+      ctl_write(REG_LATENCY, 16'(data));
+      begin
+        wait (ctl_req === 1'b1);
+        wait_cycles(delay);
+        main_reset(6);
+      end
+    join
+    expected = (ctl_ack_time < main_reset_time) ? 500 : data;
+    if (latency_reg != expected)
+      fail("bench: LATENCY model out of step");
+    check_read(REG_LATENCY, 16'(expected));
+  endtask
+
+  task automatic test_main_reset();
+    logic [15:0] value;
+    watchdog_cycles = 40000;
+    ctl_write(REG_LATENCY, 16'd20);
+    set_data(20, 60, -1);
+    start_strobes();
+    start_accepts(22, 3, 10);
+    wait_until_crossing(600);
+    check_counters();
+
+    // reset alone in traffic, then accepts in the first 500 crossings
+    wait_cycles(random_range(0, 2));
+    main_reset(7);
+    plan(xt + 1, 1'b1, 1'b0, 1'b0);
+    start_accepts(xt + 4, 3, 10);
+    wait_crossings(60);
+    check_counters();
+    wait_crossings(480);
+    check_counters();
+    pause_accepts();
+    wait_crossings(20);
+
+    // resets across a read and a write
+    // The master lowers ctl_req as soon as it sees ctl_ack, because a request still high at a reset is carried out again.
+    ctl_hold = 0;
+    for (int delay = 0; delay < 24; delay++) begin
+      ctl_write(REG_LATENCY, 16'(100 + delay));
+      read_across_main_reset(delay, 100 + delay);
+    end
+    for (int delay = 0; delay < 24; delay++) begin
+      ctl_write(REG_LATENCY, 16'(100 + delay));
+      write_across_main_reset(delay, 300 + delay);
+    end
+
+    // an access in the first cycle after the reset
+    ctl_request_delay = 0;
+    main_reset(5);
+    check_read(REG_LATENCY, 16'd500);
+    main_reset(5);
+    ctl_write(REG_LATENCY, 16'd77);
+    check_read(REG_LATENCY, 16'd77);
+    main_reset(5);
+    check_read(REG_VERSION, 16'h0100);
+    ctl_request_delay = -1;
+    ctl_hold = -1;
+    check_counters();
+
+    // accepts right after a reset
+    main_reset(4);
+    plan(xt + 1, 1'b1, 1'b0, 1'b0);
+    plan(xt + 4, 1'b1, 1'b1, 1'b0);
+    start_accepts(xt + 8, 3, 6);
+    wait_crossings(40);
+    quiesce(4000);
+    check_counters();
+    check_read(REG_DERAND_FILL, 16'h0000);
+    check_read(REG_LATENCY, 16'd500);
+  endtask
+
+  // control reset in traffic
+  task automatic read_across_control_reset(real delay_ns);
+    logic [15:0] value;
+    realtime reset_time;
+    int release_cycle;
+    int from_cycle;
+    fork
+      ctl_read(REG_CROSSING, value);
+      begin
+        wait (ctl_req === 1'b1);
+        #(delay_ns);
+        rst_ctl_n = 1'b0;
+        reset_time = $realtime;
+        repeat (3) @(negedge clk_ctl);
+        #2;
+        rst_ctl_n = 1'b1;
+        release_cycle = cycle;
+      end
+    join
+    from_cycle = (ctl_ack_time < reset_time) ? ctl_req_cycle : release_cycle;
+    if ($isunknown(value) || !crossing_in_window(int'(value), from_cycle - 6, ctl_ack_cycle))
+      fail($sformatf("CROSSING read across a control reset %0.1f ns into the request gives %h", delay_ns, value));
+  endtask
+
+  task automatic write_across_control_reset(real delay_ns, int data);
+    bit was_on;
+    was_on = auto_accept;
+    pause_accepts();
+    fork
+      ctl_write(REG_LATENCY, 16'(data));
+      begin
+        wait (ctl_req === 1'b1);
+        #(delay_ns);
+        rst_ctl_n = 1'b0;
+        repeat (2) @(negedge clk_ctl);
+        #2;
+        rst_ctl_n = 1'b1;
+      end
+    join
+    check_read(REG_LATENCY, 16'(data));
+    wait_crossings(1);
+    if (was_on)
+      start_accepts(xt + 3, auto_gap_low, auto_gap_high);
+  endtask
+
+  task automatic control_reset_alone(int hold);
+    @(negedge clk_ctl);
+    #2;
+    rst_ctl_n = 1'b0;
+    repeat (hold) @(negedge clk_ctl);
+    #2;
+    rst_ctl_n = 1'b1;
+  endtask
+
+  task automatic test_ctl_reset();
+    logic [15:0] value;
+    watchdog_cycles = 30000;
+    ctl_write(REG_LATENCY, 16'd40);
+    ctl_write(REG_FE_DELAY, 16'h0000);
+    set_data(12, 50, -1);
+    start_strobes();
+    start_accepts(45, 3, 12);
+    wait_until_crossing(80);
+    check_counters();
+
+    ctl_hold = 0;
+    for (int delay = 0; delay < 24; delay++)
+      read_across_control_reset(delay * 7.3);
+    for (int delay = 0; delay < 20; delay++)
+      write_across_control_reset(delay * 9.1, 41 + delay);
+
+    // a request held through a whole control reset
+    fork
+      begin
+        ctl_request_delay = 0;
+        check_read(REG_VERSION, 16'h0100);
+      end
+      begin
+        wait (ctl_req === 1'b1);
+        rst_ctl_n = 1'b0;
+        repeat (4) @(negedge clk_ctl);
+        #2;
+        rst_ctl_n = 1'b1;
+      end
+    join
+
+    // an access in the first cycle after the reset
+    control_reset_alone(3);
+    check_read(REG_LATENCY, 16'(latency_reg));
+    control_reset_alone(2);
+    check_crossing_register();
+    pause_accepts();
+    control_reset_alone(3);
+    ctl_write(REG_LATENCY, 16'd40);
+    start_accepts(xt + 3, 3, 12);
+    control_reset_alone(2);
+    ctl_request_delay = -1;
+    ctl_hold = -1;
+    check_counters();
+    check_read(REG_FE_DELAY, 16'h0000);
+    wait_crossings(40);
+    quiesce(5000);
+    check_counters();
+    check_read(REG_DERAND_FILL, 16'h0000);
+  endtask
+
+  // resync against packets in flight
+  task automatic test_resync();
+    int accept_at;
+    int resync_at;
+    int at;
+    watchdog_cycles = 30000;
+    ctl_write(REG_LATENCY, 16'd16);
+    set_data(10, 80, 2);
+    start_strobes();
+    wait_until_crossing(40);
+    for (int variant = 0; variant < 4; variant++) begin
+      for (int k = 0; k <= 5; k++) begin
+        accept_at = xt + 10 + random_range(0, 7);
+        resync_at = accept_at + k;
+        if (variant >= 1) begin
+          plan(accept_at - 6, 1'b1, 1'b0, 1'b0);
+          plan(accept_at - 3, 1'b1, 1'b0, 1'b0);
+        end
+        plan(accept_at, 1'b1, 1'b0, 1'b0);
+        if (variant == 2)
+          plan(accept_at + 1, 1'b1, 1'b0, 1'b0);
+        plan(resync_at, resync_at == accept_at || (variant == 2 && k == 1), 1'b0, 1'b1);
+        if (variant == 3) begin
+          plan(resync_at + 3, 1'b1, 1'b0, 1'b0);
+          plan(resync_at + 6, 1'b1, 1'b0, 1'b0);
+        end
+        wait_until_crossing(resync_at + 14);
+      end
+    end
+
+    // crossing reset at each offset of a window
+    for (int offset = 0; offset < 8; offset++) begin
+      at = xt + 8 + ((offset - window_offset - 8 + 64) % 8);
+      plan(at, offset % 2 == 1, 1'b1, 1'b0);
+      plan(at + 3, 1'b1, 1'b0, 1'b0);
+      wait_until_crossing(at + 12);
+    end
+
+    // commands that combine resync and crossing reset
+    at = xt + 11;
+    plan(at, 1'b0, 1'b1, 1'b1);
+    wait_until_crossing(at + 16);
+    at = xt + 13;
+    plan(at, 1'b1, 1'b1, 1'b1);
+    wait_until_crossing(at + 16);
+
+    // resync with bad parity is not executed
+    at = xt + 9;
+    plan_command[at] = 4'b0100;
+    plan(at + 2, 1'b1, 1'b0, 1'b0);
+    wait_until_crossing(at + 16);
+    at = xt + 7;
+    plan_command[at] = 4'b1101;
+    wait_until_crossing(at + 16);
+
+    // two resyncs inside one window
+    at = xt + 9;
+    plan(at, 1'b1, 1'b0, 1'b1);
+    plan(at + 4, 1'b0, 1'b0, 1'b1);
+    plan(at + 5, 1'b1, 1'b0, 1'b0);
+    wait_until_crossing(at + 20);
+    quiesce(5000);
+    check_counters();
+    check_read(REG_DERAND_FILL, 16'h0000);
+  endtask
+
+  // derandomizer filled at the trigger rule
+  task automatic test_overflow();
+    int count;
+    int first;
+    int low;
+    int high;
+    int committed_low;
+    int committed_high;
+    int commit;
+    int p;
+    logic [15:0] value;
+    count = 170;
+    first = 12;
+    watchdog_cycles = 40000;
+    overflow_allowed = 1'b1;
+    ctl_write(REG_LATENCY, 16'd10);
+    set_data(100, 100, -1);
+    start_strobes();
+    for (int i = 0; i < count; i++)
+      plan(first + 3 * i, 1'b1, 1'b0, 1'b0);
+    for (int k = 0; k < 8; k++) begin
+      wait_until_crossing(first + 60 * k + 30);
+      ctl_read(REG_DERAND_FILL, value);
+      fill_value.push_back(int'(value));
+      fill_from.push_back(ctl_req_cycle);
+      fill_to.push_back(ctl_ack_cycle);
+    end
+    wait_until_crossing(first + 3 * count + 1);
+    quiesce(12000);
+    check_counters();
+    check_read(REG_DERAND_FILL, 16'h0000);
+    if (overflow_headers == 0)
+      fail("the derandomizer never overflowed");
+    $display("overflow headers %0d of %0d accepts", overflow_headers, count);
+
+    // each fill read against the words committed and sent around it
+    foreach (fill_value[i]) begin
+      committed_low = 0;
+      committed_high = 0;
+      for (int id = 0; id < packet_next && id < PACKETS; id++) begin
+        p = id;
+        if (packet_stored[p] < 0)
+          continue;
+        commit = packet_start[p] + 7 + (packet_position[p] % 8 + packet_stored[p] + 7) / 8;
+        if (commit <= fill_from[i])
+          committed_low += packet_stored[p];
+        if (commit <= fill_to[i])
+          committed_high += packet_stored[p];
+      end
+      low = committed_low - sent_log[fill_to[i] % SENT_LOG] - 24;
+      high = committed_high - sent_log[fill_from[i] % SENT_LOG];
+      if (fill_value[i] < low || fill_value[i] > high)
+        fail($sformatf("DERAND_FILL read %0d, expected %0d to %0d", fill_value[i], low, high));
+    end
+  endtask
+
+  // accepts closer than the trigger rule
+  task automatic test_close_accepts();
+    int base;
+    int crossings [$];
+    int at;
+    watchdog_cycles = 40000;
+    ctl_write(REG_LATENCY, 16'd32);
+    block_length = 32;
+    set_data(100, 100, -1);
+    start_strobes();
+    for (int block = 1; block < 16; block += 2) begin
+      base = block * 32 + 1;
+      crossings.delete();
+      case (block % 8)
+        1: for (int i = 0; i < 14; i++) crossings.push_back(base + i);
+        3: for (int i = 0; i < 14; i++) crossings.push_back(base + 2 * i);
+        5: begin
+          at = base;
+          for (int i = 0; i < 16 && at < base + 28; i++) begin
+            crossings.push_back(at);
+            at += random_range(1, 2);
+          end
+        end
+        default: begin
+          for (int i = 0; i < 6; i++) crossings.push_back(base + i);
+          for (int i = 0; i < 5; i++) crossings.push_back(base + 10 + 2 * i);
+        end
+      endcase
+      wait_until_crossing(base - 4);
+      plan_accepts(crossings);
+      wait_until_crossing(base + 30);
+    end
+    quiesce(8000);
+    check_counters();
+    check_read(REG_DERAND_FILL, 16'h0000);
+  endtask
+
+  // front-end delays
+  task automatic test_align();
+    int settings [4][8];
+    logic [15:0] value;
+    watchdog_cycles = 30000;
+    settings = '{'{0, 0, 0, 0, 0, 0, 0, 0},
+                 '{3, 3, 3, 3, 3, 3, 3, 3},
+                 '{0, 3, 1, 2, 3, 0, 2, 1},
+                 '{3, 2, 1, 0, 0, 1, 2, 3}};
+    ctl_write(REG_LATENCY, 16'd20);
+    set_data(0, 0, -1);
+    start_strobes();
+    for (int s = 0; s < 4; s++) begin
+      auto_accept = 1'b0;
+      set_data(0, 0, -1);
+      wait_crossings(6);
+      value = 16'h0000;
+      for (int port = 0; port < 8; port++) begin
+        value[2*port +: 2] = 2'(settings[s][port]);
+        delay_next[port] = settings[s][port];
+      end
+      ctl_write(REG_FE_DELAY, value);
+      wait_crossings(1);
+      delay_switch_request = 1'b1;
+      wait_crossings(5);
+      set_data(s % 2 == 0 ? 12 : 25, 60, -1);
+      start_accepts(xt + 24, 3, 12);
+      wait_crossings(90);
+      check_read(REG_FE_DELAY, value);
+    end
+    quiesce(5000);
+    check_counters();
+    check_read(REG_DERAND_FILL, 16'h0000);
+  endtask
+
+  // registers and counters
+  task automatic test_registers();
+    logic [15:0] pattern;
+    int addresses [$];
+    int at;
+    watchdog_cycles = 60000;
+
+    // reset values, before the first strobe
+    for (int address = 0; address < 256; address++)
+      check_register(address);
+
+    // writes
+    addresses = '{'h00, 'h01, 'h02, 'h03, 'h04, 'h05, 'h06, 'h07, 'h08, 'h09, 'h0A, 'h0F,
+                  'h10, 'h13, 'h17, 'h18, 'h19, 'h1A, 'h1B, 'h1C, 'h1D, 'h1E, 'h1F,
+                  'h20, 'h23, 'h27, 'h28, 'h40, 'h81, 'h82, 'hC5, 'hFF};
+    foreach (addresses[i]) begin
+      pattern = (i % 2 == 0) ? 16'hFFFF : 16'(random_word());
+      ctl_write(8'(addresses[i]), pattern);
+      check_register(addresses[i]);
+    end
+    foreach (addresses[i])
+      check_register(addresses[i]);
+    ctl_write(REG_LATENCY, 16'h5555);
+    check_read(REG_LATENCY, 16'h0155);
+    ctl_write(REG_LATENCY, 16'hAAAA);
+    check_read(REG_LATENCY, 16'h00AA);
+    ctl_write(REG_FE_DELAY, 16'h5555);
+    check_read(REG_FE_DELAY, 16'h5555);
+    ctl_write(REG_FE_DELAY, 16'hAAAA);
+    check_read(REG_FE_DELAY, 16'hAAAA);
+    ctl_write(REG_FE_DELAY, 16'h0000);
+    check_read(REG_FE_DELAY, 16'h0000);
+
+    // requests that fall before their ack
+    pulse_job(1, 1'b1, REG_LATENCY, 16'd321, 16'h0000);
+    check_read(REG_LATENCY, 16'd321);
+    pulse_job(2, 1'b0, REG_LATENCY, 16'h0000, 16'd321);
+    pulse_job(4, 1'b1, REG_FE_DELAY, 16'h00FF, 16'h0000);
+    pulse_job(3, 1'b0, REG_FE_DELAY, 16'h0000, 16'h00FF);
+    pulse_job(1, 1'b0, REG_VERSION, 16'h0000, 16'h0100);
+    ctl_write(REG_FE_DELAY, 16'h0000);
+    ctl_write(REG_LATENCY, 16'd500);
+
+    // truncation, bad parity, accepts before the first lap and drops in traffic
+    set_data(100, 100, -1);
+    start_strobes();
+    for (int v = 0; v < 8; v++)
+      plan_command[10 + 4 * v] = {~(^v[2:0]), 3'(v)};
+    plan_no_strobe[45] = 1'b1;
+    for (int i = 0; i < 6; i++)
+      plan(50 + 3 * i, 1'b1, 1'b0, 1'b0);
+    wait_until_crossing(74);
+    plan_spaced(80, 9, 1);
+    wait_until_crossing(60);
+    check_counters();
+    for (int i = 0; i < 6; i++)
+      check_crossing_register();
+    wait_until_crossing(100);
+    check_counters();
+
+    // clears while the counter counts
+    for (int i = 0; i < 80; i++)
+      plan_command[xt + 3 + i] = 4'b1000;
+    for (int i = 0; i < 5; i++) begin
+      clear_counter(CNT_PARITY);
+      check_counter(CNT_PARITY);
+      clear_counter(i);
+      check_counter(i);
+      check_counter(CNT_PARITY);
+    end
+    wait_crossings(85);
+    check_counters();
+
+    // good commands with several bits, with the window free of stubs
+    set_data(0, 60, -1);
+    wait_crossings(12);
+    at = xt + 10;
+    plan_command[at] = 4'b0011;
+    plan_command[at + 5] = 4'b0110;
+    plan_command[at + 20] = 4'b1111;
+    plan_command[at + 40] = 4'b1101;
+    plan_command[at + 46] = 4'b1010;
+    wait_until_crossing(at + 60);
+
+    quiesce(4000);
+    check_counters();
+    check_read(REG_DERAND_FILL, 16'h0000);
+    for (int index = 0; index < COUNTERS; index++) begin
+      clear_counter(index);
+      check_counter(index);
+    end
+
+    // values after a main reset
+    ctl_write(REG_LATENCY, 16'd123);
+    ctl_write(REG_FE_DELAY, 16'h1234);
+    main_reset(5);
+    for (int address = 0; address < 48; address++)
+      check_register(address);
+    check_crossing_register();
+  endtask
+
+  // reference model vectors
+  task automatic test_vectors();
+    int frames;
+    int readout;
+    int start;
+    int mismatches;
+    watchdog_cycles = 200000;
+    for (int i = 0; i < VECTOR_LINES; i++)
+      vector_in[i] = {1'b1, 400'b0};
+    for (int i = 0; i < VECTOR_WORDS; i++)
+      vector_out[i] = 17'h10000;
+    $readmemh("tests/cases/model_in.hex", vector_in);
+    $readmemh("tests/cases/model_out.hex", vector_out);
+    vector_crossings = 0;
+    while (vector_crossings < VECTOR_LINES && vector_in[vector_crossings][400] === 1'b0)
+      vector_crossings++;
+    if (vector_crossings == 0 || vector_out[0][16] !== 1'b0 || vector_out[1][16] !== 1'b0) begin
+      fail("tests/cases/model_in.hex or model_out.hex is missing or empty");
+      return;
+    end
+    frames = int'(vector_out[1][15:0]);
+    if (2 + frames >= VECTOR_WORDS || vector_out[2 + frames][16] !== 1'b0) begin
+      fail("tests/cases/model_out.hex is cut short");
+      return;
+    end
+    readout = int'(vector_out[2 + frames][15:0]);
+    if (vector_out[2 + frames + readout][16] !== 1'b0) begin
+      fail("tests/cases/model_out.hex is cut short");
+      return;
+    end
+    $display("vectors: %0d crossings, %0d frame words, %0d readout words", vector_crossings, frames, readout);
+    watchdog_cycles = vector_crossings * 3 + 40000;
+
+    ctl_write(REG_LATENCY, vector_out[0][15:0]);
+    data_mode = DATA_VECTORS;
+    start_strobes();
+    wait_until_crossing(vector_crossings);
+    start = cycle;
+    while ((seen_frame_words.size() < frames || seen_readout_words.size() < readout) && cycle - start < 30000)
+      @(negedge clk_main);
+    if (seen_frame_words.size() < frames || seen_readout_words.size() < readout)
+      fail($sformatf("uplink carried %0d frame words and %0d readout words, expected %0d and %0d", seen_frame_words.size(), seen_readout_words.size(), frames, readout));
+    mismatches = 0;
+    for (int i = 0; i < frames && i < seen_frame_words.size(); i++) begin
+      if (seen_frame_words[i] !== vector_out[2 + i][15:0]) begin
+        mismatches++;
+        if (mismatches <= 10)
+          fail($sformatf("frame word %0d is %h, the model gives %h", i, seen_frame_words[i], vector_out[2 + i][15:0]));
+      end
+    end
+    for (int i = 0; i < readout && i < seen_readout_words.size(); i++) begin
+      if (seen_readout_words[i] !== vector_out[3 + frames + i][15:0]) begin
+        mismatches++;
+        if (mismatches <= 20)
+          fail($sformatf("readout word %0d is %h, the model gives %h", i, seen_readout_words[i], vector_out[3 + frames + i][15:0]));
+      end
+    end
+    $display("vectors: %0d words differ", mismatches);
+    drain(20000);
+  endtask
+
+  task automatic finish_run();
+    if (header_latency_max >= 0)
+      $display("FIGURE header_latency %0d", header_latency_max);
+    $display("FIGURE cycles %0d", cycle);
+    $display("packets %0d intact, %0d lost, %0d cut by resync, %0d overflow headers", packets_intact, packets_lost, packets_cut, overflow_headers);
+    $display("control transfers %0d, %0d of them timed; longest queue wait %0d crossings", ctl_job_done, transfers_timed, longest_wait);
+    $display("model counts since the last main reset: accepts %0d, drops %0d, tag errors %0d, no data %0d, parity errors %0d",
+             counter_total[CNT_ACCEPTS], counter_total[CNT_DROPS], counter_total[CNT_TAG], counter_total[CNT_NODATA], counter_total[CNT_PARITY]);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", error_count);
+    $finish;
+  endtask
+
+  task automatic setup();
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace_uplink = $test$plusargs("trace_uplink");
+    random_state = 32'h9E3779B9 ^ (seed * 32'h01000193);
+    if (random_state == 0)
+      random_state = 1;
+    watchdog_cycles = 400000;
+    error_count = 0;
+    cycle = 0;
+    xt = -1;
+    phase = 2;
+    strobe_run = 1'b0;
+    checks_on = 1'b0;
+    main_reset_request = 1'b0;
+    main_release_request = 1'b0;
+    main_live = 1'b0;
+    epoch_first = 1'b0;
+    main_release_cycle = 0;
+    main_reset_time = 0;
+    delay_switch_request = 1'b0;
+    for (int port = 0; port < 8; port++) begin
+      delay_now[port] = 0;
+      delay_next[port] = 0;
+    end
+    data_mode = DATA_RANDOM;
+    stub_percent = 0;
+    cluster_percent = 0;
+    stub_cap = -1;
+    block_length = 0;
+    generated_up_to = -1;
+    auto_accept = 1'b0;
+    auto_next = 0;
+    auto_gap_low = 3;
+    auto_gap_high = 10;
+    for (int h = 0; h < HISTORY; h++) begin
+      cross_cycle[h] = NEVER;
+      cross_live[h] = 1'b0;
+      cross_no_strobe[h] = 1'b0;
+      cross_command[h] = 4'b0000;
+      cross_count[h] = 0;
+      cross_number[h] = 0;
+      for (int i = 0; i < COUNTERS; i++)
+        counter_snapshot[h][i] = 0;
+    end
+    write_count = 0;
+    crossing_number = 0;
+    window_offset = 0;
+    latency_reg = 500;
+    fe_delay_reg = 0;
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_total[i] = 0;
+      counter_base_low[i] = 0;
+      counter_base_high[i] = 0;
+    end
+    window_count = 0;
+    window_truncated = 1'b0;
+    window_number = 0;
+    for (int a = 0; a < 512; a++)
+      store_lap[a] = -1;
+    last_start = NEVER;
+    packet_next = 0;
+    for (int p = 0; p < PACKETS; p++)
+      packet_stored[p] = -1;
+    accepts_seen = 0;
+    accept_first_xt = 0;
+    accept_first_time = 0;
+    accept_last_time = 0;
+    frame_next = 0;
+    active_frame = -1;
+    frame_position = 0;
+    seen_stub_words = 0;
+    current_packet = -1;
+    current_word = 0;
+    hunting = 1'b0;
+    overflow_allowed = 1'b0;
+    packets_intact = 0;
+    packets_lost = 0;
+    packets_cut = 0;
+    overflow_headers = 0;
+    header_latency_max = -1;
+    stored_words = 0;
+    sent_words = 0;
+    last_cut = 0;
+    for (int i = 0; i < SENT_LOG; i++)
+      sent_log[i] = 0;
+    structure_remaining = 0;
+    structure_map_left = 0;
+    structure_slots = 0;
+    ctl_request_delay = -1;
+    ctl_hold = -1;
+    ctl_req_cycle = 0;
+    ctl_ack_cycle = 0;
+    ctl_ack_time = 0;
+    monitor_request = 1'b0;
+    monitor_ack = 1'b0;
+    monitor_reset = 1'b1;
+    vector_crossings = 0;
+  endtask
+
+  initial begin : run
+    setup();
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "orbit": test_orbit();
+      "latency_limits": test_latency_limits();
+      "main_reset": test_main_reset();
+      "ctl_reset": test_ctl_reset();
+      "resync": test_resync();
+      "overflow": test_overflow();
+      "close_accepts": test_close_accepts();
+      "align": test_align();
+      "registers": test_registers();
+      "vectors": test_vectors();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
