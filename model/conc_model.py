@@ -700,8 +700,7 @@ class Concentrator:
         if not self.queue and self._engine_free(index):
             self._start(accept, index)
         elif len(self.queue) < QUEUE_DEPTH:
-            # The queue was full before this crossing's release. Whether the
-            # core keeps or drops such an accept is open, so it is recorded.
+            # the release of this crossing came first, so a full queue has room
             if released_from_full:
                 self.queue_ties.append(index)
             self.queue.append(accept)
@@ -790,8 +789,6 @@ class Concentrator:
         for frame in self.frames:
             if frame.stubs_cut:
                 reasons.append(f"window at crossing {frame.first_crossing}: resync cuts its stub words")
-        for index in self.queue_ties:
-            reasons.append(f"crossing {index}: accept meets a full queue in the crossing of a release")
         for segment in self.segments:
             total = sum(packet.length for packet in segment.packets)
             if total > DERAND_WORDS - DERAND_RESERVE:

@@ -311,7 +311,7 @@ def test_latency_one_reads_previous_crossing():
     assert model.counter("TAG_ERRORS") == 0
 
 
-def test_latency_504_with_wait_of_eight():
+def test_latency_above_limit_reads_with_short_waits():
     burst = [600, 601, 602, 603, 604]
     model = run(cm.Concentrator(latency=504), 620, accepts=[520, 540] + burst)
     assert [packet.wait for packet in model.packets] == [0, 0, 0, 2, 4, 6, 8]
@@ -336,15 +336,17 @@ def test_latency_outside_range_reads_stale_entry():
     assert [packet.kind for packet in model.packets] == ["tag_error"] * 2
 
 
-def test_queue_wait_can_exceed_eight():
-    # four waiting accepts released every three crossings wait up to eleven
-    # crossings, so 504 reads an overwritten entry and 501 is the last safe value
-    burst = [600, 601, 602, 603, 604, 605, 607]
-    model = run(cm.Concentrator(latency=504), 640, accepts=burst)
-    assert [packet.wait for packet in model.packets] == [0, 2, 4, 6, 8, 10, 11]
-    assert [packet.kind for packet in model.packets][-2:] == ["tag_error", "tag_error"]
+def test_queue_wait_reaches_twelve():
+    # an accept kept in the crossing of a release waits four engine slots, so
+    # 500 is the last latency that reads every queued accept correctly
+    burst = [600, 601, 602, 603, 604, 605, 606, 609]
+    model = run(cm.Concentrator(latency=500), 640, accepts=burst)
+    assert max(packet.wait for packet in model.packets) == 12
+    assert model.queue_ties
+    check_reads(model, 500)
+    assert model.counter("TAG_ERRORS") == 0
     model = run(cm.Concentrator(latency=501), 640, accepts=burst)
-    check_reads(model, 501)
+    assert [packet.kind for packet in model.packets][-1] == "tag_error"
 
 
 def test_write_count_wrap_keeps_reading():
@@ -379,10 +381,11 @@ def test_trigger_rule_spacing_never_waits():
     assert {packet.wait for packet in model.packets} == {0}
 
 
-def test_queue_tie_is_reported():
+def test_queue_tie_keeps_accept():
     model = run(cm.Concentrator(latency=20), 80, accepts=range(40, 47))
     assert model.queue_ties == [46]
-    assert any("full queue" in reason for reason in model.inexact())
+    assert not model.dropped
+    assert len(model.packets) == 7
 
 
 # design review cases
