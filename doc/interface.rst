@@ -63,7 +63,8 @@ A transfer takes three ``clk_main`` cycles on the main side, and ``ctl_ack``
 rises at the fifth ``clk_ctl`` edge, counting the edge that samples
 ``ctl_req``. A master that lowers
 ``ctl_req`` before ``ctl_ack`` rises still has its transfer carried out, and
-``ctl_ack`` is then high for one cycle. A new request is taken only after the
+``ctl_ack`` is then high for one cycle. It must still hold ``ctl_we``,
+``ctl_addr`` and ``ctl_wdata`` until ``ctl_ack`` rises. A new request is taken only after the
 previous acknowledge has fallen on both sides.
 
 Registers

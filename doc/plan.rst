@@ -25,7 +25,9 @@ A crossing occupies three ``clk_main`` cycles, called phases 0, 1 and 2.
 ``fc_strobe`` is high and otherwise counts 0, 1, 2, 0, so a missing strobe
 does not stop the design. After a ``clk_main`` reset nothing is processed
 until the first strobe, and the crossing that it opens is the first crossing
-after reset.
+after reset. The reset synchronizer releases the logic at the second rising
+edge after ``rst_main_n`` rises, so a strobe sampled at the first or second
+edge is ignored, and one sampled at the third edge or later opens crossing 0.
 
 In this document cycle *n* is the clock period that ends at rising edge *n*.
 An input that is at a port in cycle *n* is sampled by edge *n*, and an output

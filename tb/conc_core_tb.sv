@@ -104,8 +104,10 @@ module conc_core_tb;
   bit main_reset_request;
   bit main_release_request;
   bit main_live;
+  bit main_live_pending;
   bit epoch_first;
   int main_release_cycle;
+  int release_phase;
   realtime main_reset_time;
   int delay_now [8];
   int delay_next [8];
@@ -529,6 +531,7 @@ module conc_core_tb;
 
   function automatic void model_main_reset();
     main_live = 1'b0;
+    main_live_pending = 1'b0;
     apply_writes(cycle);
     pending_writes.delete();
     for (int i = 0; i < COUNTERS; i++) begin
@@ -574,6 +577,14 @@ module conc_core_tb;
     cross_no_strobe[h] = plan_no_strobe.exists(xt);
     if (cross_no_strobe[h])
       plan_no_strobe.delete(xt);
+
+    // The synchronizer lets go at the second edge after the pin rises, so a strobe sampled at that edge or
+    // earlier is still ignored and the first one sampled at the third edge opens crossing 0.
+    if (main_live_pending && !cross_no_strobe[h] && cycle >= main_release_cycle + 2) begin
+      main_live = 1'b1;
+      epoch_first = 1'b1;
+      main_live_pending = 1'b0;
+    end
     if (data_mode == DATA_VECTORS) begin
       if (xt < vector_crossings)
         command = vector_in[xt][387:384];
@@ -591,18 +602,15 @@ module conc_core_tb;
   endfunction
 
   function automatic void drive_crossing();
-    bit release_now;
     int h;
-    release_now = 1'b0;
     phase = (phase == 2) ? 0 : phase + 1;
+    if (main_release_request && rst_main_n === 1'b0 && phase == release_phase) begin
+      rst_main_n = 1'b1;
+      main_release_request = 1'b0;
+      main_release_cycle = cycle;
+      main_live_pending = 1'b1;
+    end
     if (phase == 0) begin
-      // Release in a strobe cycle, so the next strobe opens crossing 0 however many edges the synchronizer takes.
-      if (main_release_request && rst_main_n === 1'b0) begin
-        rst_main_n = 1'b1;
-        main_release_request = 1'b0;
-        main_release_cycle = cycle;
-        release_now = 1'b1;
-      end
       if (delay_switch_request) begin
         for (int port = 0; port < 8; port++)
           delay_now[port] = delay_next[port];
@@ -610,10 +618,6 @@ module conc_core_tb;
       end
       xt = xt + 1;
       new_crossing();
-      if (release_now) begin
-        main_live = 1'b1;
-        epoch_first = 1'b1;
-      end
     end
     h = xt % HISTORY;
     for (int port = 0; port < 8; port++)
@@ -1440,6 +1444,100 @@ module conc_core_tb;
     check_read(REG_DERAND_FILL, 16'h0000);
   endtask
 
+  // scan mode, where either reset pin acts and ends at once
+  // Call it before the strobes start. In scan mode a strobe at the first edge after the release already
+  // counts, which the crossing model does not follow.
+  task automatic set_scan_mode(bit value);
+    @(negedge clk_ctl);
+    #2;
+    rst_ctl_n = 1'b0;
+    main_reset_request = 1'b1;
+    wait (rst_main_n === 1'b0);
+    scan_mode = value;
+    wait_cycles(4);
+    @(negedge clk_ctl);
+    #2;
+    rst_ctl_n = 1'b1;
+    main_release_request = 1'b1;
+    wait (main_release_request == 1'b0);
+    wait_cycles(4);
+  endtask
+
+  // The pulse comes after the third clk_ctl edge, when the main side has already acknowledged and the port has
+  // not yet seen it. Both halves must restart, so the ack comes five edges after the release.
+  task automatic transfer_across_scan_reset(bit main_pin, bit write, logic [15:0] data, logic [15:0] expected);
+    int edges;
+    string pin;
+    pin = main_pin ? "rst_main_n" : "rst_ctl_n";
+    @(negedge clk_ctl);
+    ctl_we = write;
+    ctl_addr = REG_LATENCY;
+    ctl_wdata = data;
+    ctl_req = 1'b1;
+    repeat (3) @(negedge clk_ctl);
+    #2;
+    if (ctl_ack !== 1'b0)
+      fail("ctl_ack high three clk_ctl edges after ctl_req rose");
+
+    // short pulse between clk_ctl edges
+    if (main_pin) begin
+      rst_main_n = 1'b0;
+      main_reset_time = $realtime;
+      model_main_reset();
+    end else begin
+      rst_ctl_n = 1'b0;
+    end
+    #4;
+    rst_main_n = 1'b1;
+    rst_ctl_n = 1'b1;
+    control_reset_seen = $realtime;
+    if (main_pin) begin
+      main_release_cycle = cycle;
+      main_live = 1'b1;
+      epoch_first = 1'b1;
+    end
+
+    // carried out again from the start
+    edges = 0;
+    do begin
+      @(negedge clk_ctl);
+      edges++;
+    end while (ctl_ack !== 1'b1 && edges < 40);
+    if (edges != 5)
+      fail($sformatf("ctl_ack rose at clk_ctl edge %0d after a %s pulse in scan mode, expected 5", edges, pin));
+    if (ctl_rdata !== (write ? 16'h0000 : expected))
+      fail($sformatf("ctl_rdata %h after a %s pulse in scan mode, expected %h", ctl_rdata, pin, write ? 16'h0000 : expected));
+    if (write)
+      latency_reg = int'(data[8:0]);
+
+    ctl_req = 1'b0;
+    edges = 0;
+    do begin
+      @(negedge clk_ctl);
+      edges++;
+    end while (ctl_ack !== 1'b0 && edges < 40);
+    if (edges >= 40)
+      fail("ctl_ack stays high after ctl_req fell");
+    ctl_ack_fall_time = $realtime;
+    check_read(REG_LATENCY, expected);
+  endtask
+
+  task automatic scan_resets(bit main_pin);
+    set_scan_mode(1'b1);
+    ctl_write(REG_LATENCY, 16'd123);
+    if (main_pin) begin
+      transfer_across_scan_reset(1'b1, 1'b0, 16'h0000, 16'd500);
+      ctl_write(REG_LATENCY, 16'd123);
+      transfer_across_scan_reset(1'b1, 1'b1, 16'd77, 16'd77);
+    end else begin
+      transfer_across_scan_reset(1'b0, 1'b0, 16'h0000, 16'd123);
+      transfer_across_scan_reset(1'b0, 1'b1, 16'd77, 16'd77);
+    end
+    check_register(REG_VERSION);
+    set_scan_mode(1'b0);
+    check_read(REG_LATENCY, 16'd500);
+  endtask
+
   // main reset in traffic and across control transfers
   task automatic read_across_main_reset(int delay, int previous);
     logic [15:0] value;
@@ -1476,6 +1574,7 @@ module conc_core_tb;
   task automatic test_main_reset();
     logic [15:0] value;
     watchdog_cycles = 40000;
+    scan_resets(1'b1);
     ctl_write(REG_LATENCY, 16'd20);
     set_data(20, 60, -1);
     start_strobes();
@@ -1519,6 +1618,20 @@ module conc_core_tb;
     ctl_request_delay = -1;
     ctl_hold = -1;
     check_counters();
+
+    // release against each phase of the strobe
+    // Released in phase 2 the next strobe is sampled at the second edge, still in reset, and in phase 1 at
+    // the third, which opens crossing 0.
+    for (int round = 0; round < 6; round++) begin
+      release_phase = round % 3;
+      main_reset(3 + round);
+      plan(xt + 1, 1'b1, 1'b0, 1'b0);
+      plan(xt + 2, 1'b1, 1'b0, 1'b0);
+      start_accepts(xt + 6, 3, 6);
+      wait_crossings(26);
+      check_crossing_register();
+    end
+    release_phase = 0;
 
     // accepts right after a reset
     main_reset(4);
@@ -1589,6 +1702,7 @@ module conc_core_tb;
   task automatic test_ctl_reset();
     logic [15:0] value;
     watchdog_cycles = 30000;
+    scan_resets(1'b0);
     ctl_write(REG_LATENCY, 16'd40);
     ctl_write(REG_FE_DELAY, 16'h0000);
     set_data(12, 50, -1);
@@ -2028,8 +2142,10 @@ module conc_core_tb;
     main_reset_request = 1'b0;
     main_release_request = 1'b0;
     main_live = 1'b0;
+    main_live_pending = 1'b0;
     epoch_first = 1'b0;
     main_release_cycle = 0;
+    release_phase = 0;
     main_reset_time = 0;
     delay_switch_request = 1'b0;
     for (int port = 0; port < 8; port++) begin
