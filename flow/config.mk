@@ -1,0 +1,126 @@
+export DESIGN_NAME = conc_core
+export DESIGN_NICKNAME = conc_core
+export PLATFORM = ihp-sg13g2
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/synth/conc_core.v
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/func.sdc
+# SDC_FILE is gone from the environment by the clock tree step, so the hooks read this copy.
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# libraries
+# The platform folder lacks the 512x32 macro, so all three views come from the PDK.
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist \
+              RM_IHPSG13_1P_512x64_c2_bm_bist \
+              RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(macro).gds)
+export ADDITIONAL_LIBS = $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+
+# Timing is repaired at both sign-off corners instead of the platform's typical one. The macros
+# have no -40 C view, so their fast corner is the -55 C one.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(foreach macro,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+# Steps that read a single library set take the slow corner, which sets the clock.
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# outline
+# Core size in um, the one place where the outline is set. The die margins put the core
+# origin on the site and row grids (0.48 and 3.78 um), which the track grids share.
+export CORE_WIDTH ?= 2000
+export CORE_HEIGHT ?= 1340
+export DIE_MARGIN_X = 10.08
+export DIE_MARGIN_Y = 11.34
+export DIE_AREA = 0 0 $(shell awk 'BEGIN { print $(CORE_WIDTH) + 2 * $(DIE_MARGIN_X), $(CORE_HEIGHT) + 2 * $(DIE_MARGIN_Y) }')
+export CORE_AREA = $(DIE_MARGIN_X) $(DIE_MARGIN_Y) $(shell awk 'BEGIN { print $(DIE_MARGIN_X) + $(CORE_WIDTH), $(DIE_MARGIN_Y) + $(CORE_HEIGHT) }')
+
+# tracks and routing layers
+# Signals stay on Metal5 and below; TopMetal1 carries the grid and TopMetal2 is the chip's.
+export MAKE_TRACKS = $(FLOW_DIR)/make_tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# floorplan regions, in um from the core origin
+export FLOORPLAN_SOUTH_BAND ?= 60
+export FLOORPLAN_CHANNEL ?= 40
+export FLOORPLAN_COLUMN_GAP = 9.72
+# Halo x and y in um. Vertically it clears only the row at each pin edge, because the channels
+# hold the macros' own registers. Sideways it is half the gap between the hit columns, so no
+# row is left stranded there.
+export MACRO_HALO = 5.04 2.0
+# The macro placer runs on the fixed macros all the same, and with a halo of its own it lays
+# soft blockages over the channels and the south band.
+export MACRO_PLACE_HALO = 0 0
+# Depth in um of the thinned area in front of each channel mouth, where the channel's wires
+# fan out, and the highest cell density there in percent.
+export FLOORPLAN_MOUTH_DEPTH = 20
+export FLOORPLAN_MOUTH_DENSITY = 30
+# Highest cell density in the north band in percent. The final drop adds its logic there.
+export FLOORPLAN_NORTH_DENSITY = 50
+
+# floorplan stage
+# Flops are swapped for scan flops before the grid is built, since the swap crashes on a
+# database with a grid.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+# Pins go on Metal4 on the north and south edges and on Metal3 on the east edge, both over
+# the cells' rails, with the platform's Metal2 left to pin access.
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal4
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# placement stage
+# Global placement aims at 55%, just over the 51% utilization that the outline is sized for,
+# so cells spread almost evenly and the channels keep room for the tree and repair buffers.
+export PLACE_DENSITY = 0.55
+# Timing-driven placement strips buffers, the scan-enable tree among them.
+export GPL_TIMING_DRIVEN = 0
+# Routability-driven placement stays on for the channel mouths, where the macro pins crowd.
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place_done.tcl
+export SCAN_ENABLE_PORT = scan_en
+export SCAN_IN_PORT = scan_in
+export SCAN_OUT_PORT = scan_out
+# Clocks whose flops get a chain of their own, the last chains in this order.
+export SCAN_OWN_CLOCKS = clk_ctl
+export SCAN_BUFFER = sg13g2_buf_4
+# Liberty's fanout limit, which the scan-enable tree keeps.
+export SCAN_MAX_FANOUT = 8
+
+# clock tree stage
+# The fanout limit of 8 holds for the tree too, and the trunk from the southwest corner to
+# the spine needs buffers at a distance.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+# Port budgets count from the built tree, so repair waits until the SDC is read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+# Hold into the SRAMs needs margin.
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing stage
+# The layer settings are read again before global routing, so a changed script counts
+# without a new floorplan.
+export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
+
+# finishing stage
+# Decap cells break Metal1 spacing on this kit.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# floorplan check
+# Most distance in um of clk_main from the die's southwest corner.
+export CLOCK_PIN_CORNER = 40
+# Highest cell utilization of the area that macros leave free, in percent: the 55% of the
+# final drop with room for the tree and repair.
+export CHECK_MAX_UTILIZATION = 60

@@ -1,0 +1,97 @@
+FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
+# The netlist keeps the includer's spelling, so the includer's rule that writes it applies.
+FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),$(FLOW_PROJECT)/build/synth/conc_core.v)
+FLOW_SDC ?= $(FLOW_PROJECT)/constraints/func.sdc
+FLOW_CORES ?= 8
+FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/conc_core/base
+FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/conc_core/base
+OPENROAD ?= openroad
+
+# The flow runs on the synthesized netlist. Its copies of the netlist and SDC are marked old
+# (-o), so the flow never synthesizes again; a changed netlist or SDC clears the stages built
+# from the old one instead.
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(FLOW_CORES) \
+  SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+PLACED_DEF = $(FLOW_RESULTS)/placed.def
+ROUTED_DEF = $(FLOW_RESULTS)/routed.def
+
+.PHONY: flow-tools flow-settings floorplan place cts global-route route final layout-image
+
+flow-tools:
+	@test -n "$(PNR_EXE)" || { echo "flow.mk: PNR_EXE must name the place-and-route program (the project Makefile sets it)" >&2; exit 1; }
+	@command -v "$(PNR_EXE)" > /dev/null || { echo "flow.mk: PNR_EXE=$(PNR_EXE) is not found" >&2; exit 1; }
+	@test -n "$(FLOW_HOME)" || { echo "flow.mk: FLOW_HOME must point at OpenROAD-flow-scripts" >&2; exit 1; }
+
+# The copies follow the content, not the time stamps, so an older netlist than the last
+# run's still replaces it.
+define flow_copy
+	mkdir -p $(FLOW_RESULTS)
+	cmp -s $(1) $(2) || { rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_* $(FLOW_RESULTS)/*.def; \
+	  cp $(1) $(2); }
+endef
+
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) flow-tools
+	$(call flow_copy,$<,$@)
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) flow-tools
+	$(call flow_copy,$<,$@)
+
+FLOW_INPUTS = flow-tools flow-settings $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+
+# Each stage keeps the flow's databases (2_floorplan.odb, 3_place.odb, 4_cts.odb, 5_1_grt.odb,
+# 5_route.odb, 6_final.odb) and a DEF of its own, since other OpenROAD builds cannot read these
+# databases.
+define flow_def
+	ODB_FILE=$(1) DEF_FILE=$(2) THREADS=$(FLOW_CORES) $(PNR_EXE) -exit $(FLOW_PROJECT)/flow/write_def.tcl \
+	  > $(FLOW_LOGS)/$(notdir $(2)).log 2>&1 || { tail -20 $(FLOW_LOGS)/$(notdir $(2)).log; exit 1; }
+endef
+
+floorplan: $(FLOW_INPUTS)
+	$(FLOW_MAKE) floorplan
+	$(call flow_def,$(FLOW_RESULTS)/2_floorplan.odb,$(FLOW_RESULTS)/floorplan.def)
+
+place: $(FLOW_INPUTS)
+	$(FLOW_MAKE) place
+	$(call flow_def,$(FLOW_RESULTS)/3_place.odb,$(FLOW_RESULTS)/placed.def)
+
+cts: place
+	$(FLOW_MAKE) cts
+	$(call flow_def,$(FLOW_RESULTS)/4_cts.odb,$(FLOW_RESULTS)/cts.def)
+
+global-route: cts
+	$(FLOW_MAKE) grt
+
+route: cts
+	$(FLOW_MAKE) route
+	$(call flow_def,$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/routed.def)
+
+# sign-off reads the final layout here
+final: route
+	$(FLOW_MAKE) finish
+	$(call flow_def,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/final.def)
+	cp $(FLOW_RESULTS)/final.def $(FLOW_WORK)/results/final.def
+	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/results/final.gds
+
+# the flow's settings, as the floorplan check and the picture read them
+FLOW_CHECKED = CORE_AREA DIE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO \
+  FLOORPLAN_SOUTH_BAND FLOORPLAN_CHANNEL FLOORPLAN_COLUMN_GAP FLOORPLAN_NORTH_DENSITY \
+  CLOCK_PIN_CORNER CHECK_MAX_UTILIZATION SCAN_IN_PORT SCAN_OUT_PORT SCAN_ENABLE_PORT \
+  SCAN_OWN_CLOCKS SCAN_MAX_FANOUT TECH_LEF SC_LEF ADDITIONAL_LEFS
+
+flow-settings: flow-tools
+	mkdir -p $(FLOW_WORK)
+	$(FLOW_MAKE) --eval='setting-%: ; @echo "$$*=$$($$*)"' $(addprefix setting-,$(FLOW_CHECKED)) \
+	  > $(FLOW_WORK)/settings.tmp
+	cmp -s $(FLOW_WORK)/settings.tmp $(FLOW_WORK)/settings.txt || mv $(FLOW_WORK)/settings.tmp $(FLOW_WORK)/settings.txt
+	rm -f $(FLOW_WORK)/settings.tmp
+
+FLOW_STAGE_DEF ?= $(PLACED_DEF)
+
+layout-image: flow-settings
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(FLOW_STAGE_DEF) IMAGE_FILE=$(FLOW_WORK)/layout.png \
+	  SETTINGS_FILE=$(FLOW_WORK)/settings.txt $(OPENROAD) -no_init -exit $(FLOW_PROJECT)/scripts/layout_image.tcl

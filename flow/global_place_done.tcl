@@ -1,0 +1,9 @@
+# The partial blockages over the north band and the channel mouths shape global placement
+# only. The legalizer takes them for hard ones and would empty those areas, so they are
+# removed once the cells are spread.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}

@@ -1,0 +1,156 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set ::core_x [expr {[$core xMin] / double($dbu)}]
+set ::core_y [expr {[$core yMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+set core_height [expr {[$core dy] / double($dbu)}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+# Every macro edge that faces cells is put on the row and site grid, counted from the
+# core origin, which itself lies on the track grids. The macro grid's Metal5 straps are
+# then on tracks, and the rows beside a macro are cut at whole rows and sites.
+proc snap_up {value pitch} {
+  expr {ceil($value / $pitch - 1e-6) * $pitch}
+}
+proc snap_down {value pitch} {
+  expr {floor($value / $pitch + 1e-6) * $pitch}
+}
+
+# macros by master and index
+array set hit {}
+array set stub {}
+array set half {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  switch -glob -- [$master getName] {
+    RM_IHPSG13_1P_512x32_* {
+      regexp {g_hit[^0-9]{0,3}([0-9]+)} $name -> index
+      set hit($index) $inst
+    }
+    RM_IHPSG13_1P_512x64_* {
+      regexp {g_stub[^0-9]{0,3}([0-9]+)} $name -> index
+      set stub($index) $inst
+    }
+    RM_IHPSG13_1P_256x64_* {
+      regexp {g_half[^0-9]{0,3}([0-9]+)} $name -> index
+      set half($index) $inst
+    }
+    default {
+      utl::error FLW 1 "Macro $name of [$master getName] has no place in the floorplan."
+    }
+  }
+}
+if {[array size hit] != 8 || [array size stub] != 4 || [array size half] != 2} {
+  utl::error FLW 2 "Expected 8 hit, 4 stub and 2 derandomizer macros, found\
+    [array size hit], [array size stub] and [array size half]."
+}
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[$inst getBlock] getDbUnitsPerMicron]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+lassign [macro_size $hit(0)] hit_width hit_height
+lassign [macro_size $stub(0)] stub_width stub_height
+lassign [macro_size $half(0)] half_width half_height
+
+# rows of both blocks
+# Rows 0 and 1 share a channel, as do rows 2 and 3. The lower row of a pair is MX with its
+# pins up, the upper one R0 with its pins down. The upper row's bottom is snapped up, so each
+# channel is at least FLOORPLAN_CHANNEL wide. Rows 1 and 2 stand back to back, their sliver
+# of under a row cut away by the halo. Both blocks have 191.34 um macros, so their rows line
+# up and the channels face each other across the spine.
+set south_band [snap_up $::env(FLOORPLAN_SOUTH_BAND) $row_height]
+set channel $::env(FLOORPLAN_CHANNEL)
+set macro_height [expr {max($hit_height, $stub_height)}]
+set row_y {}
+set below $south_band
+for {set row 0} {$row < 4} {incr row} {
+  if {$row % 2 == 0} {
+    set y [snap_up $below $row_height]
+  } else {
+    set y [snap_up [expr {$below + $channel}] $row_height]
+  }
+  lappend row_y $y
+  set below [expr {$y + $macro_height}]
+}
+set block_top $below
+set row_orient {MX R0 MX R0}
+
+# block columns
+# The hit block is two columns of 416.64 um at the west edge with FLOORPLAN_COLUMN_GAP
+# between them, 843 um wide. The stub block is one column at the east edge.
+set hit_column_x [list 0 [snap_up [expr {$hit_width + $::env(FLOORPLAN_COLUMN_GAP)}] $site_width]]
+set hit_right [expr {[lindex $hit_column_x 1] + $hit_width}]
+set stub_x [snap_down [expr {$core_width - $stub_width}] $site_width]
+
+# Chip order: row r from the south holds chips 2r and 2r+1, the same two chips as stub
+# macro r in the same row of the stub block, so a chip's hit and stub read data enter the
+# spine at the same height from both sides. Chip 2r+1 takes the east column beside the
+# spine; chip 2r the west column, keeping the west-to-east order of the front-end pins.
+proc place_at {inst x y orient} {
+  set x [expr {$::core_x + $x}]
+  set y [expr {$::core_y + $y}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+for {set chip 0} {$chip < 8} {incr chip} {
+  set row [expr {$chip / 2}]
+  place_at $hit($chip) [lindex $hit_column_x [expr {$chip % 2}]] [lindex $row_y $row] \
+    [lindex $row_orient $row]
+}
+for {set pair 0} {$pair < 4} {incr pair} {
+  place_at $stub($pair) $stub_x [lindex $row_y $pair] [lindex $row_orient $pair]
+}
+
+# derandomizer
+# One macro above each block, pins north (MX) into the north band, its back to the block's
+# top row, whose pins face down. The west one stands at the core edge, so the 59 um that the
+# hit block is wider widens the spine under the north band; a pocket at the edge would only
+# reach the channels over the macros.
+set half_y [snap_up $block_top $row_height]
+place_at $half(0) 0 $half_y MX
+place_at $half(1) $stub_x $half_y MX
+set north_band [snap_up [expr {$half_y + $half_height}] $row_height]
+
+# blockages
+proc block_region {x1 y1 x2 y2 args} {
+  create_blockage -region [list [expr {$::core_x + $x1}] [expr {$::core_y + $y1}] \
+    [expr {$::core_x + $x2}] [expr {$::core_y + $y2}]] {*}$args
+}
+
+# The gap between the hit columns is kept free of cells for north-south wires between the
+# two channels.
+block_region $hit_width [lindex $row_y 0] [lindex $hit_column_x 1] \
+  [expr {[lindex $row_y 0] + $macro_height}]
+block_region $hit_width [lindex $row_y 1] [lindex $hit_column_x 1] \
+  [expr {[lindex $row_y 2] + $macro_height}]
+block_region $hit_width [lindex $row_y 3] [lindex $hit_column_x 1] $block_top
+
+# Each channel's wires fan out at its mouth, so the cells there are thinned.
+set mouth $::env(FLOORPLAN_MOUTH_DEPTH)
+if {$mouth > 0} {
+  foreach lower {0 2} {
+    set bottom [expr {[lindex $row_y $lower] + $macro_height}]
+    set top [lindex $row_y [expr {$lower + 1}]]
+    block_region $hit_right $bottom [expr {$hit_right + $mouth}] $top \
+      -max_density $::env(FLOORPLAN_MOUTH_DENSITY)
+    block_region [expr {$stub_x - $mouth}] $bottom $stub_x $top \
+      -max_density $::env(FLOORPLAN_MOUTH_DENSITY)
+  }
+}
+
+block_region 0 $north_band $core_width $core_height -max_density $::env(FLOORPLAN_NORTH_DENSITY)
+
+utl::info FLW 3 [format "Rows at y = %s um, channels %.2f and %.2f um, north band from\
+  y = %.2f um, spine %.2f um wide." [join [lmap y $row_y { format %.2f $y }] ", "] \
+  [expr {[lindex $row_y 1] - [lindex $row_y 0] - $macro_height}] \
+  [expr {[lindex $row_y 3] - [lindex $row_y 2] - $macro_height}] \
+  $north_band [expr {$stub_x - $hit_right}]]

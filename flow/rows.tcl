@@ -1,0 +1,3 @@
+# The kit needs no tap cells, so this step only cuts the rows around the macros, halo included.
+lassign $::env(MACRO_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y

@@ -1,0 +1,3 @@
+set_thread_count $::env(THREADS)
+read_db $::env(ODB_FILE)
+write_def $::env(DEF_FILE)
