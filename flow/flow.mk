@@ -20,6 +20,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 PLACED_DEF = $(FLOW_RESULTS)/placed.def
 ROUTED_DEF = $(FLOW_RESULTS)/routed.def
 
+
+.PHONY: flow-scripts
 .PHONY: flow-tools flow-settings floorplan place cts global-route route final layout-image
 
 flow-tools:
@@ -41,7 +43,19 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) flow-tools
 $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) flow-tools
 	$(call flow_copy,$<,$@)
 
-FLOW_INPUTS = flow-tools flow-settings $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+# The flow's own settings and hooks count by content too: a change to any of them clears every
+# stage from the floorplan on.
+FLOW_SCRIPTS = $(sort $(wildcard $(FLOW_PROJECT)/flow/*.mk $(FLOW_PROJECT)/flow/*.tcl))
+
+flow-scripts: flow-tools
+	mkdir -p $(FLOW_RESULTS)
+	cat $(FLOW_SCRIPTS) | sha256sum > $(FLOW_WORK)/scripts.tmp
+	cmp -s $(FLOW_WORK)/scripts.tmp $(FLOW_WORK)/scripts.sha || { \
+	  rm -f $(FLOW_RESULTS)/[2-6]_* $(FLOW_RESULTS)/*.def; \
+	  mv $(FLOW_WORK)/scripts.tmp $(FLOW_WORK)/scripts.sha; }
+	rm -f $(FLOW_WORK)/scripts.tmp
+
+FLOW_INPUTS = flow-tools flow-settings flow-scripts $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 
 # Each stage keeps the flow's databases (2_floorplan.odb, 3_place.odb, 4_cts.odb, 5_1_grt.odb,
 # 5_route.odb, 6_final.odb) and a DEF of its own, since other OpenROAD builds cannot read these

@@ -1,0 +1,45 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := all
+
+BUILD := build
+SIGNOFF := signoff
+CONFIG := signoff/conc_core.toml
+PYTHON ?= python3
+
+include tools/tools.mk
+include flow/flow.mk
+
+PLACED_NETLIST = $(FLOW_RESULTS)/placed.v
+
+.PHONY: all ci bench function eqcheck-placed early check-floorplan pytest signoff clean
+
+all: place
+
+# testbench, mutants and coverage on the RTL
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# the placed netlist against the RTL
+eqcheck-placed: place
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
+
+# constraints against the placed layout
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
+
+pytest: place
+	$(PYTHON) -m pytest -q tests
+
+ci: function place eqcheck-placed early check-floorplan pytest
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full
+
+clean:
+	rm -rf $(BUILD)/*
