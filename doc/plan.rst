@@ -348,3 +348,93 @@ A ``clk_ctl`` reset clears the control port only. Each reset also clears the
 other domain's half of the control handshake through a reset synchronizer in
 that domain, so a transfer that meets a reset in either domain waits and is
 carried out after it, with the register contents as they are then.
+
+Size
+----
+
+The first synthesis gives 21,379 standard cells with 5,928 flip-flops and
+430,721 um² of cells. Placement with scan flip-flops and setup repair gives
+27,566 cells and 0.566 mm² (run r03). ``WINDOW_STUBS`` is 16, the top of its
+range of 12 to 16, because the placed count stays below the planned 31,000.
+
+Floorplan
+---------
+
+The 14 macros take 1.4245 mm². At 51% utilization of the area that the
+macros leave free, 0.57 to 0.62 mm² of cells need a core of 2.54 to
+2.64 mm², so the first outline is a core of 2000 by 1340 um (ratio 1.49),
+with the die 10.08 um wider and 11.34 um taller on each side so the core
+origin lies on the site and row grids. The outline is fixed at RTL freeze.
+
+Only Metal5, which runs east to west, crosses the macros, so every
+north-south wire must use the macro-free areas. The floorplan follows the
+data flow:
+
+=============  ==========================================================
+region         contents
+=============  ==========================================================
+south band     60 um along the south edge: clock entry and trunk, fast
+               commands, control port and registers
+hit block      west edge: the eight 512x32 macros in two columns of four,
+               rows 0 and 1 (and 2 and 3) paired with their pin edges on a
+               shared channel that opens east; row *r* holds chips 2\ *r*
+               (west) and 2\ *r* + 1 (east)
+stub block     east edge: the four 512x64 macros, stub macro *r* in row *r*
+               beside chips 2\ *r* and 2\ *r* + 1, channels open west
+derandomizer   one 256x64 macro above each block with its pins facing north,
+               the west one against the core edge
+spine          371.52 um between the blocks: readout engine, latency-store
+               control, write-data fan-out and the clock trunk
+north band     the whole width above the derandomizer macros: front-end
+               input in chip order, stub window, frame arbiter next to the
+               uplink pins in the northeast
+channels       between paired macro rows: the macros' address, write-data
+               and read-capture registers and their hold delay
+=============  ==========================================================
+
+A macro row is 191.34 um, so the blocks are 4 x 191.34 + 2 x 43.02 =
+851.4 um tall with the 60.48 um south band below them. Lower rows of a pair
+are mirrored (MX) so their pins face up, and upper rows are unmirrored (R0).
+Macros keep these two orientations only. The channel width is snapped up to
+the row grid from 40 um.
+
+Pins follow the data: ``clk_main`` at the southwest corner beside the
+chip's clock receiver, ``fe_data0`` to ``fe_data7`` on the north edge in
+chip order from the west, ``up_data`` and ``up_frame`` at the top of the east
+edge beside the serializer, and the fast-command, control, reset and scan
+ports on the south edge.
+
+Global routing of this floorplan does not yet finish (run r04). Each
+channel's pin registers and their wires to the spine need more horizontal
+tracks than a 43 um channel gives, and wider channels take their height from
+the north band, which then overflows instead. The channel width and the
+outline are therefore still open.
+
+Clocks and power grid
+---------------------
+
+``clk_main`` enters at the southwest corner. The tree is built from a
+buffered trunk along the south band and up the spine, within 3.0 ns of
+insertion delay and 0.6 ns of skew over every ``clk_main`` sink, macro clock
+pins included, and with at most eight loads per driver. The tree is not yet
+built.
+
+The grid has Metal1 followpin rails and vertical TopMetal1 straps (2.2 um
+every 75.6 um) that are the block's supply pins. Metal5 straps (1.6 um,
+first pair within the macros' periphery supply band, then every 40.32 um)
+cross each macro's Metal4 supply pins. At the expected 30 to 60 mW, at most
+50 mA flows per rail, so a TopMetal1 strap carries 1.9 mA and drops 3 mV
+when fed at both ends, well within the 36 mV (3%) limit. The Metal5 straps
+over the macros take about 13% of their tracks. Metal5 straps over the
+standard-cell rows are not used, because the grid generator then left the
+rails near each strap without their vias to TopMetal1.
+
+Test
+----
+
+Every flip-flop is swapped for its scan flip-flop after the floorplan and
+stitched by placement into eight chains after the first global placement.
+Chains 0 to 6 hold the ``clk_main`` flip-flops (840 each), chain 7 the 48
+``clk_ctl`` flip-flops, and no chain ends on the first stage of a
+synchronizer. ``scan_en`` drives the clock gates' test enables and a buffer
+tree to the scan enables. ``scan_mode`` bypasses both reset synchronizers.
