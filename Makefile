@@ -20,7 +20,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,goals --out $(BUILD)/signoff/function
 
 # the placed netlist against the RTL
 eqcheck-placed: place

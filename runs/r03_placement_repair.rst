@@ -39,6 +39,10 @@ The floorplan check on this placement:
    FLOORPLAN CHECK PASSED
 
 The north band starts at 31% to 32% density, under its 50% limit (DR-8).
+The picture is drawn from this run's DEF by ``scripts/layout_image.tcl``:
+
+.. image:: ../doc/layout.png
+   :width: 700
 The placed netlist is proved equal to the RTL, and the early sign-off run on
 the placed DEF passes its lock, sdc, constrained and exceptions checks.
 Routing was not reached in this run (see r04).
