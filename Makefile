@@ -8,6 +8,7 @@ PYTHON ?= python3
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/sim.mk
 
 PLACED_NETLIST = $(FLOW_RESULTS)/placed.v
 
