@@ -419,15 +419,22 @@ insertion delay and 0.6 ns of skew over every ``clk_main`` sink, macro clock
 pins included, and with at most eight loads per driver. The tree is not yet
 built.
 
-The grid has Metal1 followpin rails and vertical TopMetal1 straps (2.2 um
-every 75.6 um) that are the block's supply pins. Metal5 straps (1.6 um,
-first pair within the macros' periphery supply band, then every 40.32 um)
-cross each macro's Metal4 supply pins. At the expected 30 to 60 mW, at most
-50 mA flows per rail, so a TopMetal1 strap carries 1.9 mA and drops 3 mV
-when fed at both ends, well within the 36 mV (3%) limit. The Metal5 straps
-over the macros take about 13% of their tracks. Metal5 straps over the
-standard-cell rows are not used, because the grid generator then left the
-rails near each strap without their vias to TopMetal1.
+The grid has Metal1 followpin rails, vertical TopMetal1 straps (2.2 um
+every 75.6 um) that are the block's supply pins, and horizontal Metal5
+straps. Over the standard-cell rows the Metal5 straps are 1.6 um wide every
+128.52 um for each net and lie between the rails, so the rails keep their
+own via stacks to TopMetal1 and the straps join TopMetal1 only. Over each
+macro, Metal5 straps (1.6 um, the first pair within the macros' periphery
+supply band, then every 40.32 um) cross the macro's Metal4 supply pins. The
+straps take 3% of the Metal5 tracks over the rows and 11% over the macros.
+
+At 60 mW, at most 50 mA flows per rail. With 1.2 mW in each SRAM and the
+rest spread over the cells by area, the worst static drop on the placed
+design is 3.9 mV on ``VDD`` and 2.7 mV on ``VSS`` (0.36%) when the chip feeds
+the TopMetal1 pins along their length, and 19 mV (1.8%) when they are fed
+from their south ends only, within the 32 mV (3%) limit at 1.08 V. These are
+estimates from an assumed power, and the sign-off's drop on the routed
+layout at the workload's power is still to be run.
 
 Test
 ----

@@ -13,21 +13,34 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #   only. Current density is 0.9 mA/um against 15.
 # - Metal1 rails, 0.44 um at 0.135 ohm/sq: a row of 3.78 um draws 0.15 uA/um even with all
 #   the current in the free area (1.26 mm2), so half a strap pitch drops under 0.1 mV.
+# - Metal5 over the rows, 1.6 um every 34 rows (128.52 um) for each net: the rails reach
+#   TopMetal1 on their own, so these straps only tie the TopMetal1 straps together across the
+#   rows and carry little current. Centred on a track, a strap blocks 5 Metal5 tracks at any
+#   width over 1.0 and up to 1.84 um, so the pair takes 10 of the 306 tracks of a pitch (3%).
 # - Metal5 over a macro, 1.6 um at 0.103 ohm/sq, TopMetal1 at most 38 um away: an SRAM draws
-#   about 1 mA, which drops well under 1 mV. Ten straps of a 191.34 um macro block about 60
-#   of its 455 Metal5 tracks, and three pairs of the 118.78 um macro about 36 of 283, so
-#   seven in eight stay with the signals.
-# - Metal5 over the rows was tried at 1.6 um every 32 rows, each strap on a rail of its own
-#   net, but the grid generator then left the rails within about 10 um of every strap without
-#   their via stacks to TopMetal1 (PDN-0178). The rails reach TopMetal1 directly, so those
-#   straps would carry no current; Metal5 is therefore used over the macros only.
-# The static drop is thus well under 1% wherever the chip feeds the TopMetal1 pins.
+#   about 1 mA, which drops well under 1 mV. Ten straps of a 191.34 um macro block 50 of its
+#   455 Metal5 tracks (11%), and three pairs of the 118.78 um macro 30 of 283 (11%).
+# On the placed design at 60 mW (1.2 mW in each SRAM, the rest spread over the cells by area,
+# 1.08 V), the worst static drop on VDD and VSS is 3.9 and 2.7 mV fed along the TopMetal1
+# pins, 10 and 7 mV fed at both ends of each strap, and 19 and 16 mV (1.8%) from the south
+# ends only.
 
 # core grid, with TopMetal1 straps as the block's supply pins and nothing on TopMetal2
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
+
+# Metal5 over the rows
+# A rail under a Metal5 strap gets no via stack to TopMetal1, since the stack would pass the
+# strap, and the channel repair then stops (PDN-0178, PDN-0179). Joining the rail to a strap
+# of its own net instead gives one via along the whole overlap, whose Metal2 and Metal4 bars
+# wall off vertical routing. The straps therefore lie between the rails, 1.68 um (four
+# tracks) above a rail of their own net, 0.57 um clear of the Metal5 pads of the rails'
+# stacks, and join TopMetal1 only. The pitch is twice an odd number of rows, so ground lies
+# half a pitch up in the same place against its own rails.
+add_pdn_stripe -grid core -layer Metal5 -width 1.6 -pitch 128.52 -offset 5.46
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # macro grids
 # Metal5 straps cross the macros' Metal4 pins. VDD! of the periphery reaches only 38.8 um in

@@ -24,9 +24,7 @@ first floorplan: global routing overflows at the mouths of the macro
 channels (run r04). A core 100 um taller routes globally but leaves the
 utilization at 39%, so the outline, the channel widths and the designed
 clock trunk are open, and so are the clock tree, routing, GDS and the whole
-sign-off run. The Metal5 straps over the standard-cell rows that the grid
-plan asks for are missing, because the grid generator could not connect the
-rails beside them. Open sign-off items stand in
+sign-off run. Open sign-off items stand in
 [signoff/pending](signoff/pending).
 
 | target | limit | measured | run |
