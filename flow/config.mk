@@ -50,7 +50,10 @@ export MAX_ROUTING_LAYER = Metal5
 
 # floorplan regions, in um from the core origin
 export FLOORPLAN_SOUTH_BAND ?= 60
-export FLOORPLAN_CHANNEL ?= 40
+# A stub channel must lead at least 264 wires of its two macros to the spine on Metal3 and
+# Metal5, and a 43 um channel gave 205 tracks for them, so the channels are 62 um before
+# snapping to the row grid.
+export FLOORPLAN_CHANNEL ?= 62
 export FLOORPLAN_COLUMN_GAP = 9.72
 # Halo x and y in um. Vertically it clears only the row at each pin edge, because the channels
 # hold the macros' own registers. Sideways it is half the gap between the hit columns, so no
@@ -63,6 +66,10 @@ export MACRO_PLACE_HALO = 0 0
 # fan out, and the highest cell density there in percent.
 export FLOORPLAN_MOUTH_DEPTH = 20
 export FLOORPLAN_MOUTH_DENSITY = 30
+# Width in um of the strip along each pin edge of a channel that holds the macro's own
+# registers, and the highest cell density in percent between the strips while cells spread.
+export FLOORPLAN_PIN_STRIP ?= 20
+export FLOORPLAN_CHANNEL_DENSITY ?= 10
 # Highest cell density in the north band in percent. The final drop adds its logic there.
 export FLOORPLAN_NORTH_DENSITY = 50
 

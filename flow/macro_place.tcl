@@ -149,6 +149,19 @@ if {$mouth > 0} {
 
 block_region 0 $north_band $core_width $core_height -max_density $::env(FLOORPLAN_NORTH_DENSITY)
 
+# A channel's horizontal tracks are all that lead its macros' wires to the spine, so other
+# logic is kept out of it while the cells spread: between the strips along the two pin edges,
+# where the macros' own registers sit, the density is held low.
+set strip $::env(FLOORPLAN_PIN_STRIP)
+foreach lower {0 2} {
+  set bottom [expr {[lindex $row_y $lower] + $macro_height + $strip}]
+  set top [expr {[lindex $row_y [expr {$lower + 1}]] - $strip}]
+  if {$top > $bottom} {
+    block_region 0 $bottom $hit_right $top -max_density $::env(FLOORPLAN_CHANNEL_DENSITY)
+    block_region $stub_x $bottom $core_width $top -max_density $::env(FLOORPLAN_CHANNEL_DENSITY)
+  }
+}
+
 utl::info FLW 3 [format "Rows at y = %s um, channels %.2f and %.2f um, north band from\
   y = %.2f um, spine %.2f um wide." [join [lmap y $row_y { format %.2f $y }] ", "] \
   [expr {[lindex $row_y 1] - [lindex $row_y 0] - $macro_height}] \
