@@ -74,25 +74,25 @@ Registers are 16 bits wide and live in the ``clk_main`` domain. Bits not
 listed read as 0 and ignore writes. Unlisted addresses read as 0, ignore
 writes and still acknowledge.
 
-=========  ==================  ====  ==========  ==========================================
-address    name                type  reset       contents
-=========  ==================  ====  ==========  ==========================================
-``0x00``   ``VERSION``         RO    ``0x0100``  design revision (``0x0200`` for the two-class revision)
-``0x01``   ``LATENCY``         RW    500         [8:0] trigger latency *L* in crossings (1 to 500)
-``0x02``   ``FE_DELAY``        RW    0           [2p+1:2p] delay of port *p* in crossings
-``0x04``   ``DERAND_FILL``     RO    0           [11:0] committed derandomizer words not yet fetched by the arbiter
-``0x05``   ``CROSSING``        RO    0           [11:0] crossing number of the current crossing
-``0x08``   ``CLASS_LOW``       --    0           reserved for class thresholds of chips 0 to 3
-``0x09``   ``CLASS_HIGH``      --    0           reserved for class thresholds of chips 4 to 7
-``0x10+c`` ``TRUNC_COUNT[c]``  CNT   0           stubs of chip *c* dropped at a full window
-``0x18``   ``FC_PARITY_ERRORS`` CNT  0           fast commands with bad parity
-``0x19``   ``ACCEPTS``         CNT   0           accepts executed, dropped ones included
-``0x1A``   ``ACCEPT_DROPS``    CNT   0           accepts dropped at a full accept queue
-``0x1B``   ``DERAND_OVERFLOWS`` CNT  0           packets stored as an overflow header
-``0x1C``   ``TAG_ERRORS``      CNT   0           accepts that read a stale tag
-``0x1D``   ``NODATA_ACCEPTS``  CNT   0           accepts for crossings written before the last reset
-``0x20+c`` ``HIGH_DROPS[c]``   --    0           reserved for dropped high-class stubs of chip *c*
-=========  ==================  ====  ==========  ==========================================
+==========  ====================  ====  ==========  ==================================================================
+address     name                  type  reset       contents
+==========  ====================  ====  ==========  ==================================================================
+``0x00``    ``VERSION``           RO    ``0x0100``  design revision (``0x0200`` for the two-class revision)
+``0x01``    ``LATENCY``           RW    500         [8:0] trigger latency *L* in crossings (1 to 500)
+``0x02``    ``FE_DELAY``          RW    0           [2p+1:2p] delay of port *p* in crossings
+``0x04``    ``DERAND_FILL``       RO    0           [11:0] committed derandomizer words not yet fetched by the arbiter
+``0x05``    ``CROSSING``          RO    0           [11:0] crossing number of the current crossing
+``0x08``    ``CLASS_LOW``         --    0           reserved for class thresholds of chips 0 to 3
+``0x09``    ``CLASS_HIGH``        --    0           reserved for class thresholds of chips 4 to 7
+``0x10+c``  ``TRUNC_COUNT[c]``    CNT   0           stubs of chip *c* dropped at a full window
+``0x18``    ``FC_PARITY_ERRORS``  CNT   0           fast commands with bad parity
+``0x19``    ``ACCEPTS``           CNT   0           accepts executed, dropped ones included
+``0x1A``    ``ACCEPT_DROPS``      CNT   0           accepts dropped at a full accept queue
+``0x1B``    ``DERAND_OVERFLOWS``  CNT   0           packets stored as an overflow header
+``0x1C``    ``TAG_ERRORS``        CNT   0           accepts that read a stale tag
+``0x1D``    ``NODATA_ACCEPTS``    CNT   0           accepts for crossings written before the last reset
+``0x20+c``  ``HIGH_DROPS[c]``     --    0           reserved for dropped high-class stubs of chip *c*
+==========  ====================  ====  ==========  ==================================================================
 
 Counters (CNT) are 16 bits, count up and stay at ``0xFFFF``. A write of any
 value clears a counter. Reserved registers (--) read as 0 and ignore writes

@@ -43,6 +43,7 @@ The picture is drawn from this run's DEF by ``scripts/layout_image.tcl``:
 
 .. image:: ../doc/layout.png
    :width: 700
+
 The placed netlist is proved equal to the RTL, and the early sign-off run on
 the placed DEF passes its lock, sdc, constrained and exceptions checks.
 Routing was not reached in this run (see r04).

@@ -38,31 +38,60 @@ and the hit channels stayed hot and the north band was added to them.
 
 Variants tried, each judged at global routing:
 
-======================================  =========  ==================================================
-floorplan                               core (um)  global routing
-======================================  =========  ==================================================
-43 um channels (r03)                    2000x1340  failed: 4,632 tracks over 115%, 476 nets for 205 tracks at the upper stub mouth
-83 um channels                          2000x1340  failed: 3,816 tracks over 115%, 576 nets for 309 tracks at the lower stub mouth
-92 um channels, 35 um pin strips held   2000x1340  failed: 16,098 tracks over 115%, the north band (206 um) overflows
-for each macro's registers, middle
-blocked
-62 um channels, 30 um pin strips        2000x1340  failed: 17,937 tracks over 115%, wire length up by 40%
-43 um channels, 20 um pin strips        2000x1340  placement failed: a hit macro's registers need 119% of its strip
-62 um channels                          2000x1440  failed: 3,715 tracks over 115%, 542 nets for 264 tracks at a stub mouth
-43 um channels                          2000x1440  finished after repair, with 272 gcell edges still short of tracks near the lower stub mouth
-======================================  =========  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
 
-Holding each macro's registers in a strip at its pins made routing worse,
-because the strips forced the other logic out of the channels into the
-north band and lengthened the wires. Wider channels take their height from
-the north band, which then overflows instead. A taller core relieves the
-north band, and with 43 um channels and a 2000 by 1440 um core global
-routing finished, with setup slack +0.54 ns and hold slack +0.07 ns after
-repair. That core gives only 39% utilization of the free area, against the
-51% that the outline is to be sized for.
+   * - floorplan
+     - core (um)
+     - global routing
+   * - 43 um channels (r03)
+     - 2000 x 1340
+     - failed: 4,632 tracks over 115%, 476 nets for 205 tracks at the upper stub mouth
+   * - 83 um channels
+     - 2000 x 1340
+     - failed: 3,816 tracks over 115%, 576 nets for 309 tracks at the lower stub mouth
+   * - 92 um channels, each macro's registers held in a 35 um strip by a placement region, the middle blocked
+     - 2000 x 1340
+     - failed: 16,098 tracks over 115%, the north band (206 um) overflows
+   * - 62 um channels, 30 um register strips held by regions
+     - 2000 x 1340
+     - failed: 17,937 tracks over 115%, wire length up by 40%
+   * - 43 um channels, 20 um register strips held by regions
+     - 2000 x 1340
+     - placement failed: a hit macro's registers need 119% of its strip
+   * - 62 um channels
+     - 2000 x 1440
+     - failed: 3,715 tracks over 115%, 542 nets for 264 tracks at a stub mouth
+   * - 43 um channels
+     - 2000 x 1440
+     - finished after repair with 272 gcell edges still short near the lower stub mouth; detailed routing then ended with 0 violations after 1,140 s
+   * - 62 um channels, density 10% between 20 um register strips during global placement
+     - 2000 x 1340
+     - finished with no congested edge, setup +0.89 ns and hold +0.04 ns after repair
+   * - the same
+     - 2000 x 1440
+     - finished, setup +0.22 ns and hold +0.00 ns after repair
 
-The committed floorplan stays at the first estimate (2000 by 1340 um, 43 um
-channels), and routing is open. The outline, the channel widths and the
-layer reduction in the channels are to be settled together before the RTL
-freeze. The clock tree of these runs was the flow's own and reached 1.8 ns
-of skew, against the 0.6 ns limit, so the designed trunk is open too.
+Holding each macro's registers in a strip at its pins by a placement region
+made routing worse, because the strips forced the other logic out of the
+channels into the north band and lengthened the wires. Wider channels alone
+take their height from the north band and fill up with other units' logic,
+which then crosses the mouths as well. A taller core relieves the north
+band, and with 43 um channels and a 2000 by 1440 um core global routing
+finished with some edges short and detailed routing came out clean, but
+that core gives only 39% utilization of the free area.
+
+What worked is to keep the channels for their own macros without fencing
+the registers: the channels are 62 um (65.70 um on the row grid), and while
+the cells spread, the density between 20 um strips along the pin edges is
+held at 10%. The macros' registers are pulled to their pins by their
+connections, and other logic stays out. The limit is lifted after global
+placement, so legalization and repair are not bound by it. On the first
+outline of 2000 by 1340 um, global routing then finished with no congested
+edge and the least total excess of every variant (6,198 against 11,887 at
+43 um). The committed floorplan takes this form.
+
+The clock tree of these runs was the flow's own and reached 1.03 ns of skew
+and 2.94 ns of insertion delay, against limits of 0.6 and 3.0 ns, so the
+designed trunk is still open.
