@@ -12,7 +12,7 @@ include tools/sim.mk
 
 PLACED_NETLIST = $(FLOW_RESULTS)/placed.v
 
-.PHONY: all ci bench function eqcheck-placed early check-floorplan pytest signoff clean
+.PHONY: all ci bench function eqcheck-placed early check-floorplan clock-report pytest signoff clean
 
 all: place
 
@@ -33,6 +33,10 @@ early: place
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
+
+# insertion delay and skew of clk_main on the clock tree's layout
+clock-report: cts
+	CLOCK_DEF=$(CTS_DEF) CLOCK_SETTINGS=$(FLOW_WORK)/settings.txt $(OPENROAD) -no_init -exit scripts/clock_report.tcl
 
 pytest: place
 	$(PYTHON) -m pytest -q tests

@@ -107,10 +107,21 @@ export SCAN_BUFFER = sg13g2_buf_4
 export SCAN_MAX_FANOUT = 8
 
 # clock tree stage
-# The fanout limit of 8 holds for the tree too, and the trunk from the southwest corner to
-# the spine needs buffers at a distance.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# clk_main runs from its pin at the southwest corner along the south band and up the spine
+# to a root at mid-height, and the tree is built from there. The trunk is one buffer every
+# CLOCK_TRUNK_PITCH um of its path (the wire adds little next to the buffers' own delay).
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_trunk.tcl
+export CLOCK_TRUNK_PORT = clk_main
+export CLOCK_TRUNK_CELL = sg13g2_buf_16
+export CLOCK_TRUNK_PITCH = 800
+# Clock gates whose registers spread wider than CLOCK_GATE_SPAN um get one copy for each
+# square of that size, which keeps every gated tree under about 0.4 ns.
+export CLOCK_GATE_CELLS = sg13g2_slgcp_1
+export CLOCK_GATE_SPAN = 200
+# CTS_ARGS replaces the flow's own options, so the fanout limit of 8 is repeated here. A set
+# distance between buffers (100 um asked, 151 um taken) made the tree 1.4 ns later, and
+# timing-driven padding 0.8 ns, so neither is used. The hook adds -clk_nets.
+export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.5 -no_tree_balance -no_timing
 # Port budgets count from the built tree, so repair waits until the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl

@@ -18,6 +18,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 PLACED_DEF = $(FLOW_RESULTS)/placed.def
+CTS_DEF = $(FLOW_RESULTS)/cts.def
 ROUTED_DEF = $(FLOW_RESULTS)/routed.def
 
 
@@ -91,11 +92,11 @@ final: route
 	cp $(FLOW_RESULTS)/final.def $(FLOW_WORK)/results/final.def
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_WORK)/results/final.gds
 
-# the flow's settings, as the floorplan check and the picture read them
+# the flow's settings, as the floorplan and clock checks and the picture read them
 FLOW_CHECKED = CORE_AREA DIE_AREA MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_HALO \
   FLOORPLAN_SOUTH_BAND FLOORPLAN_CHANNEL FLOORPLAN_COLUMN_GAP FLOORPLAN_NORTH_DENSITY \
   CLOCK_PIN_CORNER CHECK_MAX_UTILIZATION SCAN_IN_PORT SCAN_OUT_PORT SCAN_ENABLE_PORT \
-  SCAN_OWN_CLOCKS SCAN_MAX_FANOUT TECH_LEF SC_LEF ADDITIONAL_LEFS
+  SCAN_OWN_CLOCKS SCAN_MAX_FANOUT TECH_LEF SC_LEF ADDITIONAL_LEFS SLOW_LIB_FILES
 
 flow-settings: flow-tools
 	mkdir -p $(FLOW_WORK)
