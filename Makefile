@@ -12,9 +12,9 @@ include tools/sim.mk
 
 PLACED_NETLIST = $(FLOW_RESULTS)/placed.v
 
-.PHONY: all ci bench function eqcheck-placed early check-floorplan clock-report pytest signoff clean
+.PHONY: all ci bench function eqcheck-placed early check-floorplan clock-report own-checks pytest signoff clean
 
-all: place
+all: final
 
 # testbench, mutants and coverage on the RTL
 bench:
@@ -43,8 +43,22 @@ pytest: place
 
 ci: function place eqcheck-placed early check-floorplan pytest
 
-signoff:
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full
+# the whole sign-off, then the project's own checks of the routed layout
+FINAL_NETLIST = $(FLOW_RESULTS)/final.v
+
+own-checks: final
+	status=0; \
+	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) || status=1; \
+	exit $$status
+
+signoff: final
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/*

@@ -392,11 +392,20 @@ channels       between paired macro rows: the macros' address, write-data
                and read-capture registers and their hold delay
 =============  ==========================================================
 
-A macro row is 191.34 um, so the blocks are 4 x 191.34 + 2 x 43.02 =
-851.4 um tall with the 60.48 um south band below them. Lower rows of a pair
-are mirrored (MX) so their pins face up, and upper rows are unmirrored (R0).
-Macros keep these two orientations only. The channel width is snapped up to
-the row grid from 40 um.
+A macro row is 191.34 um. Each channel must lead its macros' address,
+write-data and read-capture wires to the spine on the two horizontal layers
+(Metal3 and Metal5), at least 2 x (9 + 64 + 56 + 3) = 264 wires for a stub
+channel. A 43 um channel gives 205 tracks at the router's layer reduction, so
+the channels are 62 um, 65.70 um on the row grid (run r04). The blocks are
+then 4 x 191.34 + 2 x 65.70 = 896.76 um tall above the 60.48 um south band,
+and the north band is 258.9 um tall. Lower rows of a pair are mirrored (MX)
+so their pins face up, and upper rows are unmirrored (R0). Macros keep these
+two orientations only.
+
+A channel is kept for its own macros. While the cells spread, the density
+between 20 um strips along the two pin edges is held at 10%, so the macros'
+registers sit at their pins and other units' logic stays out of the
+channels. The limit is lifted after global placement.
 
 Pins follow the data: ``clk_main`` at the southwest corner beside the
 chip's clock receiver, ``fe_data0`` to ``fe_data7`` on the north edge in
@@ -404,20 +413,19 @@ chip order from the west, ``up_data`` and ``up_frame`` at the top of the east
 edge beside the serializer, and the fast-command, control, reset and scan
 ports on the south edge.
 
-Global routing of this floorplan does not yet finish (run r04). Each
-channel's pin registers and their wires to the spine need more horizontal
-tracks than a 43 um channel gives, and wider channels take their height from
-the north band, which then overflows instead. The channel width and the
-outline are therefore still open.
-
 Clocks and power grid
 ---------------------
 
-``clk_main`` enters at the southwest corner. The tree is built from a
-buffered trunk along the south band and up the spine, within 3.0 ns of
-insertion delay and 0.6 ns of skew over every ``clk_main`` sink, macro clock
-pins included, and with at most eight loads per driver. The tree is not yet
-built.
+``clk_main`` enters at the southwest corner. Four ``sg13g2_buf_16`` lead it
+along the middle of the south band and up the centre line of the spine to a
+root at mid-height, 1,663 um from the pin. Each clock gate is moved to the
+middle of its registers and copied once for each 200 um square that its
+registers cover. The gated trees are built first, and the root tree is then
+built from the end of the trunk with them as its sinks, at most eight loads
+per driver. The limits are 3.0 ns of insertion delay and 0.6 ns of skew over
+every ``clk_main`` sink, macro clock pins included, at the slow corner. The
+tree gives 3.23 ns and 0.33 ns (run r06), so the insertion delay is still
+0.23 ns over its limit. ``clk_ctl`` has a tree of its own with two levels.
 
 The grid has Metal1 followpin rails, vertical TopMetal1 straps (2.2 um
 every 75.6 um) that are the block's supply pins, and horizontal Metal5

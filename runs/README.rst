@@ -3,8 +3,10 @@ Runs
 
 Each run that decided something has a record in this folder. Slack figures
 are for ``clk_main`` at the slow corner in the ``func`` mode, with 5% OCV and
-the 0.25 ns setup uncertainty, ideal clocks and parasitics estimated from
-placement. Overflow is the global router's count of tracks over capacity.
+the 0.25 ns setup uncertainty. Up to r04 they are taken with ideal clocks and
+parasitics estimated from placement or global routing. From r05 on they come
+from the sign-off run on the extracted layout, or from the flow's own report
+where marked. Overflow is the global router's count of tracks over capacity.
 Area is the standard-cell area.
 
 .. list-table::
@@ -43,10 +45,26 @@ Area is the standard-cell area.
      - not run
      - 566,038
    * - :doc:`r04_global_route`
-     - global route (failed)
-     - not timed
-     - not timed
-     - not timed
-     - 4,632 tracks over 115% at 40 um channels
+     - global route
+     - +0.89 (after repair)
+     - 0
+     - +0.04
+     - 4,632 tracks over 115% at 43 um channels, none at 62 um
      - not run
-     - 566,038 before the tree
+     - 605,445
+   * - :doc:`r05_first_route`
+     - detailed route, whole sign-off
+     - +0.95 (flow's report)
+     - 0
+     - -0.115 (shift, scan inputs)
+     - none
+     - 0 router violations
+     - 605,549
+   * - :doc:`r06_clock_trunk`
+     - detailed route, whole sign-off
+     - -0.038 (extracted)
+     - -0.059
+     - met
+     - none
+     - 0 router violations
+     - 657,245

@@ -9,7 +9,7 @@ packets of accepted crossings, queued in a two-macro derandomizer. It runs at
 120.24 MHz (`clk_main`) with a 40 MHz control port (`clk_ctl`) and is laid
 out flat with 14 SRAM macros.
 
-![placed layout](doc/layout.png)
+![routed layout](doc/layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the design review table is
@@ -18,14 +18,14 @@ are in [doc/interface.rst](doc/interface.rst), and the design review table is
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow through
-placement are in place and held in CI. The layout does not yet route on the
-first floorplan: global routing overflows at the mouths of the macro
-channels (run r04). A core 100 um taller routes globally but leaves the
-utilization at 39%, so the outline, the channel widths and the designed
-clock trunk are open, and so are the clock tree, routing, GDS and the whole
-sign-off run. Open sign-off items stand in
-[signoff/pending](signoff/pending).
+The design is **not signed off**. The layout is routed with no router
+violation on the first outline (2000 by 1340 um core), with a designed clock
+trunk, and the whole sign-off has run on it in both modes (run r06). What
+is still open stands in [signoff/pending](signoff/pending): setup slack
+misses by 0.038 ns at three endpoints, the gated clock trees break the
+fanout limit at 54 buffer outputs and five write-data nets the capacitance
+limit, and the clock insertion delay is 0.23 ns over its limit. The RTL is
+not yet frozen, and the outline is not yet fixed.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -33,17 +33,27 @@ sign-off run. Open sign-off items stand in
 | `bench_lost_packets` | 0 | 0 | r01, bench `workload` |
 | `bench_max_header_latency` (cycles) | at most 9 | 6 | r01, all bench runs |
 | accept to complete packet (cycles) | at most 14 | 12, held by an assertion | r01, all bench runs |
-| RTL line and branch coverage | 90% | 100% and 100% | r01 |
-| mutants caught (general, control) | 85%, 70% | 100%, 95% | r01 |
-| placed netlist equal to the RTL | proved | proved | r03 |
-| setup slack, `clk_main`, slow corner, placed, ideal clock | no worse than -0.42 ns | +0.42 ns | r03 |
-| standard cells as placed | about 31,000 | 27,566 (`WINDOW_STUBS` 16) | r03 |
-| standard-cell utilization of the free core area | 51% at RTL freeze | 45.2% (core 2000 x 1340 um) | r03 |
-| north band density | at most 50% | 31% to 32% | r03 |
-| hold slack, both corners | not negative | not measured (no clock tree) | |
-| `clk_main` insertion delay and skew | 3.0 ns, 0.6 ns | not measured (no clock tree) | |
-| static IR drop per rail | 3% | not measured (no routed layout) | |
-| DRC, LVS, antennas | clean | not run (no GDS) | |
+| RTL line and branch coverage | 90% | 100% and 100% | r06 |
+| mutants caught (general, control) | 85%, 70% | 100%, 95% | r06 |
+| setup slack, both modes, all corners, extracted | not negative | -0.038 ns (func, slow corner, 3 endpoints) | r06 |
+| hold slack, both modes, all corners, extracted | not negative | met | r06 |
+| `clk_main` insertion delay, all sinks and macro clock pins | at most 3.0 ns | 3.232 ns | r06 |
+| `clk_main` skew, same sinks | at most 0.6 ns | 0.329 ns | r06 |
+| slew, capacitance, fanout | Liberty's limits, fanout 8 | 54 fanout and 5 capacitance misses | r06 |
+| static IR drop per rail, workload power 47.2 mW | 3% | 0.11% (VDD), 0.09% (VSS) | r06 |
+| router violations, opens, shorts | none | none | r06 |
+| LVS | clean | clean | r06 |
+| DRC | clean | see [signoff/pending](signoff/pending) | r06 |
+| final netlist equal to the synthesized netlist and to the RTL | proved | proved (344 of 20,784 points by 20,000 random cycles) | r06 |
+| scan shift through all eight chains | passes | passes (840 x 7 and 48 flip-flops) | r06 layout, `make scan-shift` |
+| no unknown control output after reset, four states | passes | passes | `make reset-x` |
+| standard cells as routed | about 31,000 | 34,021 (`WINDOW_STUBS` 16) | r06 |
+| standard-cell utilization of the free core area | 51% at placement | 45.4% placed, 52.4% routed | r06 |
+| north band density at placement | at most 50% | 33% to 34% | r06 |
+
+The placed design of CI meets setup with +0.44 ns at the slow corner with
+ideal clocks (run r03 for the method), and its netlist is proved equal to
+the RTL.
 
 ## Building
 
@@ -58,7 +68,8 @@ equivalence tools described in [tools/README.rst](tools/README.rst).
 | `make ci` | the test command: sign-off's lock, design, bench, coverage, mutants and goals checks on the RTL, synthesis, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, the floorplan check and the Python tests |
 | `make synth` | `build/synth/conc_core.v` and its cell counts |
 | `make place` | the floorplan and placed database, with a DEF and netlist of each stage |
-| `make final` | the flow on to the GDS (does not route yet) |
+| `make final` | the flow on to the routed database and the GDS |
+| `make clock-report`, `make scan-shift`, `make reset-x` | the project's own checks of the clock tree, the scan chains and the reset |
 | `make signoff` | the whole sign-off run |
 | `python3 -m pytest -q tests` | the reference model's tests and the floorplan check's tests |
 
