@@ -38,7 +38,7 @@ check-floorplan: place
 clock-report: cts
 	CLOCK_DEF=$(CTS_DEF) CLOCK_SETTINGS=$(FLOW_WORK)/settings.txt $(OPENROAD) -no_init -exit scripts/clock_report.tcl
 
-pytest: place
+pytest: cts
 	$(PYTHON) -m pytest -q tests
 
 ci: function place eqcheck-placed early check-floorplan pytest
