@@ -364,7 +364,15 @@ The 14 macros take 1.4245 mm². At 51% utilization of the area that the
 macros leave free, 0.57 to 0.62 mm² of cells need a core of 2.54 to
 2.64 mm², so the first outline is a core of 2000 by 1340 um (ratio 1.49),
 with the die 10.08 um wider and 11.34 um taller on each side so the core
-origin lies on the site and row grids. The outline is fixed at RTL freeze.
+origin lies on the site and row grids.
+
+The proposed frozen outline comes from the placed cell area of run r06,
+0.5685 mm². At 51% of the free area the core is 0.5685 / 0.51 + 1.4245 =
+2.539 mm², or 1952 by 1300 um at 1.5:1, and the die is 1972.16 by 1322.68 um
+(2,608,537 um²). Every macro places in it at the same rows, the spine
+narrows to 323.52 um, and the north band starts at 37% to 39% density (run
+r07). Until its spine routes without shortage, the layout is made on the
+first outline.
 
 Only Metal5, which runs east to west, crosses the macros, so every
 north-south wire must use the macro-free areas. The floorplan follows the

@@ -68,3 +68,11 @@ Area is the standard-cell area.
      - none
      - 0 router violations
      - 657,245
+   * - :doc:`r07_rtl_freeze`
+     - global route at the proposed outline
+     - -0.57 (after repair)
+     - not recorded
+     - +0.01
+     - 102 gcell edges short in the spine
+     - not run
+     - 667,910

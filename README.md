@@ -24,8 +24,14 @@ trunk, and the whole sign-off has run on it in both modes (run r06). What
 is still open stands in [signoff/pending](signoff/pending): setup slack
 misses by 0.038 ns at three endpoints, the gated clock trees break the
 fanout limit at 54 buffer outputs and five write-data nets the capacitance
-limit, and the clock insertion delay is 0.23 ns over its limit. The RTL is
-not yet frozen, and the outline is not yet fixed.
+limit, and the clock insertion delay is 0.23 ns over its limit.
+
+The RTL is frozen (run r07): from now on an RTL change needs a reason from a
+report, a review or a failing test. The proposed frozen outline is a core of
+1952 by 1300 um (die 1972.16 by 1322.68 um, 2,608,537 um²), which gives 51%
+utilization of the free area at placement. The committed flow still uses the
+first 2000 by 1340 um core, because global routing in the smaller outline
+leaves 102 gcell edges short in the spine and -0.57 ns of setup slack.
 
 | target | limit | measured | run |
 |---|---|---|---|
