@@ -15,15 +15,15 @@ Measured by ``scripts/clock_report.tcl`` on the tree's DEF at the slow
 corner, with propagated clocks and the 5% late derate, over all 5,894
 ``clk_main`` sinks:
 
-====================  =========  =========  =====
-figure                r05        r06        limit
-====================  =========  =========  =====
-insertion delay       3.742 ns   3.232 ns   3.0
-skew                  1.110 ns   0.329 ns   0.6
-macro clock pins      2.63-3.34  2.97-3.10
-tree buffers          2,814      1,411 + 4 trunk + 146 gate copies
-hold buffers          462        1,352
-====================  =========  =========  =====
+================  ===============  ===============================  ======
+figure            r05              r06                              limit
+================  ===============  ===============================  ======
+insertion delay   3.742 ns         3.232 ns                         3.0 ns
+skew              1.110 ns         0.329 ns                         0.6 ns
+macro clock pins  2.63 to 3.34 ns  2.97 to 3.10 ns
+tree buffers      2,814            1,411, 4 trunk, 146 gate copies
+hold buffers      462              1,352
+================  ===============  ===============================  ======
 
 The trunk costs about 0.9 ns before the root, and the root tree 1.7 to
 1.85 ns. The insertion delay is still 0.23 ns over its limit, so the item
