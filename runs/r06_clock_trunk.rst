@@ -21,8 +21,8 @@ figure            r05              r06                              limit
 insertion delay   3.742 ns         3.232 ns                         3.0 ns
 skew              1.110 ns         0.329 ns                         0.6 ns
 macro clock pins  2.63 to 3.34 ns  2.97 to 3.10 ns
-tree buffers      2,814            1,411, 4 trunk, 146 gate copies
-hold buffers      462              1,352
+tree buffers      1,957            1,411, 4 trunk, 146 gate copies
+hold buffers      477              1,350
 ================  ===============  ===============================  ======
 
 The trunk costs about 0.9 ns before the root, and the root tree 1.7 to
