@@ -48,3 +48,28 @@ whose nets reach 311 fF against 300 fF:
    fail fanout/func/slow_1p08V_125C: 54 pins over; worst clkbuf_1_0__f__00667_/X 58 (at most 8)
    fail capacitance/func/slow_1p08V_125C: 5 pins over; worst
      u_lat_store.g_hit[6].write_data[20]$_DFF_PP0_/Q 311.1 fF (at most 300)
+
+Every other check of the whole run passed on this layout: placement,
+structure, antenna, grid, parasitics, corners, crossings, macros, equiv,
+rtl, mutants, clocks, constrained, sdc, power (47.2 mW over the workload),
+ir (0.11% on VDD, 0.09% on VSS), routing and lvs. The kit's extra DRC rules
+had not finished after 40 minutes, so the DRC was run again with its main
+rules only (``[decks] extra_rules = false``, as at a release over 10,000
+cells). It found one rule broken:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1375 s
+     fail rule/NW.b1: 1008 of '5.1.NW.b1 : Min. PWell width between NWell regions
+       (different net) is 1.8 um' at (1759.14, 970.74) in conc_core, ...
+
+All markers lie inside the macros of rows 1 and 3, which are unmirrored
+(R0), from 45.3 um above their pin edge to their top, that is over the
+array beyond the periphery supply band. The mirrored rows show none. The
+wells there count as different nets, which points at the macro grid's
+connection to the array supply (``VDDARRAY!``) of the unmirrored macros, but
+the grid and macros checks pass, so the cause is still open. The scan shift
+through all eight chains and the four-state reset check passed on this
+layout's netlist, and the insertion delay of 3.232 ns stands in the pending
+list.
+
