@@ -30,18 +30,18 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SDC) tools/synth.tcl
 
 synth: $(SYNTH_NETLIST)
 
-# equivalence of a netlist with the RTL; for a layout: make eqcheck EQ_NETLIST=... EQ_NAME=...
+# equivalence of a netlist with the RTL; for a layout: make equivalence EQ_NETLIST=... EQ_NAME=...
 EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_NAME ?= synth
 EQ_WALL_S ?= 3600
 
 # the netlist is expanded late, so that a makefile included after this one can still name another
 .SECONDEXPANSION:
-eqcheck: $$(EQ_NETLIST)
+equivalence: $$(EQ_NETLIST)
 	$(PYTHON) tools/equivalence.py --netlist $(EQ_NETLIST) --name $(EQ_NAME) --design $(DESIGN_JSON) \
 	  --stages $(SYNTH_DIR)/stages --wall $(EQ_WALL_S) --synth-exe $(SYNTH_EXE) --equiv-exe $(EQUIV_EXE)
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := $(tools_mk_goal)
