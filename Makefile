@@ -12,7 +12,7 @@ include tools/sim.mk
 
 PLACED_NETLIST = $(FLOW_RESULTS)/placed.v
 
-.PHONY: all ci bench function eqcheck-placed early check-floorplan clock-report own-checks pytest signoff clean
+.PHONY: all ci bench function equivalence-placed early check-floorplan clock-report own-checks pytest signoff clean
 
 all: final
 
@@ -24,8 +24,8 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,goals --out $(BUILD)/signoff/function
 
 # the placed netlist against the RTL
-eqcheck-placed: place
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
+equivalence-placed: place
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
 
 # constraints against the placed layout
 early: place
@@ -41,7 +41,7 @@ clock-report: cts
 pytest: cts
 	$(PYTHON) -m pytest -q tests
 
-ci: function place eqcheck-placed early check-floorplan pytest
+ci: function place equivalence-placed early check-floorplan pytest
 
 # the whole sign-off, then the project's own checks of the routed layout
 FINAL_NETLIST = $(FLOW_RESULTS)/final.v

@@ -1134,7 +1134,7 @@ module conc_core_tb;
     post_job(register_job(address), 1'b0, 8'(address), 16'h0000, register_value(address));
   endtask
 
-  // test helpers
+  // checking tasks
   task automatic wait_crossings(int count);
     int target;
     target = xt + count;
