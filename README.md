@@ -77,7 +77,7 @@ equivalence tools described in [tools/README.rst](tools/README.rst).
 | `make place` | the floorplan and placed database, with a DEF and netlist of each stage |
 | `make final` | the flow on to the routed database and the GDS |
 | `make clock-report`, `make scan-shift`, `make reset-x` | the project's own checks of the clock tree, the scan chains and the reset |
-| `make signoff` | the whole sign-off run |
+| `make signoff` | the whole sign-off run on the routed layout, then the project's own checks (`make own-checks`) |
 | `python3 -m pytest -q tests` | the reference model's tests and the floorplan check's tests |
 
 `build/` may be a link to a cache folder. Every stage is redone when the
