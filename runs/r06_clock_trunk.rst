@@ -52,16 +52,20 @@ whose nets reach 311 fF against 300 fF:
 Every other check of the whole run passed on this layout: placement,
 structure, antenna, grid, parasitics, corners, crossings, macros, equiv,
 rtl, mutants, clocks, constrained, sdc, power (47.2 mW over the workload),
-ir (0.11% on VDD, 0.09% on VSS), routing and lvs. The kit's extra DRC rules
-had not finished after 40 minutes, so the DRC was run again with its main
-rules only (``[decks] extra_rules = false``, as at a release over 10,000
-cells). It found one rule broken:
+ir (0.11% on VDD, 0.09% on VSS), routing, lvs, gatesim and goals. The run
+took 60 minutes, most of it in the kit's extra DRC rules, which passed. The
+DRC found one rule broken:
 
 .. code-block:: text
 
-   FAIL  drc          3 of 4 items passed, 1375 s
+   FAIL  drc          3 of 4 items passed, 3589 s
      fail rule/NW.b1: 1008 of '5.1.NW.b1 : Min. PWell width between NWell regions
        (different net) is 1.8 um' at (1759.14, 970.74) in conc_core, ...
+   SIGNOFF FAIL conc_core (not signed off): 26 passed; failed: drc, slack, electrical
+
+The run was recorded (``runs/signoff.csv``) and made with an empty pending
+list, so its verdict is FAIL. The three failed checks now stand in
+``signoff/pending``.
 
 All markers lie inside the macros of rows 1 and 3, which are unmirrored
 (R0), from 45.3 um above their pin edge to their top, that is over the

@@ -58,8 +58,3 @@ reason = "held stable while the request level (or, for read data, the acknowledg
 [power]
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
-
-# The extra rules run on one core and had not finished one of their six parts after 38 minutes
-# on this die, so they are left out as a release over 10,000 cells leaves them out.
-[decks]
-extra_rules = false

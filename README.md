@@ -50,7 +50,7 @@ leaves 102 gcell edges short in the spine and -0.57 ns of setup slack.
 | static IR drop per rail, workload power 47.2 mW | 3% | 0.11% (VDD), 0.09% (VSS) | r06 |
 | router violations, opens, shorts | none | none | r06 |
 | LVS | clean | clean | r06 |
-| DRC (main rules; extra rules not run) | clean | 1,008 NW.b1 markers inside the unmirrored macro rows | r06 |
+| DRC, main and extra rules | clean | 1,008 NW.b1 markers inside the unmirrored macro rows | r06 |
 | final netlist equal to the synthesized netlist and to the RTL | proved | proved (344 of 20,784 points by 20,000 random cycles) | r06 |
 | scan shift through all eight chains | passes | passes (840 x 7 and 48 flip-flops) | r06 layout, `make scan-shift` |
 | no unknown control output after reset, four states | passes | passes | `make reset-x` |
