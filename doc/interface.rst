@@ -55,9 +55,14 @@ The control port is a four-phase request/acknowledge handshake on
 reset is carried out once both resets have ended, and a request that meets a
 reset of either domain halfway is carried out again from the start. A read
 then returns the value after the reset, and a repeated write leaves the same
-result. ``ctl_ack`` is low during a ``clk_ctl`` reset and during a
-``clk_main`` reset, and it never rises for a transfer that was carried out
-before a reset that is not carried out again after it.
+result. A reset of one domain never changes a register of the other, so a
+write that meets a ``clk_ctl`` reset leaves the register with either its old
+or its new value, whole. ``ctl_ack`` and ``ctl_rdata`` change only at
+``clk_ctl`` edges, except that a ``clk_ctl`` reset clears them at once.
+``ctl_ack`` is low during a ``clk_ctl`` reset. During a ``clk_main`` reset
+it rises only in the first two ``clk_ctl`` cycles after ``rst_main_n``
+falls, and then only for a transfer that the ``clk_main`` side carried out
+before the reset, with that transfer's read data.
 
 A transfer takes three ``clk_main`` cycles on the main side, and ``ctl_ack``
 rises at the fifth ``clk_ctl`` edge, counting the edge that samples
@@ -112,7 +117,7 @@ events in one cycle or crossing                outcome
 counter increment and control clear            the counter is loaded with the increment (1 or 2), so no event is lost
 control read and counter increment             the read returns the value before the increment
 accept with resync in one command              the accept is kept and gives the first packet after the resync
-accept with crossing reset in one command      both execute, and the packet header carries crossing number 0
+accept with crossing reset in one command      both execute, and the packet header carries the number that the requested crossing had when it was written
 crossing reset within a window                 the frame header carries the number of the window's offset-0 crossing, counted before the reset
 resync with crossing reset in one command      both execute, and the new window's header carries crossing number 0
 derandomizer line write and arbiter line read  the write goes first, and the read waits for the next free cycle

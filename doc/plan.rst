@@ -99,9 +99,12 @@ and the four stub macros (512 x 64, chips 2\ *k* and 2\ *k* + 1 in macro
 macro       word
 ==========  ===============================================================
 hit *c*     ``{tag[7:0], cluster0[11:0], cluster1[11:0]}`` of chip *c*
-stub *k*    ``{8'h00, tag[7:0], stubs of chip 2k, stubs of chip 2k+1}``,
-            each chip as ``{stub0[11:0], stub1[11:0]}``
+stub *k*    ``{5'h00, number[3k+2:3k], tag[7:0], stubs of chip 2k,
+            stubs of chip 2k+1}``, each chip as ``{stub0[11:0], stub1[11:0]}``
 ==========  ===============================================================
+
+``number`` is the crossing number that the crossing carries when it is
+written, so the four stub macros hold all 12 bits of it.
 
 Crossing *X* is written at edge *s*\ :sub:`X` + 5. Every macro is written
 at edges of one residue modulo 3, and reads use the other edges.
@@ -222,8 +225,14 @@ bits   field
 14     overflow: the packet did not fit and is the header alone
 13     no data: a stale or pre-reset crossing, and the header alone
 12     0
-11:0   crossing number of the crossing in which the accept arrived
+11:0   crossing number of the requested crossing, as stored with it
 =====  ===============================================================
+
+The crossing number in a packet header is the one that its crossing carried
+when it was written, which is also the number that the frame headers count
+for that crossing. A crossing reset between the write and the accept does
+not change it. A no-data packet reads nothing of its crossing, so it carries
+the crossing number of the crossing in which the accept arrived.
 
 A normal packet continues with the 32-bit slot map in two words (slots 31
 to 16, then 15 to 0) and the 12-bit contents of its non-empty slots in slot
@@ -293,8 +302,9 @@ rule a header arrives at most every nine cycles while at least five words
 leave every 24, so the reserve cannot run out.
 
 Line writes have priority over the frame arbiter's line reads. The readout
-engine leaves at least one free cycle between the line writes of two
-packets.
+engine starts at most one packet every nine cycles and writes at most five
+lines for it, so at least four free cycles follow the last line write of a
+packet before the first line write of the next.
 
 Frame arbiter
 -------------
@@ -310,6 +320,13 @@ keeps the buffer from running dry inside a packet, with no cycle to spare. A
 line that is only partly committed gives its committed words, and the line
 is read again later for the rest.
 
+A packet can start in the last word of a line. Its first line read then
+brings only the header, and the rest of its first eight words comes with the
+second read. Both reads fall into the four free cycles after the packet's
+commit. The third read may wait out the next packet's five line writes, and
+it still lands before the eight words of the second line have been sent, so
+no idle word falls inside the packet.
+
 Resync and resets
 -----------------
 
@@ -322,7 +339,9 @@ frame and the packet in progress are cut, and a receiver can see a header
 followed by fewer stub words than it announces. Every window whose offset-0
 crossing came before *R* is discarded, including one that was complete but
 not yet closed. An accept that arrives with the resync is kept and is the
-first packet after it.
+first packet after it. The resync also cancels a latency-store read and the
+derandomizer line reads that are in flight, so no data read for an earlier
+accept reaches the emptied readout engine or prefetch buffer.
 
 ``rst_main_n`` and ``rst_ctl_n`` are asserted asynchronously and released
 through a two-stage synchronizer in their own domain. ``scan_mode`` bypasses
@@ -344,10 +363,17 @@ The design is back in step at the next window. A macro read that meets a
 write, which only irregular strobes can cause, loses the read, and the packet
 becomes a tag-error header.
 
-A ``clk_ctl`` reset clears the control port only. Each reset also clears the
-other domain's half of the control handshake through a reset synchronizer in
-that domain, so a transfer that meets a reset in either domain waits and is
-carried out after it, with the register contents as they are then.
+A ``clk_ctl`` reset clears the control port only. Each reset acts on its own
+domain alone and never clears a register of the other domain, because a
+clear that arrives between two edges of a running clock can leave a register
+with some bits updated and others not. The other domain sees the reset only
+through the handshake levels, which it takes through its own synchronizers.
+The access words (write flag, address and write data) and the read data
+have no reset, so they stay fixed while the other domain may still take
+them. A ``clk_ctl`` reset lowers the request level, and the ``clk_main``
+side then finishes its half of the handshake. A ``clk_main`` reset lowers
+the acknowledge level, and the control port waits for the transfer to be
+carried out after the reset.
 
 Size
 ----

@@ -31,7 +31,6 @@ module conc_core
 
   // resets
   logic main_rst_n;
-  logic handshake_rst_n;
   logic ctl_rst_n;
 
   // crossing and command stream
@@ -108,16 +107,12 @@ module conc_core
     .rst_out_n(main_rst_n)
   );
 
-  reset_sync u_handshake_reset (
-    .clk(clk_main),
-    .rst_in_n(rst_main_n & rst_ctl_n),
-    .scan_mode(scan_mode),
-    .rst_out_n(handshake_rst_n)
-  );
-
+  // Each domain is reset by its own pin alone. The other domain sees the reset only through the
+  // handshake levels, which it synchronizes, so a reset never clears a register of the running
+  // domain between two of its clock edges.
   reset_sync u_ctl_reset (
     .clk(clk_ctl),
-    .rst_in_n(rst_ctl_n & rst_main_n),
+    .rst_in_n(rst_ctl_n),
     .scan_mode(scan_mode),
     .rst_out_n(ctl_rst_n)
   );
@@ -169,6 +164,7 @@ module conc_core
     .rec_valid(rec_valid),
     .rec_data(rec_data),
     .rec_count(rec_count),
+    .rec_crossing(rec_crossing),
     .rd_req(store_rd_req),
     .rd_count(store_rd_count),
     .cap_valid(cap_valid),
@@ -287,7 +283,6 @@ module conc_core
   ctl_regs u_ctl_regs (
     .clk(clk_main),
     .rst_n(main_rst_n),
-    .hs_rst_n(handshake_rst_n),
     .scan_en(scan_en),
     .req_level(req_level),
     .access_we(access_we),

@@ -46,12 +46,10 @@ module ctl_port (
   // access words, port registers
   // The master holds we, addr and wdata from the request until the acknowledge, so they are taken straight
   // from the ports one cycle after the request is seen and then stay fixed while req_level is high.
-  always_ff @(posedge clk_ctl or negedge rst_n) begin
-    if (!rst_n) begin
-      access_we <= 1'b0;
-      access_addr <= '0;
-      access_wdata <= '0;
-    end else if (start) begin
+  // They have no reset, because the clk_main side may be writing them into a register when rst_ctl_n
+  // falls, and a clear at that moment could leave the register with a mix of old and new bits.
+  always_ff @(posedge clk_ctl) begin
+    if (start) begin
       access_we <= ctl_we;
       access_addr <= ctl_addr;
       access_wdata <= ctl_wdata;

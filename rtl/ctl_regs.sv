@@ -3,7 +3,6 @@ module ctl_regs
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        hs_rst_n,
   input  logic        scan_en,
   input  logic        req_level,
   input  logic        access_we,
@@ -48,7 +47,7 @@ module ctl_regs
   // handshake half
   sync_2ff u_req_sync (
     .clk(clk),
-    .rst_n(hs_rst_n),
+    .rst_n(rst_n),
     .d(req_level),
     .q(req_synced)
   );
@@ -56,18 +55,17 @@ module ctl_regs
   assign access = req_synced & ~ack_level;
   assign write = access & access_we;
 
-  always_ff @(posedge clk or negedge hs_rst_n) begin
-    if (!hs_rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       ack_level <= 1'b0;
     end else begin
       ack_level <= req_synced;
     end
   end
 
-  always_ff @(posedge clk or negedge hs_rst_n) begin
-    if (!hs_rst_n) begin
-      access_rdata <= '0;
-    end else if (access) begin
+  // The read data has no reset, so a clk_main reset cannot change it while clk_ctl takes it.
+  always_ff @(posedge clk) begin
+    if (access) begin
       access_rdata <= read_data;
     end
   end

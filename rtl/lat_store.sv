@@ -8,6 +8,7 @@ module lat_store
   input  logic                        rec_valid,
   input  logic [CHIPS*48-1:0]         rec_data,
   input  logic [COUNT_BITS-1:0]       rec_count,
+  input  logic [CROSSING_BITS-1:0]    rec_crossing,
 
   input  logic                        rd_req,
   input  logic [COUNT_BITS-1:0]       rd_count,
@@ -109,14 +110,16 @@ module lat_store
   end
 
   // stub macros, chips 2k and 2k+1
+  // Each also keeps three bits of the crossing number that the crossing has when it is written,
+  // macro k bits 3k+2 to 3k, so a packet can carry it after a crossing reset.
   for (genvar k = 0; k < STUB_MACROS; k++) begin : g_stub
     logic [8:0]  address;
     logic        enable;
     logic        write;
-    logic [55:0] write_data;
+    logic [58:0] write_data;
     logic [63:0] read_data;
-    logic [55:0] capture;
-    logic [7:0]  pad_unused;
+    logic [58:0] capture;
+    logic [4:0]  pad_unused;
     logic        write_clock;
     logic        read_clock;
 
@@ -143,7 +146,7 @@ module lat_store
       if (!rst_n) begin
         write_data <= '0;
       end else begin
-        write_data <= {write_tag, rec_data[96*k+47 -: 24], rec_data[96*k+95 -: 24]};
+        write_data <= {rec_crossing[3*k+2 -: 3], write_tag, rec_data[96*k+47 -: 24], rec_data[96*k+95 -: 24]};
       end
     end
 
@@ -152,7 +155,7 @@ module lat_store
       .enable(enable),
       .write (write),
       .addr  (address),
-      .wdata ({8'h00, write_data}),
+      .wdata ({5'h00, write_data}),
       .wmask ('1),
       .rdata (read_data)
     );
@@ -164,17 +167,17 @@ module lat_store
       .gated_clk   (read_clock)
     );
 
-    // the zero top byte is written but never read back
+    // the zero top bits are written but never read back
     always_ff @(posedge read_clock or negedge rst_n) begin
       if (!rst_n) begin
         capture <= '0;
       end else begin
-        capture <= read_data[55:0];
+        capture <= read_data[58:0];
       end
     end
 
-    assign pad_unused = read_data[63:56];
-    assign cap_stub[64*k+63 -: 64] = {8'h00, capture};
+    assign pad_unused = read_data[63:59];
+    assign cap_stub[64*k+63 -: 64] = {5'h00, capture};
   end
 
 endmodule

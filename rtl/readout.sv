@@ -236,11 +236,15 @@ module readout
     assign tag[c] = cap_hit[32*c+31 -: 8];
   end
 
+  // crossing number at the write, three bits in each stub macro
+  logic [CROSSING_BITS-1:0] written_crossing;
+
   for (genvar k = 0; k < STUB_MACROS; k++) begin : g_stub_tag
-    logic [7:0] pad_unused;
+    logic [4:0] pad_unused;
 
     assign tag[CHIPS+k] = cap_stub[64*k+55 -: 8];
-    assign pad_unused = cap_stub[64*k+63 -: 8];
+    assign written_crossing[3*k+2 -: 3] = cap_stub[64*k+58 -: 3];
+    assign pad_unused = cap_stub[64*k+63 -: 5];
   end
 
   for (genvar i = 0; i < SLOTS; i++) begin : g_occupied
@@ -269,6 +273,7 @@ module readout
   logic              transport_clock;
   logic [11:0]       slot_held [SLOTS];
   logic [SLOTS-1:0]  occupied_held;
+  logic [CROSSING_BITS-1:0] crossing_held;
   logic [4:0]        length_held;
   logic              header_nodata;
 
@@ -285,11 +290,13 @@ module readout
         slot_held[i] <= '0;
       end
       occupied_held <= '0;
+      crossing_held <= '0;
     end else begin
       for (int i = 0; i < SLOTS; i++) begin
         slot_held[i] <= slot[i];
       end
       occupied_held <= occupied;
+      crossing_held <= written_crossing;
     end
   end
 
@@ -366,7 +373,9 @@ module readout
 
   assign fits = 13'(derand_fill) + 13'(length_held) <= 13'(DERAND_WORDS - RESERVE_WORDS);
   assign stored_words = fits ? length_held : 5'd1;
-  assign header_fields = {~fits, header_nodata, engine_crossing};
+  // A packet carries the number of its crossing as written. A no-data packet read nothing of
+  // its crossing, so it carries the number of the crossing in which the accept arrived.
+  assign header_fields = {~fits, header_nodata, header_nodata ? engine_crossing : crossing_held};
   assign end_index = 6'(write_offset) + 6'(stored_words) - 6'd1;
 
   logic                   packet_clock;
