@@ -1,4 +1,4 @@
-include = "signoff/conc_core.limits.toml"
+include = ["signoff/conc_core.limits.toml", "signoff/conc_core.common.toml"]
 design = "design.json"
 patience = 3
 
@@ -9,52 +9,3 @@ flow = "flow"
 synth = "build/synth/conc_core.v"
 def = "build/$flow/results/final.def"
 gds = "build/$flow/results/final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc", "constraints/scan_ports.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in and stitched into chains after the floorplan"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_main_n", "rst_ctl_n"]
-modes = ["func"]
-reason = "outside reset pins, released through the reset synchronizers"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_main_n", "rst_ctl_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses both reset synchronizers in test, so a shift cannot reset the design"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_ctl_port.req_level", "u_ctl_regs.ack_level"]
-reason = "levels of the four-phase control handshake, each taken into the other domain by sync_2ff"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_ctl_port.access_we", "u_ctl_port.access_addr", "u_ctl_port.access_wdata", "u_ctl_regs.access_rdata"]
-reason = "held stable while the request level (or, for read data, the acknowledge level) is high, and used only after that level has been synchronized"
-
-[power]
-from_ns = "workload_start_ns"
-to_ns = "workload_end_ns"
