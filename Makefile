@@ -9,6 +9,7 @@ PYTHON ?= python3
 include tools/tools.mk
 include flow/flow.mk
 include tools/sim.mk
+include scripts/views.mk
 
 PLACED_NETLIST = $(FLOW_RESULTS)/placed.v
 

@@ -1,0 +1,106 @@
+# layout and output folders; a second revision sets both
+VIEWS_FLOW ?= $(FLOW_WORK)
+VIEWS_NAME ?= conc_core
+VIEWS_DIR ?= build/views/$(VIEWS_NAME)
+VIEWS_WORK ?= build/views_work/$(VIEWS_NAME)
+VIEWS_THREADS ?= 2
+
+VIEWS_DESIGN = conc_core
+VIEWS_RESULTS = $(VIEWS_FLOW)/results/ihp-sg13g2/$(VIEWS_DESIGN)/base
+VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
+
+# The flow's own layout is built first. A layout folder of another flow is taken as it stands.
+VIEWS_LAYOUT ?= $(if $(filter $(abspath $(VIEWS_FLOW)),$(abspath $(FLOW_WORK))),final)
+
+# sign-off corners
+# The rules hold one RC corner, so the slow and fast parasitics scale its capacitance through
+# the SPEF unit, by the same factors as the sign-off's maximum and minimum RC.
+VIEWS_SLOW = slow_1p08V_125C
+VIEWS_FAST = fast_1p32V_m40C
+VIEWS_SLOW_CAP = 1.12
+VIEWS_FAST_CAP = 0.88
+
+VIEWS_PREFIX = $(VIEWS_DIR)/$(VIEWS_DESIGN)
+VIEWS_FILES = $(VIEWS_PREFIX).gds $(VIEWS_PREFIX).lef $(VIEWS_PREFIX).v $(VIEWS_PREFIX).pg.v \
+  $(VIEWS_PREFIX)_$(VIEWS_SLOW).lib $(VIEWS_PREFIX)_$(VIEWS_FAST).lib \
+  $(VIEWS_PREFIX)_$(VIEWS_SLOW).spef $(VIEWS_PREFIX)_$(VIEWS_FAST).spef \
+  $(VIEWS_PREFIX)_func.sdc $(VIEWS_PREFIX)_shift.sdc $(VIEWS_PREFIX)_pins.csv
+
+views_env = THREADS=$(VIEWS_THREADS) VIEWS_ODB=$(VIEWS_ODB)
+views_setting = $$(sed -n 's/^$(1)=//p' $(VIEWS_WORK)/settings.txt)
+
+# one session of the place-and-route program, logged in the work folder
+define views_run
+	$(1) $(PNR_EXE) -exit scripts/$(2).tcl > $(VIEWS_WORK)/$(3).log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/$(3).log; exit 1; }
+endef
+
+.PHONY: views views-files
+
+views: $(VIEWS_LAYOUT)
+	$(MAKE) --no-print-directory views-files
+
+views-files: $(VIEWS_FILES)
+	@ls -l $(VIEWS_FILES)
+
+# libraries and extraction rules of the flow
+$(VIEWS_WORK)/settings.txt: flow/config.mk
+	mkdir -p $(VIEWS_WORK)
+	$(FLOW_MAKE) --eval='setting-%: ; @echo "$$*=$$($$*)"' \
+	  setting-SLOW_LIB_FILES setting-FAST_LIB_FILES setting-RCX_RULES > $@.tmp
+	mv $@.tmp $@
+
+# layout
+$(VIEWS_PREFIX).gds: $(VIEWS_FLOW)/results/final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_PREFIX).lef $(VIEWS_PREFIX).v $(VIEWS_PREFIX).pg.v &: $(VIEWS_ODB) scripts/views_layout.tcl
+	mkdir -p $(VIEWS_DIR) $(VIEWS_WORK)
+	$(call views_run,$(views_env) VIEWS_LEF=$(VIEWS_PREFIX).lef VIEWS_NETLIST=$(VIEWS_PREFIX).v \
+	  VIEWS_PG_NETLIST=$(VIEWS_PREFIX).pg.v,views_layout,layout)
+
+$(VIEWS_PREFIX)_pins.csv: $(VIEWS_FLOW)/results/final.def scripts/pin_order.py
+	mkdir -p $(VIEWS_DIR)
+	$(PYTHON) scripts/pin_order.py $< $@
+
+# parasitics
+$(VIEWS_WORK)/nominal.spef: $(VIEWS_ODB) $(VIEWS_WORK)/settings.txt scripts/views_extract.tcl
+	$(call views_run,$(views_env) VIEWS_RCX_RULES=$(call views_setting,RCX_RULES) VIEWS_SPEF=$@,views_extract,extract)
+
+$(VIEWS_PREFIX)_$(VIEWS_SLOW).spef: $(VIEWS_WORK)/nominal.spef
+	mkdir -p $(VIEWS_DIR)
+	sed '0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT $(VIEWS_SLOW_CAP) PF/' $< > $@
+
+$(VIEWS_PREFIX)_$(VIEWS_FAST).spef: $(VIEWS_WORK)/nominal.spef
+	mkdir -p $(VIEWS_DIR)
+	sed '0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT $(VIEWS_FAST_CAP) PF/' $< > $@
+
+# timing models
+# The input driver would count into every arc, and the chip derates the model as it does its
+# other cells, so the model constraints leave out both.
+$(VIEWS_WORK)/model.sdc: constraints/func.sdc
+	mkdir -p $(VIEWS_WORK)
+	grep -v -E '^[[:space:]]*set_(driving_cell|timing_derate)' $< > $@
+
+$(VIEWS_PREFIX)_%.lib: $(VIEWS_PREFIX)_%.spef $(VIEWS_WORK)/model.sdc $(VIEWS_WORK)/settings.txt scripts/views_liberty.tcl
+	$(call views_run,$(views_env) VIEWS_SPEF=$< VIEWS_SDC=$(VIEWS_WORK)/model.sdc \
+	  VIEWS_LIBS="$(call views_setting,$(if $(findstring $(VIEWS_SLOW),$*),SLOW,FAST)_LIB_FILES)" \
+	  VIEWS_LIBRARY=$(VIEWS_DESIGN)_$* VIEWS_LIB=$@,views_liberty,liberty_$*)
+
+# constraints
+# The written file names the slow library in set_driving_cell. That name is dropped, so the
+# same file serves the fast corner.
+views_sdc_env = $(views_env) VIEWS_SLOW_SPEF=$(VIEWS_PREFIX)_$(VIEWS_SLOW).spef \
+  VIEWS_FAST_SPEF=$(VIEWS_PREFIX)_$(VIEWS_FAST).spef \
+  VIEWS_SLOW_LIBS="$(call views_setting,SLOW_LIB_FILES)" VIEWS_FAST_LIBS="$(call views_setting,FAST_LIB_FILES)"
+
+$(VIEWS_PREFIX)_%.sdc: $(VIEWS_PREFIX)_$(VIEWS_SLOW).spef $(VIEWS_PREFIX)_$(VIEWS_FAST).spef \
+    $(VIEWS_WORK)/settings.txt scripts/views_sdc.tcl constraints/func.sdc constraints/shift.sdc constraints/scan_ports.sdc
+	$(call views_run,$(views_sdc_env) VIEWS_SDC_FILES="$(views_sdc_$*)" VIEWS_SDC=$@.tmp,views_sdc,sdc_$*)
+	sed -E '/^set_driving_cell/s/ -library [^ ]+//' $@.tmp > $@
+	rm -f $@.tmp
+
+views_sdc_func = constraints/func.sdc
+views_sdc_shift = constraints/shift.sdc constraints/scan_ports.sdc
+
