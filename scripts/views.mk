@@ -4,6 +4,9 @@ VIEWS_NAME ?= conc_core
 VIEWS_DIR ?= build/views/$(VIEWS_NAME)
 VIEWS_WORK ?= build/views_work/$(VIEWS_NAME)
 VIEWS_THREADS ?= 2
+STA ?= sta
+OPENROAD ?= openroad
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 VIEWS_DESIGN = conc_core
 VIEWS_RESULTS = $(VIEWS_FLOW)/results/ihp-sg13g2/$(VIEWS_DESIGN)/base
@@ -35,7 +38,7 @@ define views_run
 	  || { tail -20 $(VIEWS_WORK)/$(3).log; exit 1; }
 endef
 
-.PHONY: views views-files
+.PHONY: views views-files views-check
 
 views: $(VIEWS_LAYOUT)
 	$(MAKE) --no-print-directory views-files
@@ -47,7 +50,7 @@ views-files: $(VIEWS_FILES)
 $(VIEWS_WORK)/settings.txt: flow/config.mk
 	mkdir -p $(VIEWS_WORK)
 	$(FLOW_MAKE) --eval='setting-%: ; @echo "$$*=$$($$*)"' \
-	  setting-SLOW_LIB_FILES setting-FAST_LIB_FILES setting-RCX_RULES > $@.tmp
+	  setting-SLOW_LIB_FILES setting-FAST_LIB_FILES setting-RCX_RULES setting-TECH_LEF setting-SC_LEF > $@.tmp
 	mv $@.tmp $@
 
 # layout
@@ -104,3 +107,33 @@ $(VIEWS_PREFIX)_%.sdc: $(VIEWS_PREFIX)_$(VIEWS_SLOW).spef $(VIEWS_PREFIX)_$(VIEW
 views_sdc_func = constraints/func.sdc
 views_sdc_shift = constraints/shift.sdc constraints/scan_ports.sdc
 
+# checks
+# The layout netlist with each corner's parasitics is timed under both constraint views, and
+# its port slacks are compared with the timing model's. The abstract is placed and routed to
+# in a small chip, and the GDS, abstract and pin file are compared.
+define views_check
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_DESIGN=$(VIEWS_DESIGN) VIEWS_CORNER=$(1) VIEWS_MODE=$(3) \
+	  VIEWS_LIBS="$(call views_setting,$(if $(findstring $(VIEWS_SLOW),$(1)),SLOW,FAST)_LIB_FILES)" \
+	  $(STA) -threads $(VIEWS_THREADS) -exit scripts/$(2).tcl > $(VIEWS_WORK)/check_$(3)_$(1).log 2>&1 \
+	  || { tail -30 $(VIEWS_WORK)/check_$(3)_$(1).log; exit 1; }
+endef
+
+views-check: views
+	rm -f $(VIEWS_WORK)/check_*.log
+	$(call views_check,$(VIEWS_SLOW),views_check_timing,ports)
+	$(call views_check,$(VIEWS_SLOW),views_check_model,model)
+	$(call views_check,$(VIEWS_FAST),views_check_timing,ports)
+	$(call views_check,$(VIEWS_FAST),views_check_model,model)
+	$(call views_check,$(VIEWS_SLOW),views_check_timing,func)
+	$(call views_check,$(VIEWS_FAST),views_check_timing,func)
+	$(call views_check,$(VIEWS_SLOW),views_check_timing,shift)
+	$(call views_check,$(VIEWS_FAST),views_check_timing,shift)
+	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_DESIGN=$(VIEWS_DESIGN) \
+	  VIEWS_TECH_LEF=$(call views_setting,TECH_LEF) VIEWS_SC_LEF=$(call views_setting,SC_LEF) \
+	  VIEWS_TRACKS=flow/make_tracks.tcl $(OPENROAD) -no_init -threads $(VIEWS_THREADS) -exit scripts/views_check_lef.tcl \
+	  > $(VIEWS_WORK)/check_lef.log 2>&1 || { tail -30 $(VIEWS_WORK)/check_lef.log; exit 1; }
+	$(KLAYOUT_PYTHON) scripts/views_check_files.py --gds $(VIEWS_PREFIX).gds --lef $(VIEWS_PREFIX).lef \
+	  --pins $(VIEWS_PREFIX)_pins.csv --design $(VIEWS_DESIGN) > $(VIEWS_WORK)/check_files.log 2>&1 \
+	  || { cat $(VIEWS_WORK)/check_files.log; exit 1; }
+	@grep -h "^views:" $(VIEWS_WORK)/check_files.log $(VIEWS_WORK)/check_func_*.log $(VIEWS_WORK)/check_shift_*.log $(VIEWS_WORK)/check_lef.log
+	@grep -h -A23 "^views: model" $(VIEWS_WORK)/check_model_*.log
