@@ -42,6 +42,8 @@ module conc_core
   logic [16:0] rec_count;
   logic        rec_resync;
   logic [383:0] rec_data;
+  logic [2*CHIPS-1:0] rec_high;
+  logic [2*CHIPS-1:0] rec_low;
   logic        acc_valid;
   logic [11:0] acc_crossing;
   logic [16:0] acc_count;
@@ -83,7 +85,8 @@ module conc_core
   logic [WINDOW_STUBS*18-1:0] send_entries;
 
   // counter events
-  logic [15:0] trunc_drops;
+  logic [DROP_BITS*CHIPS-1:0] trunc_drops;
+  logic [2*CHIPS-1:0] high_drops;
   logic        accept_drop;
   logic        tag_error;
   logic        nodata_accept;
@@ -92,6 +95,7 @@ module conc_core
   // control
   logic [8:0]  cfg_latency;
   logic [15:0] cfg_fe_delay;
+  logic [4*CHIPS-1:0] cfg_class;
   logic        req_level;
   logic        access_we;
   logic [7:0]  access_addr;
@@ -153,7 +157,10 @@ module conc_core
     .word_phase(word_phase),
     .run(run),
     .cfg_fe_delay(cfg_fe_delay),
-    .rec_data(rec_data)
+    .cfg_class(cfg_class),
+    .rec_data(rec_data),
+    .rec_high(rec_high),
+    .rec_low(rec_low)
   );
 
   // latency store and readout
@@ -229,6 +236,8 @@ module conc_core
     .scan_en(scan_en),
     .rec_valid(rec_valid),
     .rec_data(rec_data),
+    .rec_high(rec_high),
+    .rec_low(rec_low),
     .rec_offset(rec_offset),
     .rec_crossing(rec_crossing),
     .rec_resync(rec_resync),
@@ -238,7 +247,8 @@ module conc_core
     .send_trunc(send_trunc),
     .send_crossing(send_crossing),
     .send_entries(send_entries),
-    .trunc_drops(trunc_drops)
+    .trunc_drops(trunc_drops),
+    .high_drops(high_drops)
   );
 
   frame_arb u_frame_arb (
@@ -292,7 +302,9 @@ module conc_core
     .access_rdata(access_rdata),
     .cfg_latency(cfg_latency),
     .cfg_fe_delay(cfg_fe_delay),
+    .cfg_class(cfg_class),
     .trunc_drops(trunc_drops),
+    .high_drops(high_drops),
     .parity_error(parity_error),
     .accept(acc_valid),
     .accept_drop(accept_drop),

@@ -1,5 +1,12 @@
 package conc_pkg;
 
+  // revision
+`ifdef TWO_CLASS
+  localparam bit TWO_CLASS = 1'b1;
+`else
+  localparam bit TWO_CLASS = 1'b0;
+`endif
+
   // sizes
   localparam int CHIPS = 8;
   localparam int STUB_MACROS = 4;
@@ -11,9 +18,14 @@ package conc_pkg;
   localparam int PACKET_WORDS = 27;
   localparam int QUEUE_DEPTH = 4;
 
+  // Per-chip drops of one cycle. A window close in the two-class revision can push out up to 16
+  // low-class stubs of one chip at once.
+  localparam int DROP_BITS = TWO_CLASS ? 5 : 2;
+
   // register reset values
-  localparam logic [15:0] VERSION = 16'h0100;
+  localparam logic [15:0] VERSION = TWO_CLASS ? 16'h0200 : 16'h0100;
   localparam logic [8:0] LATENCY_RESET = 9'd500;
+  localparam logic [15:0] CLASS_RESET = 16'hFFFF;
 
   // uplink
   localparam logic [15:0] IDLE_WORD = 16'h0000;

@@ -12,7 +12,9 @@ module ctl_regs
   output logic [15:0] access_rdata,
   output logic [8:0]  cfg_latency,
   output logic [15:0] cfg_fe_delay,
-  input  logic [15:0] trunc_drops,
+  output logic [4*CHIPS-1:0] cfg_class,
+  input  logic [DROP_BITS*CHIPS-1:0] trunc_drops,
+  input  logic [2*CHIPS-1:0] high_drops,
   input  logic        parity_error,
   input  logic        accept,
   input  logic        accept_drop,
@@ -28,10 +30,22 @@ module ctl_regs
   localparam logic [7:0] ADDR_FE_DELAY = 8'h02;
   localparam logic [7:0] ADDR_DERAND_FILL = 8'h04;
   localparam logic [7:0] ADDR_CROSSING = 8'h05;
+  localparam logic [7:0] ADDR_CLASS_LOW = 8'h08;
+  localparam logic [7:0] ADDR_CLASS_HIGH = 8'h09;
   localparam logic [7:0] ADDR_COUNTERS = 8'h10;
+  localparam logic [7:0] ADDR_HIGH_DROPS = 8'h20;
 
-  // TRUNC_COUNT[0..7], FC_PARITY_ERRORS, ACCEPTS, ACCEPT_DROPS, DERAND_OVERFLOWS, TAG_ERRORS, NODATA_ACCEPTS
-  localparam int COUNTERS = CHIPS + 6;
+  // TRUNC_COUNT[0..7], FC_PARITY_ERRORS, ACCEPTS, ACCEPT_DROPS, DERAND_OVERFLOWS, TAG_ERRORS, NODATA_ACCEPTS,
+  // and HIGH_DROPS[0..7] in the two-class revision
+  localparam int BASE_COUNTERS = CHIPS + 6;
+  localparam int COUNTERS = BASE_COUNTERS + (TWO_CLASS ? CHIPS : 0);
+
+  function automatic logic [7:0] counter_address(int index);
+    if (index < BASE_COUNTERS) begin
+      return ADDR_COUNTERS + 8'(index);
+    end
+    return ADDR_HIGH_DROPS + 8'(index - BASE_COUNTERS);
+  endfunction
 
   logic                req_synced;
   logic                access;
@@ -39,10 +53,11 @@ module ctl_regs
   logic                latency_clk;
   logic                fe_delay_clk;
   logic [COUNTERS-1:0] counter_select;
-  logic [1:0]          increment [COUNTERS];
+  logic [DROP_BITS-1:0] increment [COUNTERS];
   logic [15:0]         count [COUNTERS];
   logic [15:0]         count_next [COUNTERS];
   logic [15:0]         read_data;
+  logic [15:0]         class_data;
 
   // handshake half
   sync_2ff u_req_sync (
@@ -103,23 +118,71 @@ module ctl_regs
     end
   end
 
-  // event counters
-  for (genvar c = 0; c < CHIPS; c++) begin : g_trunc
-    assign increment[c] = trunc_drops[2*c+1:2*c];
+  // class thresholds
+  if (TWO_CLASS) begin : g_two_class
+    logic class_low_clk;
+    logic class_high_clk;
+    logic [15:0] class_low;
+    logic [15:0] class_high;
+
+    clock_gate u_class_low_gate (
+      .clk(clk),
+      .enable(!rst_n || (write && access_addr == ADDR_CLASS_LOW)),
+      .test_enable(scan_en),
+      .gated_clk(class_low_clk)
+    );
+
+    always_ff @(posedge class_low_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        class_low <= CLASS_RESET;
+      end else begin
+        class_low <= access_wdata;
+      end
+    end
+
+    clock_gate u_class_high_gate (
+      .clk(clk),
+      .enable(!rst_n || (write && access_addr == ADDR_CLASS_HIGH)),
+      .test_enable(scan_en),
+      .gated_clk(class_high_clk)
+    );
+
+    always_ff @(posedge class_high_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        class_high <= CLASS_RESET;
+      end else begin
+        class_high <= access_wdata;
+      end
+    end
+
+    assign cfg_class = {class_high, class_low};
+    assign class_data = (access_addr == ADDR_CLASS_LOW) ? class_low : (access_addr == ADDR_CLASS_HIGH) ? class_high : '0;
+
+    for (genvar c = 0; c < CHIPS; c++) begin : g_high_drops
+      assign increment[BASE_COUNTERS+c] = DROP_BITS'(high_drops[2*c+1:2*c]);
+    end
+  end else begin : g_one_class
+    assign cfg_class = '1;
+    assign class_data = '0;
   end
 
-  assign increment[CHIPS] = {1'b0, parity_error};
-  assign increment[CHIPS+1] = {1'b0, accept};
-  assign increment[CHIPS+2] = {1'b0, accept_drop};
-  assign increment[CHIPS+3] = {1'b0, derand_overflow};
-  assign increment[CHIPS+4] = {1'b0, tag_error};
-  assign increment[CHIPS+5] = {1'b0, nodata_accept};
+  // event counters
+  for (genvar c = 0; c < CHIPS; c++) begin : g_trunc
+    assign increment[c] = trunc_drops[DROP_BITS*c +: DROP_BITS];
+  end
+
+  assign increment[CHIPS] = DROP_BITS'(parity_error);
+  assign increment[CHIPS+1] = DROP_BITS'(accept);
+  assign increment[CHIPS+2] = DROP_BITS'(accept_drop);
+  assign increment[CHIPS+3] = DROP_BITS'(derand_overflow);
+  assign increment[CHIPS+4] = DROP_BITS'(tag_error);
+  assign increment[CHIPS+5] = DROP_BITS'(nodata_accept);
 
   // A clear loads the increment of its own cycle, so an event that meets a clear is not lost.
   always_comb begin
     for (int i = 0; i < COUNTERS; i++) begin
       logic [16:0] sum;
-      counter_select[i] = access_addr == ADDR_COUNTERS + 8'(i);
+      counter_select[i] = access_addr == counter_address(i);
       sum = {1'b0, count[i]} + 17'(increment[i]);
       if (write && counter_select[i]) begin
         count_next[i] = 16'(increment[i]);
@@ -151,6 +214,7 @@ module ctl_regs
       ADDR_DERAND_FILL: read_data = 16'(derand_fill);
       ADDR_CROSSING: read_data = 16'(crossing_now);
       default: begin
+        read_data = class_data;
         for (int i = 0; i < COUNTERS; i++) begin
           if (counter_select[i]) begin
             read_data = count[i];

@@ -14,7 +14,10 @@ module fe_input
   input  logic [1:0] word_phase,
   input  logic run,
   input  logic [15:0] cfg_fe_delay,
-  output logic [383:0] rec_data
+  input  logic [4*CHIPS-1:0] cfg_class,
+  output logic [383:0] rec_data,
+  output logic [2*CHIPS-1:0] rec_high,
+  output logic [2*CHIPS-1:0] rec_low
 );
 
   localparam int LINE_WORDS = 12;
@@ -39,16 +42,63 @@ module fe_input
   end
 
   // aligned record
+  logic [47:0] aligned [CHIPS];
+  logic align;
+
+  assign align = run && word_phase == 2'd2;
+
+  always_comb begin
+    for (int p = 0; p < CHIPS; p++) begin
+      aligned[p] = {line[p][3 * cfg_fe_delay[2 * p +: 2] + 2],
+                    line[p][3 * cfg_fe_delay[2 * p +: 2] + 1],
+                    line[p][3 * cfg_fe_delay[2 * p +: 2]]};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rec_data <= '0;
-    end else if (run && word_phase == 2'd2) begin
+    end else if (align) begin
       for (int p = 0; p < CHIPS; p++) begin
-        rec_data[48 * p +: 48] <= {line[p][3 * cfg_fe_delay[2 * p +: 2] + 2],
-                                   line[p][3 * cfg_fe_delay[2 * p +: 2] + 1],
-                                   line[p][3 * cfg_fe_delay[2 * p +: 2]]};
+        rec_data[48 * p +: 48] <= aligned[p];
       end
     end
+  end
+
+  // stub classes
+  // The classes are registered with the record, because the stub window compacts the record in
+  // the next cycle and has no time left for the bend comparison.
+  if (TWO_CLASS) begin : g_two_class
+    logic [2*CHIPS-1:0] stub_high;
+    logic [2*CHIPS-1:0] stub_low;
+
+    always_comb begin
+      for (int i = 0; i < 2 * CHIPS; i++) begin
+        logic [11:0] slot;
+        logic [3:0] magnitude;
+        logic filled;
+        logic high;
+        slot = aligned[i / 2][47 - 12 * (i % 2) -: 12];
+        magnitude = slot[3] ? 4'(-slot[3:0]) : slot[3:0];
+        filled = slot[11:4] != 8'hFF;
+        high = magnitude <= cfg_class[4 * (i / 2) +: 4];
+        stub_high[i] = filled && high;
+        stub_low[i] = filled && !high;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        rec_high <= '0;
+        rec_low <= '0;
+      end else if (align) begin
+        rec_high <= stub_high;
+        rec_low <= stub_low;
+      end
+    end
+  end else begin : g_one_class
+    assign rec_high = '0;
+    assign rec_low = '0;
   end
 
 endmodule

@@ -173,7 +173,7 @@ module frame_arb
       if (resync) begin
         up_data <= IDLE_WORD;
       end else if (send_valid) begin
-        up_data <= {send_count, send_trunc, 1'b0, send_crossing};
+        up_data <= {send_count, send_trunc, TWO_CLASS, send_crossing};
       end else if (stub_slot) begin
         up_data <= stub_word;
       end else if (consume) begin
