@@ -184,7 +184,7 @@ bits   field
 =====  ===============================================================
 15:11  *n*, the number of entries (0 to 16)
 10     truncation flag
-9      reserved, 0 in this revision
+9      order flag, 0 in the base revision and 1 in the two-class revision
 8:0    bits 8:0 of the crossing number of the window's offset-0 crossing
 =====  ===============================================================
 
@@ -374,6 +374,136 @@ them. A ``clk_ctl`` reset lowers the request level, and the ``clk_main``
 side then finishes its half of the handshake. A ``clk_main`` reset lowers
 the acknowledge level, and the control port waits for the transfer to be
 carried out after the reset.
+
+Two-class revision
+------------------
+
+The second revision (``conc_core_twoclass``) adds two-class truncation to
+the stub window. It is built from the same RTL with the define
+``TWO_CLASS``, which ``design_twoclass.json`` sets, and has the same ports,
+outline, macro placement, pins and grid. ``rtl/conc_pkg.sv`` turns the define
+into the parameter ``TWO_CLASS``, and every difference between the revisions
+follows from that parameter. Everything that this section does not mention
+behaves as in the base revision.
+
+Classes
+~~~~~~~
+
+Each chip *c* has a 4-bit class threshold *T*\ :sub:`c` in ``CLASS_LOW``
+(chips 0 to 3) and ``CLASS_HIGH`` (chips 4 to 7), chip 4\ *k* + *i* in bits
+4\ *i* + 3 to 4\ *i* of its register. A stub of chip *c* is high class if
+the magnitude of its bend is at most *T*\ :sub:`c`, and low class otherwise.
+The bend is two's complement, so its magnitude runs from 0 to 8, and a bend
+of -8 has magnitude 8. A threshold of 8 or more makes every stub of its chip
+high class, and a threshold of 0 keeps only bend 0 in the high class.
+
+Both registers reset to ``0xFFFF``. Every stub is then high class, and the
+window entries, their order, the truncation flag and ``TRUNC_COUNT`` are
+those of the base revision. Until software writes a threshold, the uplink
+differs from the base revision only in header bit 9, ``VERSION`` reads
+``0x0200`` and ``HIGH_DROPS[c]`` counts the same stubs as
+``TRUNC_COUNT[c]``.
+
+A stub is classed when its record is aligned, at edge *s* + 3, with the
+thresholds held before that edge. A threshold written at edge *w* of
+``clk_main`` applies to every crossing with *s* + 3 > *w*, so a window can
+hold stubs classed before and after a write, and each keeps its class.
+
+Order and truncation
+~~~~~~~~~~~~~~~~~~~~
+
+A window sends all its high-class entries before any low-class entry. Each
+class is in the base revision's window order: by window offset, then chip 0
+to 7, then stub 0 and stub 1. The entry format, the packing into stub words
+and the frame are those of the base revision.
+
+A window holds at most ``WINDOW_STUBS`` (16) entries, and low-class stubs
+are dropped first. Within a crossing the high-class stubs are taken before
+the low-class ones, each class in window order:
+
+* A high-class stub is dropped if the window already holds 16 high-class
+  entries.
+* A high-class stub that is kept while the window holds 16 entries pushes
+  out the last low-class entry, which is dropped.
+* A low-class stub is dropped if the window already holds 16 entries.
+
+At the close a window with *H* high-class and *L* low-class stubs therefore
+holds the first min(*H*, 16) high-class stubs and the first
+16 - min(*H*, 16) low-class stubs (all of them if fewer), and *n* =
+min(*H* + *L*, 16). The truncation flag is set if any stub of the window was
+dropped, of either class.
+
+Counters
+~~~~~~~~
+
+``TRUNC_COUNT[c]`` counts every dropped stub of chip *c*, of both classes,
+and ``HIGH_DROPS[c]`` counts the dropped high-class stubs of chip *c*. A
+dropped high-class stub counts in both. A stub is counted in the crossing in
+which it is dropped, so a low-class stub pushed out by a later crossing
+counts with that crossing, in the counter of its own chip. The counters
+show the drops of a crossing with strobe *s* at these edges:
+
+====================================================  ==========  =============================
+drop                                                  edge        counters
+====================================================  ==========  =============================
+high-class stub of this crossing, 16 high-class held  *s* + 5     ``HIGH_DROPS``, ``TRUNC_COUNT``
+low-class entry pushed out by this crossing           *s* + 5     ``TRUNC_COUNT``
+low-class stub of this crossing, window full          *s* + 6     ``TRUNC_COUNT``
+====================================================  ==========  =============================
+
+The base revision counts its drops at edge *s* + 5. All drops of a window
+are counted by edge *s* + 6 of its offset-7 crossing, before its header
+reaches ``up_data`` in cycle *s* + 8. One crossing can push out up to 16 entries of one
+chip, and a counter takes the whole number in one cycle. A window that a
+resync discards keeps the drops already counted.
+
+Stub window pipeline
+~~~~~~~~~~~~~~~~~~~~
+
+The window list is kept in sending order, high-class entries first. The
+record stays in its register for the three cycles of a crossing, so the
+compaction network runs twice on it, and the placement shifter is used in
+every cycle:
+
+===========  ================================================================
+edge         step
+===========  ================================================================
+*s* + 3      aligned record with a high-class and a low-class flag per stub
+*s* + 4      high-class compaction (dense list), low-class entries of the
+             window list moved up behind the room for the high-class stubs,
+             pushed-out entries found
+*s* + 5      low-class compaction, high-class stubs placed into the room
+*s* + 6      low-class stubs appended, window closed (offset 7)
+*s* + 7      ``up_data`` register holds the header
+===========  ================================================================
+
+The header of a window is at ``up_data`` in cycle *s* + 8 of its offset-7
+crossing, as in the base revision, so the header latency stays 6 cycles
+(limit 9). The class flags are registered with the record in ``fe_input``,
+because the compaction that follows in the next cycle is the longest path of
+the base revision and has no room for the bend comparison.
+
+Size
+~~~~
+
+Synthesis of both revisions at the slow corner gives:
+
+==========================  ===============  ===============  ==========
+figure                      base             two-class        difference
+==========================  ===============  ===============  ==========
+standard cells              21,293           25,975           +22.0%
+flip-flops                  5,962            6,201            +239
+cell area                   431,636 um²      483,615 um²      +12.0%
+synthesis slack estimate    +0.02 ns         +0.16 ns
+==========================  ===============  ===============  ==========
+
+By units synthesized alone, the stub window grows by 28,100 um² and the
+front-end input by 6,700 um², together 8.0% of the base cell area, all in
+the north band. The registers and counters add 14,800 um² in the south band.
+Scaled from the placed cell area of run r06 (0.5685 mm²), the revision needs
+about 0.637 mm², which is 51% of the free area of the first outline and 57%
+of the proposed frozen outline. These are estimates from synthesis, not from
+a placement of the revision.
 
 Size
 ----
