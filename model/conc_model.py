@@ -52,6 +52,11 @@ VERSION = 0x0100
 LATENCY_RESET = 500
 COUNTER_MAX = 0xFFFF
 
+# two-class revision
+VERSION_TWO_CLASS = 0x0200
+CLASS_RESET = 0xFFFF
+ORDER_FLAG = 0x200
+
 REGISTERS = {
     "VERSION": 0x00,
     "LATENCY": 0x01,
@@ -79,6 +84,7 @@ COUNTERS = [f"TRUNC_COUNT{chip}" for chip in range(CHIPS)] + [
     "TAG_ERRORS",
     "NODATA_ACCEPTS",
 ]
+COUNTERS_TWO_CLASS = COUNTERS + [f"HIGH_DROPS{chip}" for chip in range(CHIPS)]
 
 
 def ceil_div(a, b):
@@ -220,12 +226,14 @@ class FrameHeader:
     crossing_number: int
 
 
-def decode_frame_header(word):
+def decode_frame_header(word, two_class=False):
     n = word >> 11
     if n > WINDOW_STUBS:
         raise ValueError(f"frame header {word:#06x}: entry count {n}")
-    if word & 0x200:
+    if word & ORDER_FLAG and not two_class:
         raise ValueError(f"frame header {word:#06x}: reserved bit 9 set")
+    if two_class and not word & ORDER_FLAG:
+        raise ValueError(f"frame header {word:#06x}: order bit 9 clear")
     return FrameHeader(n, bool(word & 0x400), word & 0x1FF)
 
 
@@ -265,6 +273,76 @@ def fill_window(records_by_offset):
     return window
 
 
+# two-class revision
+
+def stub_magnitude(slot):
+    return abs(stub_fields(slot)[1])
+
+
+def stub_high(slot, threshold):
+    return stub_magnitude(slot) <= threshold
+
+
+def class_thresholds(class_low, class_high):
+    words = [class_low] * 4 + [class_high] * 4
+    return [(words[chip] >> (4 * (chip % 4))) & 0xF for chip in range(CHIPS)]
+
+
+class WindowFillTwoClass:
+    # High-class stubs go first. A high-class stub that finds room pushes the last low-class entry
+    # out of a full window, and a low-class stub is dropped when the window is full.
+    def __init__(self, first_crossing, crossing_number):
+        self.first_crossing = first_crossing
+        self.crossing_number = crossing_number
+        self.high = []
+        self.low = []
+        self.truncated = False
+        self.drops = [0] * CHIPS
+        self.high_drops = [0] * CHIPS
+
+    def add(self, offset, records, thresholds):
+        dropped = [0] * CHIPS
+        high_dropped = [0] * CHIPS
+        stubs = []
+        for chip, record in enumerate(records):
+            for slot in record_slots(record)[:2]:
+                if not slot_empty(slot):
+                    stubs.append((chip, entry_word(offset, chip, slot), stub_high(slot, thresholds[chip])))
+        for chip, entry, high in stubs:
+            if not high:
+                continue
+            if len(self.high) < WINDOW_STUBS:
+                self.high.append(entry)
+            else:
+                dropped[chip] += 1
+                high_dropped[chip] += 1
+        while len(self.high) + len(self.low) > WINDOW_STUBS:
+            dropped[entry_fields(self.low.pop())[1]] += 1
+        for chip, entry, high in stubs:
+            if high:
+                continue
+            if len(self.high) + len(self.low) < WINDOW_STUBS:
+                self.low.append(entry)
+            else:
+                dropped[chip] += 1
+        if any(dropped):
+            self.truncated = True
+            self.drops = [a + b for a, b in zip(self.drops, dropped)]
+            self.high_drops = [a + b for a, b in zip(self.high_drops, high_dropped)]
+        return dropped, high_dropped
+
+    @property
+    def entries(self):
+        return self.high + self.low
+
+
+def fill_window_two_class(records_by_offset, thresholds):
+    window = WindowFillTwoClass(0, 0)
+    for offset, records in enumerate(records_by_offset):
+        window.add(offset, records, thresholds)
+    return window
+
+
 @dataclass
 class Frame:
     first_crossing: int
@@ -275,6 +353,7 @@ class Frame:
     header_cycle: int
     cut_position: int = None
     lost: bool = False
+    ordered: bool = False
 
     @property
     def n(self):
@@ -282,7 +361,7 @@ class Frame:
 
     @property
     def header(self):
-        return frame_header(self.n, self.truncated, self.crossing_number)
+        return frame_header(self.n, self.truncated, self.crossing_number) | (ORDER_FLAG if self.ordered else 0)
 
     @property
     def stub_words(self):
@@ -309,8 +388,8 @@ class Frame:
         return range(first, self.header_cycle + self.end_position)
 
 
-def decode_frame(words):
-    header = decode_frame_header(words[0])
+def decode_frame(words, two_class=False):
+    header = decode_frame_header(words[0], two_class)
     if len(words) != 1 + stub_word_count(header.n):
         raise ValueError(f"frame of {len(words)} words for {header.n} entries")
     return header, unpack_fields(words[1:], ENTRY_BITS, header.n)
@@ -406,7 +485,7 @@ def derand_admit(words, free_words):
 
 # uplink stream
 
-def parse_uplink(cycles):
+def parse_uplink(cycles, two_class=False):
     frames = []
     readout = []
     header = None
@@ -416,7 +495,7 @@ def parse_uplink(cycles):
         if frame_flag:
             if header is not None:
                 frames.append((header, unpack_fields(stubs, ENTRY_BITS, header.n)))
-            header = decode_frame_header(word)
+            header = decode_frame_header(word, two_class)
             position = 0
             stubs = []
             continue
@@ -544,15 +623,19 @@ def stub_word(tag, record_even, record_odd):
 
 
 class Concentrator:
-    def __init__(self, latency=LATENCY_RESET):
+    def __init__(self, latency=LATENCY_RESET, two_class=False):
         self.store = {}
+        self.two_class = two_class
         self.reset()
         self.write_register(REGISTERS["LATENCY"], latency)
 
     def reset(self):
         self.latency = LATENCY_RESET
         self.fe_delay = 0
-        self.counters = dict.fromkeys(COUNTERS, 0)
+        self.counter_names = COUNTERS_TWO_CLASS if self.two_class else COUNTERS
+        self.counters = dict.fromkeys(self.counter_names, 0)
+        self.class_low = CLASS_RESET
+        self.class_high = CLASS_RESET
         self.index = 0
         self.crossing_number = 0
         self.offset = 0
@@ -571,7 +654,11 @@ class Concentrator:
 
     def read_register(self, address):
         if address == REGISTERS["VERSION"]:
-            return VERSION
+            return VERSION_TWO_CLASS if self.two_class else VERSION
+        if self.two_class and address == REGISTERS["CLASS_LOW"]:
+            return self.class_low
+        if self.two_class and address == REGISTERS["CLASS_HIGH"]:
+            return self.class_high
         if address == REGISTERS["LATENCY"]:
             return self.latency
         if address == REGISTERS["FE_DELAY"]:
@@ -580,7 +667,7 @@ class Concentrator:
             return None
         if address == REGISTERS["CROSSING"]:
             return self.crossing_number
-        for name in COUNTERS:
+        for name in self.counter_names:
             if address == REGISTERS[name]:
                 return self.counters[name]
         return 0
@@ -590,7 +677,11 @@ class Concentrator:
             self.latency = value & 0x1FF
         elif address == REGISTERS["FE_DELAY"]:
             self.fe_delay = value & WORD_MASK
-        for name in COUNTERS:
+        elif self.two_class and address == REGISTERS["CLASS_LOW"]:
+            self.class_low = value & WORD_MASK
+        elif self.two_class and address == REGISTERS["CLASS_HIGH"]:
+            self.class_high = value & WORD_MASK
+        for name in self.counter_names:
             if address == REGISTERS[name]:
                 self.counters[name] = 0
 
@@ -624,7 +715,7 @@ class Concentrator:
         if executed & RESYNC and index > 0:
             self._resync(index)
         if offset == 0:
-            self.window = WindowFill(index, number)
+            self.window = WindowFillTwoClass(index, number) if self.two_class else WindowFill(index, number)
 
         released_from_full = self._release(index)
         if executed & ACCEPT:
@@ -632,7 +723,10 @@ class Concentrator:
 
         self._write_store(write_count, records)
 
-        dropped = self.window.add(offset, records)
+        if self.two_class:
+            dropped = self._add_two_class(offset, records)
+        else:
+            dropped = self.window.add(offset, records)
         for chip, count in enumerate(dropped):
             if count:
                 self._count(f"TRUNC_COUNT{chip}", count)
@@ -677,10 +771,23 @@ class Concentrator:
             window.truncated,
             list(window.drops),
             CYCLES_PER_CROSSING * index + HEADER_DELAY,
+            ordered=self.two_class,
         )
         self.frames.append(frame)
         self.segments[-1].frames.append(frame)
         self.window = None
+
+    # two-class stub window
+
+    def thresholds(self):
+        return class_thresholds(self.class_low, self.class_high)
+
+    def _add_two_class(self, offset, records):
+        dropped, high_dropped = self.window.add(offset, records, self.thresholds())
+        for chip, count in enumerate(high_dropped):
+            if count:
+                self._count(f"HIGH_DROPS{chip}", count)
+        return dropped
 
     # accept queue and readout engine
 
