@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work started,
 by working concrete cases through it and recomputing its budgets. Each fault
 that could be shown with a failing case is listed below with the fix that the
 specification now carries and the testbench run or flow run that covers it.
-Runs are named as the testbench's plusargs (``+test=NAME``).
+Runs are named as the testbench's plusargs (``+test=NAME``). DR-13 to
+DR-16 come from a second reading of the specification at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -69,9 +70,10 @@ Runs are named as the testbench's plusargs (``+test=NAME``).
        lets ``ctl_ack`` rise with cleared data while the main logic is still
        in reset.
      - serious
-     - Each reset also clears the other domain's half of the handshake
-       through a reset synchronizer in that domain, so the transfer is
-       carried out after the reset.
+     - Each domain is reset by its own pin only, and the read data has no
+       reset (DR-13). A read whose acknowledge has reached ``clk_ctl``
+       completes with the data read before the reset, and any other
+       transfer is carried out after the reset.
      - ``main_reset`` and ``ctl_reset``: each reset alone during a read and a
        write, and an access in the first cycle after each reset.
    * - DR-7
@@ -117,3 +119,49 @@ Runs are named as the testbench's plusargs (``+test=NAME``).
      - The slot-map count moves into the transport stage and one compaction
        stage remains, so a packet is complete 12 cycles after its accept.
      - The 14-cycle assertion in ``readout``, active in every run.
+   * - DR-13
+     - ``rst_ctl_n`` falls just before a ``clk_main`` edge while the main
+       side writes ``LATENCY``. Its reset synchronizer clears the main half
+       of the handshake at once, inside the setup window of the register,
+       which then keeps some new bits and some old ones. ``rst_main_n``
+       likewise clears ``ctl_ack`` between ``clk_ctl`` edges.
+     - serious
+     - Each domain is reset by its own pin only and sees the other's reset
+       through the synchronized handshake levels. The access words and the
+       read data have no reset.
+     - ``main_reset`` and ``ctl_reset``: the other reset at many sub-cycle
+       offsets during writes and reads, with ``ctl_ack`` and ``ctl_rdata``
+       watched for changes between ``clk_ctl`` edges.
+       ``scripts/reset_domains.py`` on the synthesized and final netlists.
+   * - DR-14
+     - A packet whose header sits in the last word of a line, followed at
+       once by a full packet, lets the prefetch buffer run dry after the
+       header if the engine leaves only one free cycle between the two
+       packets' line writes.
+     - serious
+     - The engine starts at most one packet every nine cycles, so at least
+       four free cycles follow each packet's last line write. The
+       specification now states this and the reads it allows.
+     - ``close_accepts``: each start word 0 to 7 with full packets one, two
+       and three crossings apart and stub-free windows.
+   * - DR-15
+     - An accept in one crossing and a resync in the next. The accept's data
+       is still in the latency-store read when the resync empties the
+       engine, and it would arrive as the first packet after the resync.
+     - serious
+     - The resync also cancels the latency-store read and the derandomizer
+       line reads in flight. The RTL already did so, and the specification
+       now says it.
+     - ``resync``: a resync one to five crossings after an accept, with the
+       stream checked for any packet from before the resync.
+   * - DR-16
+     - A crossing reset between a crossing's write and its accept leaves the
+       packet header with a number that matches no frame, since the accept's
+       number or the number less the latency differs from the one the
+       frame headers gave that crossing.
+     - serious
+     - The stub macros keep the crossing number of each crossing in their
+       spare bits, and the packet header carries it. A no-data packet
+       carries the number of the accept's crossing.
+     - ``orbit``: crossing reset every 3564 crossings at latency 500, every
+       packet's number compared with the frame numbering.
