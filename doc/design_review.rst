@@ -6,7 +6,9 @@ by working concrete cases through it and recomputing its budgets. Each fault
 that could be shown with a failing case is listed below with the fix that the
 specification now carries and the testbench run or flow run that covers it.
 Runs are named as the testbench's plusargs (``+test=NAME``). DR-13 to
-DR-16 come from a second reading of the specification at RTL freeze.
+DR-16 come from a second reading of the specification at RTL freeze, and
+DR-17 to DR-20 from a reading of the two-class revision's specification
+before its layout.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +167,36 @@ DR-16 come from a second reading of the specification at RTL freeze.
        carries the number of the accept's crossing.
      - ``orbit``: crossing reset every 3564 crossings at latency 500, every
        packet's number compared with the frame numbering.
+   * - DR-17
+     - Fourteen low-class entries of chip 7 fill a window with two
+       high-class stubs, and sixteen high-class stubs arrive at offset 7.
+       The specification allowed 16 push-outs and 18 counts of one chip per
+       cycle, which no window can reach.
+     - minor
+     - At most 14 entries of one chip are pushed out by one crossing, so a
+       cycle adds at most 16 to ``TRUNC_COUNT[c]`` and 2 to
+       ``HIGH_DROPS[c]``.
+     - ``classes`` on the two-class revision.
+   * - DR-18
+     - The revision grows the cell area by 12%, not the expected 8%, which
+       takes utilization of the 51% outline to about 57%.
+     - serious
+     - The specification gives the measured growth and its cause. The
+       revision is placed and routed in the base outline before the outline
+       is fixed, and its run record gives utilization and slack.
+     - Placement and sign-off of the revision in the base floorplan.
+   * - DR-19
+     - The revision has 6,153 ``clk_main`` flip-flops, which do not fit
+       seven chains of 840.
+     - minor
+     - Each ``clk_main`` chain holds one seventh of the flip-flops, rounded
+       up.
+     - ``make scan-shift`` on the revision's final netlist.
+   * - DR-20
+     - After reset ``CLASS_LOW`` and ``CLASS_HIGH`` read ``0xFFFF`` in the
+       revision and 0 in the base, which the list of differences at reset
+       thresholds left out.
+     - minor
+     - The list names both registers, and ``VERSION`` gives its reset per
+       revision.
+     - ``registers`` on the two-class revision.

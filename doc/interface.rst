@@ -79,30 +79,30 @@ Registers are 16 bits wide and live in the ``clk_main`` domain. Bits not
 listed read as 0 and ignore writes. Unlisted addresses read as 0, ignore
 writes and still acknowledge.
 
-==========  ====================  =======  =============  ==================================================================
-address     name                  type     reset          contents
-==========  ====================  =======  =============  ==================================================================
-``0x00``    ``VERSION``           RO       ``0x0100``     design revision (``0x0200`` for the two-class revision)
-``0x01``    ``LATENCY``           RW       500            [8:0] trigger latency *L* in crossings (1 to 500)
-``0x02``    ``FE_DELAY``          RW       0              [2p+1:2p] delay of port *p* in crossings
-``0x04``    ``DERAND_FILL``       RO       0              [11:0] committed derandomizer words not yet fetched by the arbiter
-``0x05``    ``CROSSING``          RO       0              [11:0] crossing number of the current crossing
-``0x08``    ``CLASS_LOW``         --, RW   0, ``0xFFFF``  [4i+3:4i] class threshold of chip *i*, for *i* from 0 to 3
-``0x09``    ``CLASS_HIGH``        --, RW   0, ``0xFFFF``  [4i+3:4i] class threshold of chip 4 + *i*, for *i* from 0 to 3
-``0x10+c``  ``TRUNC_COUNT[c]``    CNT      0              stubs of chip *c* dropped at a full window, of both classes
-``0x18``    ``FC_PARITY_ERRORS``  CNT      0              fast commands with bad parity
-``0x19``    ``ACCEPTS``           CNT      0              accepts executed, dropped ones included
-``0x1A``    ``ACCEPT_DROPS``      CNT      0              accepts dropped at a full accept queue
-``0x1B``    ``DERAND_OVERFLOWS``  CNT      0              packets stored as an overflow header
-``0x1C``    ``TAG_ERRORS``        CNT      0              accepts that read a stale tag
-``0x1D``    ``NODATA_ACCEPTS``    CNT      0              accepts for crossings written before the last reset
-``0x20+c``  ``HIGH_DROPS[c]``     --, CNT  0              high-class stubs of chip *c* dropped at a full window
-==========  ====================  =======  =============  ==================================================================
+==========  ====================  =======  ========================  ==================================================================
+address     name                  type     reset                     contents
+==========  ====================  =======  ========================  ==================================================================
+``0x00``    ``VERSION``           RO       ``0x0100``, ``0x0200``    design revision
+``0x01``    ``LATENCY``           RW       500                       [8:0] trigger latency *L* in crossings (1 to 500)
+``0x02``    ``FE_DELAY``          RW       0                         [2p+1:2p] delay of port *p* in crossings
+``0x04``    ``DERAND_FILL``       RO       0                         [11:0] committed derandomizer words not yet fetched by the arbiter
+``0x05``    ``CROSSING``          RO       0                         [11:0] crossing number of the current crossing
+``0x08``    ``CLASS_LOW``         --, RW   0, ``0xFFFF``             [4i+3:4i] class threshold of chip *i*, for *i* from 0 to 3
+``0x09``    ``CLASS_HIGH``        --, RW   0, ``0xFFFF``             [4i+3:4i] class threshold of chip 4 + *i*, for *i* from 0 to 3
+``0x10+c``  ``TRUNC_COUNT[c]``    CNT      0                         stubs of chip *c* dropped at a full window, of both classes
+``0x18``    ``FC_PARITY_ERRORS``  CNT      0                         fast commands with bad parity
+``0x19``    ``ACCEPTS``           CNT      0                         accepts executed, dropped ones included
+``0x1A``    ``ACCEPT_DROPS``      CNT      0                         accepts dropped at a full accept queue
+``0x1B``    ``DERAND_OVERFLOWS``  CNT      0                         packets stored as an overflow header
+``0x1C``    ``TAG_ERRORS``        CNT      0                         accepts that read a stale tag
+``0x1D``    ``NODATA_ACCEPTS``    CNT      0                         accepts for crossings written before the last reset
+``0x20+c``  ``HIGH_DROPS[c]``     --, CNT  0                         high-class stubs of chip *c* dropped at a full window
+==========  ====================  =======  ========================  ==================================================================
 
 Where a row gives two types or resets, the first is that of the base
 revision and the second that of the two-class revision. Counters (CNT) are
-16 bits, count up and stay at ``0xFFFF``. A write of any value clears a
-counter. Reserved registers (--) read as 0 and ignore writes.
+16 bits and count up. An increment that would pass ``0xFFFF`` leaves
+``0xFFFF``. A write of any value clears a counter. Reserved registers (--) read as 0 and ignore writes.
 
 In the two-class revision a stub whose bend magnitude is at most its chip's
 threshold is high class. The reset value ``0xFFFF`` makes every stub high
@@ -122,7 +122,7 @@ Simultaneous events
 =============================================  =====================================================
 events in one cycle or crossing                outcome
 =============================================  =====================================================
-counter increment and control clear            the counter is loaded with the increment (1 or 2, up to 18 in the two-class revision), so no event is lost
+counter increment and control clear            the counter is loaded with the increment (1 or 2, up to 16 in the two-class revision), so no event is lost
 control read and counter increment             the read returns the value before the increment
 accept with resync in one command              the accept is kept and gives the first packet after the resync
 accept with crossing reset in one command      both execute, and the packet header carries the number that the requested crossing had when it was written
@@ -132,9 +132,9 @@ derandomizer line write and arbiter line read  the write goes first, and the rea
 accept while four accepts wait                 the accept is dropped and counted in ``ACCEPT_DROPS``, unless the queue releases one in the same crossing, in which case it is kept
 fast command with bad parity                   no bit is executed, and ``FC_PARITY_ERRORS`` counts once
 ``LATENCY`` write and accept in one cycle      the accept uses the value before the write
-class threshold write during a window          each stub keeps the class given by the thresholds held before its record is aligned (edge *s* + 3), so a window may hold stubs of both values. The edge of the write is not visible at the ports, so either class is correct for a crossing whose strobe falls between ``ctl_req`` rising and ``ctl_ack`` rising
+class threshold write during a window          each stub keeps the class given by the thresholds held before its record is aligned (edge *s* + 3), so a window may hold stubs of both values. The edge of the write is not visible at the ports, so either class is correct for a crossing whose strobe falls between the ``clk_ctl`` edge that samples ``ctl_req`` and ``ctl_ack`` rising
 high-class stub kept while the window is full  the last low-class entry is dropped and counted in ``TRUNC_COUNT`` of its own chip in the same cycle as the high-class stubs of that crossing
-several drops of one chip in one cycle         the counter adds all of them (up to 18) in that cycle
+several drops of one chip in one cycle         the counter adds all of them in that cycle, at most 16 for ``TRUNC_COUNT`` and 2 for ``HIGH_DROPS``
 dropped high-class stub                        ``HIGH_DROPS`` and ``TRUNC_COUNT`` of its chip count it in the same cycle
-resync discarding a window with drops          drops counted before the resync stay counted
+resync discarding a window with drops          drops counted before the resync stay counted, and the drops of the crossing before the resync are counted in full
 =============================================  =====================================================

@@ -400,14 +400,21 @@ high class, and a threshold of 0 keeps only bend 0 in the high class.
 Both registers reset to ``0xFFFF``. Every stub is then high class, and the
 window entries, their order, the truncation flag and ``TRUNC_COUNT`` are
 those of the base revision. Until software writes a threshold, the uplink
-differs from the base revision only in header bit 9, ``VERSION`` reads
-``0x0200`` and ``HIGH_DROPS[c]`` counts the same stubs as
+differs from the base revision only in header bit 9. Of the registers,
+``VERSION`` reads ``0x0200``, ``CLASS_LOW`` and ``CLASS_HIGH`` read
+``0xFFFF``, and ``HIGH_DROPS[c]`` counts the same stubs as
 ``TRUNC_COUNT[c]``.
 
 A stub is classed when its record is aligned, at edge *s* + 3, with the
-thresholds held before that edge. A threshold written at edge *w* of
-``clk_main`` applies to every crossing with *s* + 3 > *w*, so a window can
-hold stubs classed before and after a write, and each keeps its class.
+thresholds held before that edge, so every stub of a crossing uses the same
+thresholds. A threshold written at edge *w* of ``clk_main`` applies to every
+crossing with *s* + 3 > *w*, so a window can hold stubs classed before and
+after a write, and each keeps its class. The write edge comes at least two
+``clk_main`` cycles after the ``clk_ctl`` edge that follows the one that
+samples ``ctl_req``, and before ``ctl_ack`` rises. A crossing whose strobe
+comes before the edge that samples ``ctl_req`` is therefore classed with the
+old thresholds, and one whose strobe comes after ``ctl_ack`` rises with the
+new ones.
 
 Order and truncation
 ~~~~~~~~~~~~~~~~~~~~
@@ -453,9 +460,13 @@ low-class stub of this crossing, window full          *s* + 6     ``TRUNC_COUNT`
 
 The base revision counts its drops at edge *s* + 5. All drops of a window
 are counted by edge *s* + 6 of its offset-7 crossing, before its header
-reaches ``up_data`` in cycle *s* + 8. One crossing can push out up to 16 entries of one
-chip, and a counter takes the whole number in one cycle. A window that a
-resync discards keeps the drops already counted.
+reaches ``up_data`` in cycle *s* + 8. A crossing can push out only entries
+of the seven crossings before it, at most 14 of one chip, so in one cycle
+``TRUNC_COUNT[c]`` adds at most 16 and ``HIGH_DROPS[c]`` at most 2, and a
+counter takes the whole number in that cycle. A resync in crossing *R*
+discards the window as in the base revision. The stubs of crossing *R* - 1
+never enter the window that starts at *R*, and their drops are counted at
+the edges above even where these come after the resync.
 
 Stub window pipeline
 ~~~~~~~~~~~~~~~~~~~~
@@ -499,7 +510,13 @@ synthesis slack estimate    +0.02 ns         +0.16 ns
 
 By units synthesized alone, the stub window grows by 28,100 um² and the
 front-end input by 6,700 um², together 8.0% of the base cell area, all in
-the north band. The registers and counters add 14,800 um² in the south band.
+the north band. The registers and counters add 14,800 um² in the south band,
+and 2,400 um² more comes from synthesizing the units together, so the cell
+area grows by 12%, more than the 8% that the drop was expected to add. The
+per-chip drop counters with their wide increments are most of the
+difference. ``WINDOW_STUBS`` stays 16 in both revisions. It was set by the
+base revision's cell count, and the revision's larger count does not move
+it.
 Scaled from the placed cell area of run r06 (0.5685 mm²), the revision needs
 about 0.637 mm², which is 51% of the free area of the first outline and 57%
 of the proposed frozen outline. These are estimates from synthesis, not from
@@ -613,7 +630,7 @@ Test
 
 Every flip-flop is swapped for its scan flip-flop after the floorplan and
 stitched by placement into eight chains after the first global placement.
-Chains 0 to 6 hold the ``clk_main`` flip-flops (840 each), chain 7 the 48
-``clk_ctl`` flip-flops, and no chain ends on the first stage of a
+Chains 0 to 6 share the ``clk_main`` flip-flops, each holding one seventh
+rounded up (840 in run r06), chain 7 the ``clk_ctl`` flip-flops, and no chain ends on the first stage of a
 synchronizer. ``scan_en`` drives the clock gates' test enables and a buffer
 tree to the scan enables. ``scan_mode`` bypasses both reset synchronizers.
