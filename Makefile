@@ -4,6 +4,7 @@ SHELL := /bin/bash
 BUILD := build
 SIGNOFF := signoff
 CONFIG := signoff/conc_core.toml
+SIGNOFF_OUT ?= $(BUILD)/signoff/full
 PYTHON ?= python3
 
 include tools/tools.mk
@@ -13,24 +14,25 @@ include scripts/views.mk
 
 PLACED_NETLIST = $(FLOW_RESULTS)/placed.v
 
-.PHONY: all ci bench function equivalence-placed early check-floorplan clock-report own-checks pytest signoff clean
+.PHONY: all ci bench function equivalence-placed early check-floorplan clock-report own-checks pytest \
+  signoff signoff-level compare-floorplans clean
 
-all: final
+all: final twoclass-final
 
 # testbench, mutants and coverage on the RTL
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)-bench
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,goals --out $(BUILD)/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,goals --out $(SIGNOFF_OUT)-function
 
 # the placed netlist against the RTL
 equivalence-placed: place
-	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=placed
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PLACED_NETLIST) EQ_NAME=$(EQ_NAME_PREFIX)placed
 
 # constraints against the placed layout
 early: place
-	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)-early
 
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
@@ -42,7 +44,27 @@ clock-report: cts
 pytest: cts
 	$(PYTHON) -m pytest -q tests
 
-ci: function place equivalence-placed early check-floorplan pytest
+ci: function place equivalence-placed early check-floorplan pytest \
+  twoclass-function twoclass-place twoclass-equivalence-placed twoclass-early twoclass-check-floorplan \
+  compare-floorplans
+
+# second revision
+# The two-class drop is built from the same sources with its own design file, and laid out
+# by the same scripts in the base's floorplan, with every pin where the base put it.
+BASE_PLACED_DEF := $(abspath $(PLACED_DEF))
+TWOCLASS_WORK := $(abspath $(BUILD))/flow_twoclass
+TWOCLASS_PLACED_DEF := $(TWOCLASS_WORK)/results/ihp-sg13g2/conc_core/base/placed.def
+TWOCLASS_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=design_twoclass.json \
+  SYNTH_DIR=$(BUILD)/synth_twoclass FLOW_WORK=$(TWOCLASS_WORK) CONFIG=signoff/conc_core_twoclass.toml \
+  SIGNOFF_OUT=$(BUILD)/signoff/twoclass VIEWS_NAME=conc_core_twoclass EQ_NAME_PREFIX=twoclass_ \
+  IO_CONSTRAINTS=$(abspath flow/pins_copy.tcl) FLOORPLAN_PIN_DEF=$(BASE_PLACED_DEF)
+
+twoclass-%: place
+	$(TWOCLASS_MAKE) $*
+
+# outline, rows, macros, pins and grid of the two revisions
+compare-floorplans: place twoclass-place
+	$(PYTHON) scripts/compare_layouts.py $(BASE_PLACED_DEF) $(TWOCLASS_PLACED_DEF)
 
 # the whole sign-off, then the project's own checks of the routed layout
 FINAL_NETLIST = $(FLOW_RESULTS)/final.v
@@ -55,10 +77,18 @@ own-checks: final
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) || status=1; \
 	exit $$status
 
-signoff: final
+signoff-level: final
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# both revisions, then the comparison of their floorplans
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory signoff-level || status=1; \
+	$(MAKE) --no-print-directory twoclass-signoff-level || status=1; \
+	$(MAKE) --no-print-directory compare-floorplans || status=1; \
 	exit $$status
 
 clean:

@@ -56,12 +56,14 @@ def floorplan(path, macro_pattern):
         place = re.search(r"\+ (FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", item)
         if not place:
             raise DefError("%s: macro %s is not placed" % (path, fields[1]))
-        macros[fields[1]] = "%s %s %s %s %s" % (fields[2], *place.groups())
+        macros[fields[1]] = "%s %s %s %s" % (fields[2], *place.groups()[1:])
     if not macros:
         raise DefError("%s: no component matches %s" % (path, macro_pattern))
     plan["macros"] = macros
 
-    plan["pins"] = {item_name(item): item for item in statements(text, "PINS")}
+    # a pin placed by the placer or fixed by a script is the same pin
+    plan["pins"] = {item_name(item): re.sub(r"\+ (FIXED|PLACED) \(", "+ at (", item)
+                    for item in statements(text, "PINS")}
     plan["grid"] = {item_name(item): item for item in statements(text, "SPECIALNETS")}
     return plan
 
