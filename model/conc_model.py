@@ -539,8 +539,8 @@ def hit_word(tag, record):
     return (tag << 24) | (record & 0xFFFFFF)
 
 
-def stub_word(tag, record_even, record_odd):
-    return (tag << 48) | ((record_even >> 24) << 24) | (record_odd >> 24)
+def stub_word(tag, record_even, record_odd, number_bits=0):
+    return (number_bits << 56) | (tag << 48) | ((record_even >> 24) << 24) | (record_odd >> 24)
 
 
 class Concentrator:
@@ -630,7 +630,7 @@ class Concentrator:
         if executed & ACCEPT:
             self._accept(index, number, write_count, released_from_full)
 
-        self._write_store(write_count, records)
+        self._write_store(write_count, number, records)
 
         dropped = self.window.add(offset, records)
         for chip, count in enumerate(dropped):
@@ -650,23 +650,27 @@ class Concentrator:
         for records, command in crossings:
             self.crossing(records, command)
 
-    def _write_store(self, write_count, records):
+    def _write_store(self, write_count, number, records):
         tag = write_count >> 9
         hits = [hit_word(tag, record) for record in records]
-        stubs = [stub_word(tag, records[2 * k], records[2 * k + 1]) for k in range(CHIPS // 2)]
+        stubs = [stub_word(tag, records[2 * k], records[2 * k + 1], (number >> 3 * k) & 0x7)
+                 for k in range(CHIPS // 2)]
         self.store[write_count % STORE_DEPTH] = hits + stubs
 
     def _read_store(self, requested):
         words = self.store.get(requested % STORE_DEPTH)
         if words is None:
-            return None, None
+            return None, None, None
         tags = [word >> 24 for word in words[:CHIPS]] + [(word >> 48) & 0xFF for word in words[CHIPS:]]
+        number = 0
+        for k, word in enumerate(words[CHIPS:]):
+            number |= ((word >> 56) & 0x7) << 3 * k
         records = []
         for chip in range(CHIPS):
             stub_pair = words[CHIPS + chip // 2]
             stubs = (stub_pair >> 24) & 0xFFFFFF if chip % 2 == 0 else stub_pair & 0xFFFFFF
             records.append((stubs << 24) | (words[chip] & 0xFFFFFF))
-        return tags, records
+        return tags, records, number
 
     def _close_window(self, index):
         window = self.window
@@ -711,24 +715,27 @@ class Concentrator:
     def _start(self, accept, index):
         self.engine_start = index
         slots = None
+        number = accept.crossing_number
         if accept.pre_reset:
             kind = "no_data"
             self._count("NODATA_ACCEPTS")
-            words = packet_words(accept.crossing_number, no_data=True)
+            words = packet_words(number, no_data=True)
         else:
-            tags, records = self._read_store(accept.requested_count)
+            tags, records, stored_number = self._read_store(accept.requested_count)
             if tags is None:
                 kind = "unknown"
                 words = None
             elif any(tag != accept.requested_count >> 9 for tag in tags):
                 kind = "tag_error"
                 self._count("TAG_ERRORS")
-                words = packet_words(accept.crossing_number, no_data=True)
+                words = packet_words(number, no_data=True)
             else:
+                # a packet with data carries the number that its crossing was written with
                 kind = "data"
+                number = stored_number
                 slots = crossing_slots(records)
-                words = packet_words(accept.crossing_number, slots)
-        packet = Packet(accept.crossing, accept.crossing_number, accept.requested_count, index, kind, slots, words)
+                words = packet_words(number, slots)
+        packet = Packet(accept.crossing, number, accept.requested_count, index, kind, slots, words)
         self.packets.append(packet)
         self.segments[-1].packets.append(packet)
 

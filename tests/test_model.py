@@ -101,6 +101,24 @@ def check_frame_numbers(model, numbers):
     assert [cm.decode_frame_header(frame.header).crossing_number for frame in model.frames if not frame.lost] == numbers
 
 
+def check_packet_numbers(model, packets=None):
+    # the frames give the low nine bits of every crossing number, counted on from the window's first crossing
+    resets = {info.index for info in model.history if info.executed & cm.CROSSING_RESET}
+    numbers = {}
+    for frame in model.frames:
+        for crossing in range(frame.first_crossing, frame.first_crossing + cm.WINDOW_CROSSINGS):
+            if not any(frame.first_crossing < reset <= crossing for reset in resets):
+                numbers[crossing] = (frame.crossing_number + crossing - frame.first_crossing) & 0x1FF
+    checked = 0
+    for packet in model.packets if packets is None else packets:
+        fields = cm.decode_packet(packet.words)
+        source = packet.accept_crossing if fields.no_data else packet.accept_crossing - model.latency
+        if source in numbers:
+            assert fields.crossing_number & 0x1FF == numbers[source], f"packet of crossing {packet.accept_crossing}"
+            checked += 1
+    return checked
+
+
 def check_uplink(model, cycles):
     frames, packets, tail = cm.parse_uplink(cycles)
     sent = [frame for frame in model.frames if not frame.lost]
@@ -412,7 +430,20 @@ def test_dr2_orbit_resets_keep_tags():
     check_reads(model, 500)
     assert model.counter("TAG_ERRORS") == 0
     for packet in model.packets:
-        assert packet.crossing_number == packet.accept_crossing % orbit
+        if packet.kind == "no_data":
+            assert packet.crossing_number == packet.accept_crossing % orbit
+        else:
+            assert packet.crossing_number == (packet.accept_crossing - 500) % orbit
+    assert check_packet_numbers(model) == len(model.packets)
+
+
+def test_packet_number_check_rejects_accept_number():
+    model = run(cm.Concentrator(latency=20), 120, accepts=range(30, 110, 9), commands={60: cm.CROSSING_RESET})
+    assert check_packet_numbers(model) == len(model.packets)
+    wrong = [dataclasses.replace(packet, words=cm.packet_words(packet.accept_crossing - 60, packet.slots))
+             for packet in model.packets if packet.accept_crossing in range(60, 80)]
+    with pytest.raises(AssertionError):
+        check_packet_numbers(model, wrong)
 
 
 def test_dr3_first_lap_gives_no_data():
@@ -520,7 +551,10 @@ def test_headers_around_crossing_reset():
     commands = {13: cm.CROSSING_RESET | cm.ACCEPT, 26: cm.CROSSING_RESET | cm.RESYNC}
     model = run(cm.Concentrator(latency=5), 50, commands=commands)
     check_frame_numbers(model, [0, 8, 3, 0, 8, 16])
-    assert model.packets[0].words[0] == 0x8000
+    assert model.packets[0].words[0] == 0x8008
+
+    model = run(cm.Concentrator(latency=20), 30, commands={13: cm.CROSSING_RESET | cm.ACCEPT})
+    assert model.packets[0].words == [0xA000]
 
 
 def test_frame_number_check_rejects_number_after_reset():
