@@ -92,6 +92,7 @@ module conc_core_tb;
   real period_ns;
   int watchdog_cycles;
   int error_count;
+  int error_limit = 40;
   bit trace_uplink;
   int unsigned random_state;
 
@@ -135,6 +136,9 @@ module conc_core_tb;
   bit [3:0] cross_command [HISTORY];
   int cross_count [HISTORY];
   int cross_number [HISTORY];
+  bit cross_number_reset [HISTORY];
+  int cross_epoch [HISTORY];
+  int framed_number [HISTORY];
   int counter_snapshot [HISTORY][COUNTERS];
 
   // model state
@@ -150,10 +154,13 @@ module conc_core_tb;
   int window_count;
   bit window_truncated;
   int window_number;
+  int window_first;
+  int main_epoch;
 
   // latency store
   logic [47:0] store_record [512][8];
   int store_lap [512];
+  int store_number [512];
   int pending_writes [$];
 
   // accept queue and packets
@@ -165,6 +172,7 @@ module conc_core_tb;
   int packet_cross [PACKETS];
   int packet_count [PACKETS];
   int packet_number [PACKETS];
+  int packet_source [PACKETS];
   int packet_latency [PACKETS];
   int packet_start [PACKETS];
   int packet_stored [PACKETS];
@@ -180,6 +188,7 @@ module conc_core_tb;
   int frame_stub_words [FRAMES];
   int frame_header_cycle [FRAMES];
   int frame_last_input [FRAMES];
+  int frame_first [FRAMES];
 
   // uplink parser
   int expected_frames [$];
@@ -210,6 +219,13 @@ module conc_core_tb;
   int structure_map_left;
   int structure_slots;
 
+  // packet numbers against the frame numbering
+  int numbering_packets [$];
+  int numbering_word [$];
+  int numbering_source [$];
+  int numbering_checked;
+  int numbering_unchecked;
+
   // control port
   int ctl_request_delay;
   int ctl_hold;
@@ -234,9 +250,9 @@ module conc_core_tb;
 
   function automatic void fail(string message);
     error_count++;
-    if (error_count <= 40)
+    if (error_count <= error_limit)
       $display("ERROR cycle %0d crossing %0d: %s", cycle, xt, message);
-    if (error_count == 40)
+    if (error_count == error_limit)
       $display("ERROR further errors are counted only");
   endfunction
 
@@ -335,6 +351,7 @@ module conc_core_tb;
       void'(pending_writes.pop_front());
       address = cross_count[hx] % 512;
       store_lap[address] = cross_count[hx] / 512;
+      store_number[address] = cross_number[hx];
       for (int chip = 0; chip < 8; chip++)
         store_record[address][chip] = record[hx][chip];
     end
@@ -357,6 +374,7 @@ module conc_core_tb;
     frame_stub_words[f] = words;
     frame_header_cycle[f] = cross_cycle[h] + 8;
     frame_last_input[f] = cross_cycle[h] + 2;
+    frame_first[f] = window_first;
     expected_frames.push_back(f);
   endfunction
 
@@ -366,6 +384,7 @@ module conc_core_tb;
       window_count = 0;
       window_truncated = 1'b0;
       window_number = crossing_number;
+      window_first = xt;
     end
     for (int chip = 0; chip < 8; chip++) begin
       for (int stub = 0; stub < 2; stub++) begin
@@ -393,6 +412,7 @@ module conc_core_tb;
     packet_cross[p] = crossing;
     packet_count[p] = write_count;
     packet_number[p] = crossing_number;
+    packet_source[p] = crossing;
     packet_latency[p] = latency_reg;
     packet_stored[p] = -1;
     return p;
@@ -451,10 +471,14 @@ module conc_core_tb;
         packet_word[p][0][13] = 1'b1;
         counter_total[CNT_TAG]++;
       end else begin
+        // a packet with data carries the number that its crossing was written with
+        packet_word[p][0][11:0] = 12'(store_number[address]);
+        packet_source[p] = packet_cross[p] - packet_latency[p];
         build_packet(p, address);
       end
     end
     expected_packets.push_back(p);
+    numbering_packets.push_back(p);
   endfunction
 
   function automatic void model_crossing(int t, bit [3:0] command);
@@ -465,6 +489,9 @@ module conc_core_tb;
     int p;
     h = t % HISTORY;
     cross_live[h] = main_live;
+    cross_epoch[h] = main_epoch;
+    cross_number_reset[h] = 1'b0;
+    framed_number[h] = -1;
     if (!main_live)
       return;
     if (epoch_first) begin
@@ -484,8 +511,10 @@ module conc_core_tb;
     if (!parity_good) begin
       counter_total[CNT_PARITY]++;
     end else begin
-      if (command[1])
+      if (command[1]) begin
         crossing_number = 0;
+        cross_number_reset[h] = 1'b1;
+      end
       if (command[2]) begin
         window_offset = 0;
         resync = 1'b1;
@@ -531,6 +560,11 @@ module conc_core_tb;
 
   function automatic void model_main_reset();
     main_live = 1'b0;
+    main_epoch++;
+    numbering_packets.delete();
+    numbering_unchecked += numbering_word.size();
+    numbering_word.delete();
+    numbering_source.delete();
     main_live_pending = 1'b0;
     apply_writes(cycle);
     pending_writes.delete();
@@ -677,11 +711,67 @@ module conc_core_tb;
     end
   endfunction
 
+  // Headers are taken in accept order by structure alone, so a packet whose header differs from the
+  // bench's own expectation is still judged against the numbers that the frames give.
+  function automatic void numbering_header(logic [15:0] word);
+    int p;
+    if (numbering_packets.size() == 0)
+      return;
+    p = numbering_packets.pop_front();
+    numbering_word.push_back(int'(word));
+    numbering_source.push_back(word[13] === 1'b1 ? packet_cross[p] : packet_cross[p] - packet_latency[p]);
+    numbering_resolve();
+  endfunction
+
+  function automatic void numbering_resolve();
+    int keep_word [$];
+    int keep_source [$];
+    int h;
+    foreach (numbering_word[i]) begin
+      h = numbering_source[i] % HISTORY;
+      if (framed_number[h] >= 0) begin
+        numbering_checked++;
+        if (numbering_word[i] % 512 != framed_number[h])
+          fail($sformatf("packet header %h: the frames number its crossing %0d as %0d (bits 8:0)", 16'(numbering_word[i]), numbering_source[i], framed_number[h]));
+      end else if (numbering_source[i] < xt - 64) begin
+        numbering_unchecked++;
+      end else begin
+        keep_word.push_back(numbering_word[i]);
+        keep_source.push_back(numbering_source[i]);
+      end
+    end
+    numbering_word = keep_word;
+    numbering_source = keep_source;
+  endfunction
+
+  // a frame header numbers every nearby crossing of its epoch that no crossing reset separates from it
+  function automatic void numbering_frame(int first, int number);
+    int h;
+    int base;
+    bit reset_between;
+    base = first % HISTORY;
+    for (int x = first - 16; x <= first + 16 && x <= xt; x++) begin
+      if (x < 0)
+        continue;
+      h = x % HISTORY;
+      if (!cross_live[h] || cross_epoch[h] != cross_epoch[base])
+        continue;
+      reset_between = 1'b0;
+      for (int y = (x < first ? x : first) + 1; y <= (x < first ? first : x); y++)
+        if (cross_number_reset[y % HISTORY])
+          reset_between = 1'b1;
+      if (!reset_between)
+        framed_number[h] = (number + x - first + 4096) % 512;
+    end
+    numbering_resolve();
+  endfunction
+
   function automatic void structure_word(logic [15:0] word);
     if (structure_remaining == 0 && structure_map_left == 0) begin
       if (word === 16'h0000)
         return;
       seen_readout_words.push_back(word);
+      numbering_header(word);
       if (word[14] !== 1'b1 && word[13] !== 1'b1)
         structure_map_left = 2;
       structure_slots = 0;
@@ -765,6 +855,11 @@ module conc_core_tb;
       if (packet_cross[expected_packets[j]] >= resync_cross)
         keep.push_back(expected_packets[j]);
     expected_packets = keep;
+    keep.delete();
+    foreach (numbering_packets[j])
+      if (packet_cross[numbering_packets[j]] >= resync_cross)
+        keep.push_back(numbering_packets[j]);
+    numbering_packets = keep;
     active_frame = -1;
     if (current_packet >= 0)
       packets_cut++;
@@ -813,6 +908,7 @@ module conc_core_tb;
         active_frame = f;
         frame_position = 0;
         seen_frame_words.push_back(word);
+        numbering_frame(frame_first[f], int'(word[8:0]));
         seen_stub_words = (18 * int'(word[15:11]) + 15) / 16;
       end else begin
         fail($sformatf("unexpected frame header %h", word));
@@ -890,6 +986,8 @@ module conc_core_tb;
   logic [15:0] ctl_job_expected;
   int ctl_job_pulse;
   int transfers_timed = 0;
+  int transfers_before_reset = 0;
+  int transfers_after_reset = 0;
   int longest_wait = 0;
   realtime ctl_ack_fall_time = 0;
 
@@ -1005,11 +1103,55 @@ module conc_core_tb;
     end
   endfunction
 
+  // port timing
+  // Outputs change only in the time step of a rising edge of their own clock, except that their own
+  // domain's reset may clear them at once.
+  realtime ctl_edge_time = -1.0;
+  realtime main_edge_time = -1.0;
+  int ctl_edges_after_main_reset = 1000;
+  realtime ack_rise_time = -1.0;
+  int ack_rise_edges = 0;
+
+  always @(posedge clk_ctl) begin
+    ctl_edge_time = $realtime;
+    if (ctl_edges_after_main_reset < 1000)
+      ctl_edges_after_main_reset++;
+  end
+
+  always @(posedge clk_main)
+    main_edge_time = $realtime;
+
+  always @(negedge rst_main_n)
+    ctl_edges_after_main_reset = 0;
+
+  always @(ctl_ack or ctl_rdata) begin
+    if (checks_on && $realtime != ctl_edge_time && !(rst_ctl_n === 1'b0 && ctl_ack === 1'b0 && ctl_rdata === 16'h0000))
+      fail($sformatf("ctl_ack %b and ctl_rdata %h changed %0.3f ns after a clk_ctl edge, with rst_ctl_n %b and rst_main_n %b",
+                     ctl_ack, ctl_rdata, $realtime - ctl_edge_time, rst_ctl_n, rst_main_n));
+  end
+
+  always @(up_data or up_frame) begin
+    if (checks_on && $realtime != main_edge_time && !(rst_main_n === 1'b0 && up_data === 16'h0000 && up_frame === 1'b0))
+      fail($sformatf("up_data %h and up_frame %b changed %0.3f ns after a clk_main edge, with rst_main_n %b",
+                     up_data, up_frame, $realtime - main_edge_time, rst_main_n));
+  end
+
+  // During a clk_main reset only a transfer that the main side finished before it may still be acknowledged,
+  // and its acknowledge rises within two clk_ctl edges of the fall of rst_main_n.
+  always @(posedge ctl_ack) begin
+    ack_rise_time = $realtime;
+    ack_rise_edges = ctl_edges_after_main_reset;
+    if (checks_on && rst_ctl_n !== 1'b1)
+      fail("ctl_ack rose during a clk_ctl reset");
+    if (checks_on && rst_main_n === 1'b0 && ctl_edges_after_main_reset > 2)
+      fail($sformatf("ctl_ack rose at clk_ctl edge %0d of a clk_main reset", ctl_edges_after_main_reset));
+  end
+
   always @(negedge clk_ctl) begin
     #1;
     if (checks_on) begin
-      if ((rst_ctl_n !== 1'b1 || rst_main_n !== 1'b1) && ctl_ack !== 1'b0)
-        fail("ctl_ack is not low during a reset");
+      if (rst_ctl_n !== 1'b1 && ctl_ack !== 1'b0)
+        fail("ctl_ack is not low during a clk_ctl reset");
       if (ctl_ack !== 1'b0 && ctl_ack !== 1'b1)
         fail("ctl_ack is unknown");
       if (ctl_ack === 1'b0 && ctl_rdata !== 16'h0000)
@@ -1383,6 +1525,11 @@ module conc_core_tb;
     quiesce(20000);
     check_counters();
     check_read(REG_DERAND_FILL, 16'h0000);
+
+    // packet numbers against the frames
+    numbering_resolve();
+    if (numbering_checked == 0 || numbering_unchecked + numbering_word.size() != 0)
+      fail($sformatf("%0d packet numbers checked against the frames, %0d not", numbering_checked, numbering_unchecked + numbering_word.size()));
   endtask
 
   // latency at and beyond its limits
@@ -1463,12 +1610,18 @@ module conc_core_tb;
     wait_cycles(4);
   endtask
 
-  // The pulse comes after the third clk_ctl edge, when the main side has already acknowledged and the port has
-  // not yet seen it. Both halves must restart, so the ack comes five edges after the release.
-  task automatic transfer_across_scan_reset(bit main_pin, bit write, logic [15:0] data, logic [15:0] expected);
+  // The pulse comes after the third clk_ctl edge, when the main side may already have acknowledged. With
+  // the synchronizers bypassed the main side also restarts at once, so after a rst_main_n pulse the
+  // acknowledge may belong to the transfer before or after the pulse, and LATENCY is 500 or the new value.
+  task automatic transfer_across_scan_reset(bit main_pin, bit write, logic [15:0] data);
     int edges;
+    int previous;
+    int read_expected;
+    int after;
+    logic [15:0] value;
     string pin;
     pin = main_pin ? "rst_main_n" : "rst_ctl_n";
+    previous = latency_reg;
     @(negedge clk_ctl);
     ctl_we = write;
     ctl_addr = REG_LATENCY;
@@ -1497,18 +1650,17 @@ module conc_core_tb;
       epoch_first = 1'b1;
     end
 
-    // carried out again from the start
     edges = 0;
     do begin
       @(negedge clk_ctl);
       edges++;
     end while (ctl_ack !== 1'b1 && edges < 40);
-    if (edges != 5)
-      fail($sformatf("ctl_ack rose at clk_ctl edge %0d after a %s pulse in scan mode, expected 5", edges, pin));
-    if (ctl_rdata !== (write ? 16'h0000 : expected))
-      fail($sformatf("ctl_rdata %h after a %s pulse in scan mode, expected %h", ctl_rdata, pin, write ? 16'h0000 : expected));
-    if (write)
-      latency_reg = int'(data[8:0]);
+    read_expected = (main_pin && ctl_rdata === 16'(previous)) ? previous : (main_pin ? 500 : previous);
+    after = write ? int'(data[8:0]) : (main_pin ? 500 : previous);
+    if (edges > 5)
+      fail($sformatf("ctl_ack rose at clk_ctl edge %0d after a %s pulse in scan mode, expected 5 at most", edges, pin));
+    if (ctl_rdata !== (write ? 16'h0000 : 16'(read_expected)))
+      fail($sformatf("ctl_rdata %h after a %s pulse in scan mode, expected %h", ctl_rdata, pin, write ? 16'h0000 : 16'(read_expected)));
 
     ctl_req = 1'b0;
     edges = 0;
@@ -1519,19 +1671,26 @@ module conc_core_tb;
     if (edges >= 40)
       fail("ctl_ack stays high after ctl_req fell");
     ctl_ack_fall_time = $realtime;
-    check_read(REG_LATENCY, expected);
+    if (main_pin) begin
+      ctl_read(REG_LATENCY, value);
+      if (value !== 16'd500 && value !== 16'(after))
+        fail($sformatf("LATENCY reads %h after a rst_main_n pulse in scan mode, expected 01f4 or %h", value, 16'(after)));
+      after = int'(value[8:0]);
+    end
+    latency_reg = after;
+    check_read(REG_LATENCY, 16'(after));
   endtask
 
   task automatic scan_resets(bit main_pin);
     set_scan_mode(1'b1);
     ctl_write(REG_LATENCY, 16'd123);
     if (main_pin) begin
-      transfer_across_scan_reset(1'b1, 1'b0, 16'h0000, 16'd500);
+      transfer_across_scan_reset(1'b1, 1'b0, 16'h0000);
       ctl_write(REG_LATENCY, 16'd123);
-      transfer_across_scan_reset(1'b1, 1'b1, 16'd77, 16'd77);
+      transfer_across_scan_reset(1'b1, 1'b1, 16'd77);
     end else begin
-      transfer_across_scan_reset(1'b0, 1'b0, 16'h0000, 16'd123);
-      transfer_across_scan_reset(1'b0, 1'b1, 16'd77, 16'd77);
+      transfer_across_scan_reset(1'b0, 1'b0, 16'h0000);
+      transfer_across_scan_reset(1'b0, 1'b1, 16'd77);
     end
     check_register(REG_VERSION);
     set_scan_mode(1'b0);
@@ -1539,36 +1698,80 @@ module conc_core_tb;
   endtask
 
   // main reset in traffic and across control transfers
-  task automatic read_across_main_reset(int delay, int previous);
-    logic [15:0] value;
-    int expected;
-    fork
-      ctl_read(REG_LATENCY, value);
-      begin
-        wait (ctl_req === 1'b1);
-        wait_cycles(delay);
-        main_reset(6);
-      end
-    join
-    expected = (ctl_ack_time < main_reset_time) ? previous : 500;
-    if (value !== 16'(expected))
-      fail($sformatf("LATENCY read across a main reset %0d cycles into the request gives %h, expected %h", delay, value, expected));
+  task automatic main_reset_after(real offset_ns, int hold_cycles);
+    wait (ctl_req === 1'b1);
+    #(offset_ns);
+    if (clk_main === 1'b1)
+      apply_writes(cycle + 1);
+    rst_main_n = 1'b0;
+    main_reset_time = $realtime;
+    model_main_reset();
+    wait_cycles(hold_cycles);
+    main_release_request = 1'b1;
+    wait (main_release_request == 1'b0);
   endtask
 
-  task automatic write_across_main_reset(int delay, int data);
-    int expected;
+  // The old and new values differ in every bit, so a register that takes a mix of them is seen.
+  function automatic int old_latency(real offset_ns);
+    return (int'(offset_ns * 10.0) % 2 == 0) ? 'h0AA : 'h155;
+  endfunction
+
+  // A transfer that the main side finished before the reset is acknowledged within two clk_ctl edges of
+  // the fall of rst_main_n. Any later acknowledge belongs to the transfer carried out after the reset.
+  task automatic held_across_main_reset(bit write, real offset_ns);
+    logic [15:0] value;
+    int previous;
+    int data;
+    bit early;
+    previous = old_latency(offset_ns);
+    data = previous ^ 'h1FF;
+    ctl_write(REG_LATENCY, 16'(previous));
     fork
-      ctl_write(REG_LATENCY, 16'(data));
+      if (write)
+        ctl_write(REG_LATENCY, 16'(data));
+      else
+        ctl_read(REG_LATENCY, value);
+      main_reset_after(offset_ns, 4 + int'(offset_ns) % 5);
+    join
+    early = ack_rise_time < main_reset_time || ack_rise_edges <= 2;
+    if (early)
+      transfers_before_reset++;
+    else
+      transfers_after_reset++;
+    if (write) begin
+      latency_reg = early ? 500 : data;
+    end else if (value !== 16'(early ? previous : 500)) begin
+      fail($sformatf("LATENCY read across a clk_main reset %0.2f ns into the request gives %h, expected %h",
+                     offset_ns, value, 16'(early ? previous : 500)));
+    end
+    check_read(REG_LATENCY, 16'(latency_reg));
+  endtask
+
+  // master reset too, while rst_main_n is still low
+  task automatic abandoned_across_main_reset(bit write, real offset_ns);
+    int previous;
+    previous = old_latency(offset_ns);
+    ctl_write(REG_LATENCY, 16'(previous));
+    @(negedge clk_ctl);
+    ctl_we = write;
+    ctl_addr = REG_LATENCY;
+    ctl_wdata = 16'(previous ^ 'h1FF);
+    ctl_req = 1'b1;
+    fork
+      main_reset_after(offset_ns, 6);
       begin
-        wait (ctl_req === 1'b1);
-        wait_cycles(delay);
-        main_reset(6);
+        #(offset_ns + 3.3);
+        rst_ctl_n = 1'b0;
+        ctl_req = 1'b0;
+        ctl_we = 1'(random_word());
+        ctl_addr = 8'(random_word());
+        ctl_wdata = 16'(random_word());
+        repeat (2) @(negedge clk_ctl);
+        #2;
+        rst_ctl_n = 1'b1;
       end
     join
-    expected = (ctl_ack_time < main_reset_time) ? 500 : data;
-    if (latency_reg != expected)
-      fail("bench: LATENCY model out of step");
-    check_read(REG_LATENCY, 16'(expected));
+    check_read(REG_LATENCY, 16'd500);
   endtask
 
   task automatic test_main_reset();
@@ -1594,17 +1797,17 @@ module conc_core_tb;
     pause_accepts();
     wait_crossings(20);
 
-    // resets across a read and a write
+    // resets across a read and a write, stepping through both clock periods
     // The master lowers ctl_req as soon as it sees ctl_ack, because a request still high at a reset is carried out again.
+    // Each check read is requested in the first clk_ctl cycle after the transfer or the reset has ended.
     ctl_hold = 0;
-    for (int delay = 0; delay < 24; delay++) begin
-      ctl_write(REG_LATENCY, 16'(100 + delay));
-      read_across_main_reset(delay, 100 + delay);
-    end
-    for (int delay = 0; delay < 24; delay++) begin
-      ctl_write(REG_LATENCY, 16'(100 + delay));
-      write_across_main_reset(delay, 300 + delay);
-    end
+    ctl_request_delay = 0;
+    for (int step = 0; step < 100; step++)
+      held_across_main_reset(1'b0, step * 1.37);
+    for (int step = 0; step < 100; step++)
+      held_across_main_reset(1'b1, step * 1.37);
+    for (int step = 0; step < 60; step++)
+      abandoned_across_main_reset(step % 2 == 1, step * 2.29);
 
     // an access in the first cycle after the reset
     ctl_request_delay = 0;
@@ -1690,6 +1893,61 @@ module conc_core_tb;
       start_accepts(xt + 3, auto_gap_low, auto_gap_high);
   endtask
 
+  // a held request is carried out again after the reset
+  task automatic held_across_control_reset(bit write, real offset_ns);
+    logic [15:0] value;
+    int previous;
+    previous = old_latency(offset_ns);
+    ctl_write(REG_LATENCY, 16'(previous));
+    fork
+      if (write)
+        ctl_write(REG_LATENCY, 16'(previous ^ 'h1FF));
+      else
+        ctl_read(REG_LATENCY, value);
+      begin
+        wait (ctl_req === 1'b1);
+        #(offset_ns);
+        rst_ctl_n = 1'b0;
+        repeat (2 + int'(offset_ns) % 2) @(negedge clk_ctl);
+        #2;
+        rst_ctl_n = 1'b1;
+      end
+    join
+    if (!write && value !== 16'(previous))
+      fail($sformatf("LATENCY read across a clk_ctl reset %0.2f ns into the request gives %h, expected %h", offset_ns, value, 16'(previous)));
+    check_read(REG_LATENCY, 16'(latency_reg));
+  endtask
+
+  // The master is reset with rst_ctl_n and drops its write. The main side may still finish it, and LATENCY
+  // then holds the old or the new value, never a mix.
+  task automatic abandoned_across_control_reset(real offset_ns);
+    logic [15:0] value;
+    int previous;
+    int data;
+    previous = old_latency(offset_ns);
+    data = previous ^ 'h1FF;
+    ctl_write(REG_LATENCY, 16'(previous));
+    @(negedge clk_ctl);
+    ctl_we = 1'b1;
+    ctl_addr = REG_LATENCY;
+    ctl_wdata = 16'(data);
+    ctl_req = 1'b1;
+    #(offset_ns);
+    rst_ctl_n = 1'b0;
+    ctl_req = 1'b0;
+    ctl_we = 1'(random_word());
+    ctl_addr = 8'(random_word());
+    ctl_wdata = 16'(random_word());
+    repeat (2) @(negedge clk_ctl);
+    #2;
+    rst_ctl_n = 1'b1;
+    ctl_read(REG_LATENCY, value);
+    if (value !== 16'(previous) && value !== 16'(data))
+      fail($sformatf("LATENCY reads %h after a write abandoned %0.2f ns into the request, expected %h or %h",
+                     value, offset_ns, 16'(previous), 16'(data)));
+    latency_reg = int'(value[8:0]);
+  endtask
+
   task automatic control_reset_alone(int hold);
     @(negedge clk_ctl);
     #2;
@@ -1701,7 +1959,7 @@ module conc_core_tb;
 
   task automatic test_ctl_reset();
     logic [15:0] value;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 60000;
     scan_resets(1'b0);
     ctl_write(REG_LATENCY, 16'd40);
     ctl_write(REG_FE_DELAY, 16'h0000);
@@ -1716,6 +1974,19 @@ module conc_core_tb;
       read_across_control_reset(delay * 7.3);
     for (int delay = 0; delay < 20; delay++)
       write_across_control_reset(delay * 9.1, 41 + delay);
+
+    // LATENCY across resets, stepping through both clock periods
+    pause_accepts();
+    ctl_request_delay = 0;
+    for (int step = 0; step < 100; step++)
+      held_across_control_reset(1'b0, step * 1.37);
+    for (int step = 0; step < 100; step++)
+      held_across_control_reset(1'b1, step * 1.37);
+    for (int step = 0; step < 100; step++)
+      abandoned_across_control_reset(step * 1.37);
+    ctl_request_delay = -1;
+    ctl_write(REG_LATENCY, 16'd40);
+    start_accepts(xt + 3, 3, 12);
 
     // a request held through a whole control reset
     fork
@@ -2113,7 +2384,11 @@ module conc_core_tb;
       $display("FIGURE header_latency %0d", header_latency_max);
     $display("FIGURE cycles %0d", cycle);
     $display("packets %0d intact, %0d lost, %0d cut by resync, %0d overflow headers", packets_intact, packets_lost, packets_cut, overflow_headers);
+    numbering_unchecked += numbering_word.size();
+    $display("packet numbers %0d checked against the frames, %0d not", numbering_checked, numbering_unchecked);
     $display("control transfers %0d, %0d of them timed; longest queue wait %0d crossings", ctl_job_done, transfers_timed, longest_wait);
+    if (transfers_before_reset + transfers_after_reset > 0)
+      $display("transfers across a clk_main reset: %0d finished before it, %0d carried out after it", transfers_before_reset, transfers_after_reset);
     $display("model counts since the last main reset: accepts %0d, drops %0d, tag errors %0d, no data %0d, parity errors %0d",
              counter_total[CNT_ACCEPTS], counter_total[CNT_DROPS], counter_total[CNT_TAG], counter_total[CNT_NODATA], counter_total[CNT_PARITY]);
     if (error_count == 0)
@@ -2129,6 +2404,7 @@ module conc_core_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     trace_uplink = $test$plusargs("trace_uplink");
+    void'($value$plusargs("error_limit=%d", error_limit));
     random_state = 32'h9E3779B9 ^ (seed * 32'h01000193);
     if (random_state == 0)
       random_state = 1;
@@ -2169,6 +2445,9 @@ module conc_core_tb;
       cross_command[h] = 4'b0000;
       cross_count[h] = 0;
       cross_number[h] = 0;
+      cross_number_reset[h] = 1'b0;
+      cross_epoch[h] = -1;
+      framed_number[h] = -1;
       for (int i = 0; i < COUNTERS; i++)
         counter_snapshot[h][i] = 0;
     end
@@ -2185,6 +2464,10 @@ module conc_core_tb;
     window_count = 0;
     window_truncated = 1'b0;
     window_number = 0;
+    window_first = 0;
+    main_epoch = 0;
+    numbering_checked = 0;
+    numbering_unchecked = 0;
     for (int a = 0; a < 512; a++)
       store_lap[a] = -1;
     last_start = NEVER;
