@@ -2145,12 +2145,67 @@ module conc_core_tb;
     end
   endtask
 
+  // Full packets A, B and C from accepts 1, 2 or 3 crossings apart, each triple after the derandomizer
+  // has run empty. A triple moves the next free word on by 81 words, one word of a line, so 24 triples
+  // start A in every word of a line at every spacing. Blocks of 100 crossings alternate between full
+  // crossings and windows without stubs, where the readout drains at 23 words per frame, and with
+  // LATENCY 500 an accept in a block without stubs reads a full crossing.
+  task automatic start_word_triples();
+    int first_full;
+    int at;
+    int spacing;
+    int p;
+    int word;
+    int triple_packet [24];
+    bit covered [8][3];
+    write_latency(500);
+    block_length = 100;
+    set_data(100, 100, -1);
+    first_full = xt + 4;
+    for (int triple = 0; triple < 24; triple++) begin
+      spacing = triple % 3 + 1;
+      wait (expected_packets.size() == 0 && current_packet < 0 && queue_accepts.size() == 0);
+      wait_crossings(2);
+      at = xt + 3;
+      while ((at / 100) % 2 == 0 || at % 100 > 88 - 2 * spacing || at - 500 < first_full)
+        at++;
+      wait_until_crossing(at - 3);
+      plan_spaced(at, 3, spacing);
+      wait_until_crossing(at + 1);
+      triple_packet[triple] = -1;
+      for (int id = packet_next - 1; id >= 0 && id >= packet_next - 4; id--)
+        if (packet_cross[id % PACKETS] == at)
+          triple_packet[triple] = id % PACKETS;
+      wait_until_crossing(at + 2 * spacing + 1);
+    end
+    drain(4000);
+
+    // the setup itself: full packets, and every start word at every spacing
+    foreach (triple_packet[triple]) begin
+      p = triple_packet[triple];
+      if (p < 0 || packet_stored[p] < 0) begin
+        fail($sformatf("bench: packet A of start-word triple %0d was not seen", triple));
+        continue;
+      end
+      if (packet_length[p] != 27)
+        fail($sformatf("bench: packet A of start-word triple %0d has %0d words, not 27", triple, packet_length[p]));
+      word = packet_position[p] % 8;
+      covered[word][triple % 3] = 1'b1;
+      $display("start-word triple %0d: accepts at crossing %0d, spacing %0d, packet A from word %0d", triple, packet_cross[p], triple % 3 + 1, word);
+    end
+    for (int w = 0; w < 8; w++)
+      for (int k = 0; k < 3; k++)
+        if (!covered[w][k])
+          fail($sformatf("bench: no packet A started in word %0d of a line at spacing %0d", w, k + 1));
+    block_length = 0;
+  endtask
+
   // accepts closer than the trigger rule
   task automatic test_close_accepts();
     int base;
     int crossings [$];
     int at;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 60000;
     ctl_write(REG_LATENCY, 16'd32);
     block_length = 32;
     set_data(100, 100, -1);
@@ -2177,6 +2232,8 @@ module conc_core_tb;
       plan_accepts(crossings);
       wait_until_crossing(base + 30);
     end
+    quiesce(8000);
+    start_word_triples();
     quiesce(8000);
     check_counters();
     check_read(REG_DERAND_FILL, 16'h0000);
