@@ -2042,6 +2042,7 @@ module conc_core_tb;
           plan(accept_at - 3, 1'b1, 1'b0, 1'b0);
         end
         plan(accept_at, 1'b1, 1'b0, 1'b0);
+        $display("resync case %0d.%0d: accept at crossing %0d, resync at %0d", variant, k, accept_at, resync_at);
         if (variant == 2)
           plan(accept_at + 1, 1'b1, 1'b0, 1'b0);
         plan(resync_at, resync_at == accept_at || (variant == 2 && k == 1), 1'b0, 1'b1);
