@@ -732,7 +732,7 @@ module conc_core_tb;
       if (framed_number[h] >= 0) begin
         numbering_checked++;
         if (numbering_word[i] % 512 != framed_number[h])
-          fail($sformatf("packet header %h: the frames number its crossing %0d as %0d (bits 8:0)", 16'(numbering_word[i]), numbering_source[i], framed_number[h]));
+          fail($sformatf("packet header %h, but the frames give crossing %0d the number %0d (bits 8:0)", 16'(numbering_word[i]), numbering_source[i], framed_number[h]));
       end else if (numbering_source[i] < xt - 64) begin
         numbering_unchecked++;
       end else begin
@@ -988,6 +988,8 @@ module conc_core_tb;
   int transfers_timed = 0;
   int transfers_before_reset = 0;
   int transfers_after_reset = 0;
+  int abandoned_old = 0;
+  int abandoned_new = 0;
   int longest_wait = 0;
   realtime ctl_ack_fall_time = 0;
 
@@ -1946,6 +1948,10 @@ module conc_core_tb;
       fail($sformatf("LATENCY reads %h after a write abandoned %0.2f ns into the request, expected %h or %h",
                      value, offset_ns, 16'(previous), 16'(data)));
     latency_reg = int'(value[8:0]);
+    if (value === 16'(data))
+      abandoned_new++;
+    else
+      abandoned_old++;
   endtask
 
   task automatic control_reset_alone(int hold);
@@ -2447,6 +2453,8 @@ module conc_core_tb;
     $display("control transfers %0d, %0d of them timed; longest queue wait %0d crossings", ctl_job_done, transfers_timed, longest_wait);
     if (transfers_before_reset + transfers_after_reset > 0)
       $display("transfers across a clk_main reset: %0d finished before it, %0d carried out after it", transfers_before_reset, transfers_after_reset);
+    if (abandoned_old + abandoned_new > 0)
+      $display("writes abandoned at a clk_ctl reset: %0d left the old value, %0d the new one", abandoned_old, abandoned_new);
     $display("model counts since the last main reset: accepts %0d, drops %0d, tag errors %0d, no data %0d, parity errors %0d",
              counter_total[CNT_ACCEPTS], counter_total[CNT_DROPS], counter_total[CNT_TAG], counter_total[CNT_NODATA], counter_total[CNT_PARITY]);
     if (error_count == 0)
