@@ -15,7 +15,7 @@ include scripts/views.mk
 PLACED_NETLIST = $(FLOW_RESULTS)/placed.v
 
 .PHONY: all ci bench function equivalence-placed early check-floorplan clock-report own-checks pytest \
-  signoff signoff-level compare-floorplans clean
+  signoff signoff-level compare-floorplans reset-domains clean
 
 all: final twoclass-final
 
@@ -44,9 +44,17 @@ clock-report: cts
 pytest: cts
 	$(PYTHON) -m pytest -q tests
 
-ci: function place equivalence-placed early check-floorplan pytest \
+# every flip-flop's asynchronous reset comes from its own domain's reset pin
+RESET_DOMAINS_NETLIST ?= $(SYNTH_NETLIST)
+
+.SECONDEXPANSION:
+reset-domains: $$(RESET_DOMAINS_NETLIST)
+	$(PYTHON) scripts/reset_domains.py --domain clk_main=rst_main_n --domain clk_ctl=rst_ctl_n \
+	  $(RESET_DOMAINS_NETLIST)
+
+ci: function place equivalence-placed early check-floorplan reset-domains pytest \
   twoclass-function twoclass-place twoclass-equivalence-placed twoclass-early twoclass-check-floorplan \
-  compare-floorplans
+  twoclass-reset-domains compare-floorplans
 
 # second revision
 # The two-class drop is built from the same sources with its own design file, and laid out
@@ -74,6 +82,7 @@ own-checks: final
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory reset-domains RESET_DOMAINS_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) || status=1; \
 	exit $$status
 
