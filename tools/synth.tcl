@@ -61,7 +61,7 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-set_thread_count 8
+set_thread_count [env_or SYNTH_THREADS 8]
 
 # design
 set includes {}

@@ -10,6 +10,7 @@ DESIGN_JSON ?= design.json
 SYNTH_DIR ?= build/synth
 SYNTH_SDC ?= constraints/func.sdc
 SYNTH_NETLIST = $(SYNTH_DIR)/conc_core.v
+SYNTH_THREADS ?= 8
 
 # lists from design.json; defines may be a list or a table
 design_list = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; print(" ".join(value if isinstance(value, list) else [f"{k}={v}" for k, v in value.items()]))' $(DESIGN_JSON) $(1) 2>/dev/null)
@@ -23,6 +24,7 @@ $(SYNTH_NETLIST): $(RTL_FILES) $(DESIGN_JSON) $(SYNTH_SDC) tools/synth.tcl
 	@mkdir -p $(SYNTH_DIR)
 	rm -f $@
 	SYNTH_OUT=$(SYNTH_DIR) SYNTH_SDC=$(SYNTH_SDC) RTL_INCLUDE="$(RTL_INCLUDE)" RTL_DEFINES="$(RTL_DEFINES)" \
+	  SYNTH_THREADS=$(SYNTH_THREADS) \
 	  $(SYNTH_EXE) tools/synth.tcl $(RTL_FILES) >$(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E "FLOW-040|PROOF-001" $(SYNTH_DIR)/synth.log || true
