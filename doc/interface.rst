@@ -72,6 +72,17 @@ rises at the fifth ``clk_ctl`` edge, counting the edge that samples
 ``ctl_addr`` and ``ctl_wdata`` until ``ctl_ack`` rises. A new request is taken only after the
 previous acknowledge has fallen on both sides.
 
+With ``scan_mode`` high the reset synchronizers are bypassed, so a
+``clk_ctl`` reset ends as soon as ``rst_ctl_n`` rises. A short pulse during
+a transfer then clears the port's acknowledge synchronizer before the
+``clk_main`` side has lowered its acknowledge, and the port can take that
+acknowledge for a new request. The new request then returns the read data
+of the old one and is not carried out. Control transfers across a
+``clk_ctl`` reset are therefore not supported with ``scan_mode`` high. In
+functional mode the synchronizer's release comes at least one ``clk_ctl``
+cycle after the pin rises, which covers the ``clk_main`` side's three
+cycles.
+
 Registers
 ---------
 
