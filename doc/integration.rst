@@ -14,8 +14,9 @@ every crossing. ``clk_ctl`` (40 MHz) may have any phase and frequency
 relation to ``clk_main`` up to 40 MHz. Both resets are active low and may be
 asserted asynchronously. Each is released inside the block through a
 two-stage synchronizer, so the chip's reset sources need no synchronizer of
-their own. Either reset may be applied alone, and a control transfer that
-meets a reset is repeated after it.
+their own. Either reset may be applied alone and clears registers of its own
+domain only, and a control transfer that meets a reset either completes
+before it or is carried out after it.
 
 The block's port budgets count from the mean arrival of its own clock tree
 at the port registers, so the chip's clock tree must balance to that
@@ -56,6 +57,52 @@ use ``scan_en``, ``scan_mode`` and ``scan_in`` must be held low.
 Hand-off views
 --------------
 
-GDS, LEF, Liberty, netlist, SPEF, SDC and pin order are to be handed over
-from the signed-off layout. None is released yet, because the layout is not
-routed.
+``make views`` writes the views of the final layout into
+``build/views/conc_core/``, and ``make views-check`` reads each one back.
+``make twoclass-views`` writes those of the two-class revision into
+``build/views/conc_core_twoclass/``. Both revisions have the same outline,
+pins and LEF pin shapes, so either can be placed in the same spot.
+
+============================= =================================================
+file                          contents
+============================= =================================================
+``conc_core.gds``             layout with the cells and macros it uses, top
+                              cell ``conc_core``, 2020.16 by 1362.68 um
+``conc_core.lef``             abstract with 215 signal pins, ``VDD`` and
+                              ``VSS`` as TopMetal1 straps and antenna areas.
+                              Metal1 to TopMetal1 are blocked over the outline
+``conc_core.v``               netlist without filler cells
+``conc_core.pg.v``            netlist with filler cells and supplies, for LVS
+``conc_core_CORNER.lib``      timing model of the functional mode
+``conc_core_CORNER.spef``     extracted parasitics
+``conc_core_func.sdc``,       constraints of the functional and shift modes
+``conc_core_shift.sdc``
+``conc_core_pins.csv``        every pin shape: port, direction, side, order,
+                              layer, centre in um
+============================= =================================================
+
+================= =================== ==================== ===============
+corner            cells               SRAM macros          capacitance
+================= =================== ==================== ===============
+slow_1p08V_125C   1.08 V, 125 C       1.08 V, 125 C        extracted x 1.12
+fast_1p32V_m40C   1.32 V, -40 C       1.32 V, -55 C        extracted x 0.88
+================= =================== ==================== ===============
+
+Each timing model holds the insertion delay of both clocks, the setup and
+hold arcs of the inputs and the clock-to-output arcs. ``scan_en`` and
+``scan_mode`` are held low, and the resets and ``scan_in`` have setup arcs
+only. The models contain no input driver and no derate, so the chip must
+apply its own derate to them.
+
+The parasitics are extracted once, because the kit's extraction rules hold
+one corner. Each file scales all capacitance through its ``*C_UNIT`` line,
+which the reader must honour, and resistance is nominal.
+
+The constraint files keep the sign-off's input driver, load and 5% derates.
+Port budgets refer to a register clock pin at the mean clock arrival, so
+the files apply to the block's netlist with its parasitics.
+
+In the pin file, the north and south sides are counted from west to east
+and the east and west sides from south to north. The supply straps have
+side ``area``. Coordinates are measured from the lower-left corner of the
+block.
