@@ -1,5 +1,14 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# A layout whose pins all come fixed from another layout skips the placement that comes before
+# this step, and a stitch by location needs placed cells, so they are placed here first.
+if {[all_pins_placed]} {
+  global_placement -skip_io -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+}
+
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 
 proc center {inst} {
