@@ -58,6 +58,7 @@ module conc_core
   logic        cap_valid;
   logic [255:0] cap_hit;
   logic [255:0] cap_stub;
+  logic [11:0]  cap_match;
 
   // readout line writes
   logic         line_valid;
@@ -176,7 +177,8 @@ module conc_core
     .rd_count(store_rd_count),
     .cap_valid(cap_valid),
     .cap_hit(cap_hit),
-    .cap_stub(cap_stub)
+    .cap_stub(cap_stub),
+    .cap_match(cap_match)
   );
 
   readout u_readout (
@@ -194,6 +196,7 @@ module conc_core
     .cap_valid(cap_valid),
     .cap_hit(cap_hit),
     .cap_stub(cap_stub),
+    .cap_match(cap_match),
     .write_offset(commit_ptr[2:0]),
     .derand_fill(derand_fill),
     .line_valid(line_valid),

@@ -15,18 +15,18 @@ module lat_store
 
   output logic                        cap_valid,
   output logic [CHIPS*32-1:0]         cap_hit,
-  output logic [STUB_MACROS*64-1:0]   cap_stub
+  output logic [STUB_MACROS*64-1:0]   cap_stub,
+  output logic [CHIPS+STUB_MACROS-1:0] cap_match
 );
 
   logic [7:0] write_tag;
-  logic [7:0] lap_unused;
+  logic [7:0] read_lap;
   logic       read_issued;
   logic       read_done;
 
   assign write_tag = rec_count[COUNT_BITS-1:9];
 
-  // the lap of a read is checked by the readout
-  assign lap_unused = rd_count[COUNT_BITS-1:9];
+  assign read_lap = rd_count[COUNT_BITS-1:9];
 
   // read tracking for the capture rows
   // with regular strobes a read never meets a write. If one does, the write
@@ -51,6 +51,7 @@ module lat_store
     logic [31:0] write_data;
     logic [31:0] read_data;
     logic [31:0] capture;
+    logic [7:0]  expected_lap;
     logic        write_clock;
     logic        read_clock;
 
@@ -106,7 +107,18 @@ module lat_store
       end
     end
 
+    // The lap that a read expects is kept beside each macro, so the tag check after the capture
+    // is local and only its result travels to the readout.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        expected_lap <= '0;
+      end else if (rd_req) begin
+        expected_lap <= read_lap;
+      end
+    end
+
     assign cap_hit[32*c+31 -: 32] = capture;
+    assign cap_match[c] = capture[31:24] == expected_lap;
   end
 
   // stub macros, chips 2k and 2k+1
@@ -119,6 +131,7 @@ module lat_store
     logic [58:0] write_data;
     logic [63:0] read_data;
     logic [58:0] capture;
+    logic [7:0]  expected_lap;
     logic [4:0]  pad_unused;
     logic        write_clock;
     logic        read_clock;
@@ -176,8 +189,17 @@ module lat_store
       end
     end
 
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        expected_lap <= '0;
+      end else if (rd_req) begin
+        expected_lap <= read_lap;
+      end
+    end
+
     assign pad_unused = read_data[63:59];
     assign cap_stub[64*k+63 -: 64] = {5'h00, capture};
+    assign cap_match[CHIPS+k] = capture[55:48] == expected_lap;
   end
 
 endmodule

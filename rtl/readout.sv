@@ -18,6 +18,7 @@ module readout
   input  logic                        cap_valid,
   input  logic [CHIPS*32-1:0]         cap_hit,
   input  logic [STUB_MACROS*64-1:0]   cap_stub,
+  input  logic [CHIPS+STUB_MACROS-1:0] cap_match,
 
   input  logic [2:0]                  write_offset,
   input  logic [11:0]                 derand_fill,
@@ -173,7 +174,6 @@ module readout
   // packet in the engine, held from start to compaction
   logic                      engine_clock;
   logic [CROSSING_BITS-1:0]  engine_crossing;
-  logic [7:0]                engine_tag;
   logic                      engine_nodata;
   logic                      engine_direct;
 
@@ -187,12 +187,10 @@ module readout
   always_ff @(posedge engine_clock or negedge rst_n) begin
     if (!rst_n) begin
       engine_crossing <= '0;
-      engine_tag <= '0;
       engine_nodata <= 1'b0;
       engine_direct <= 1'b0;
     end else begin
       engine_crossing <= start_crossing;
-      engine_tag <= start_read_count[COUNT_BITS-1:9];
       engine_nodata <= start_nodata;
       engine_direct <= start_direct;
     end
@@ -220,7 +218,6 @@ module readout
 
   // transport stage
   logic [11:0]  slot [SLOTS];
-  logic [7:0]   tag [CHIPS + STUB_MACROS];
   logic [SLOTS-1:0] occupied;
   logic         tags_match;
   logic [5:0]   occupied_count;
@@ -233,7 +230,6 @@ module readout
     assign slot[4*c+1] = cap_stub[STUB_TOP-12 -: 12];
     assign slot[4*c+2] = cap_hit[32*c+23 -: 12];
     assign slot[4*c+3] = cap_hit[32*c+11 -: 12];
-    assign tag[c] = cap_hit[32*c+31 -: 8];
   end
 
   // crossing number at the write, three bits in each stub macro
@@ -242,7 +238,6 @@ module readout
   for (genvar k = 0; k < STUB_MACROS; k++) begin : g_stub_tag
     logic [4:0] pad_unused;
 
-    assign tag[CHIPS+k] = cap_stub[64*k+55 -: 8];
     assign written_crossing[3*k+2 -: 3] = cap_stub[64*k+58 -: 3];
     assign pad_unused = cap_stub[64*k+63 -: 5];
   end
@@ -252,12 +247,7 @@ module readout
   end
 
   // a read lost to a latency-store write counts as a stale tag
-  always_comb begin
-    tags_match = cap_valid;
-    for (int m = 0; m < CHIPS + STUB_MACROS; m++) begin
-      tags_match = tags_match & (tag[m] == engine_tag);
-    end
-  end
+  assign tags_match = cap_valid & (&cap_match);
 
   always_comb begin
     occupied_count = '0;
