@@ -76,3 +76,11 @@ Area is the standard-cell area.
      - 102 gcell edges short in the spine
      - not run
      - 667,910
+   * - :doc:`r08_second_reading`
+     - detailed route, whole sign-off
+     - -0.158 (extracted)
+     - -0.289
+     - +0.043
+     - none
+     - 0 router violations, 1,008 NW.b1
+     - 664,074
