@@ -199,9 +199,12 @@ detailed_placement
 
 # Each gate's own tree is built first. The root's tree is built by the flow and then
 # counts the delay behind every gate, which it does not when both are built in one call.
+# These trees take buffers only. Right after this hook the flow copies every clock-tree
+# inverter out to each of its loads, which turned the leaf inverters of a gated tree into one
+# copy per register, all hung on the buffer above (58 on one output).
 if {[llength $gated_nets]} {
   set_dont_use $::env(DONT_USE_CELLS)
-  clock_tree_synthesis {*}$::env(CTS_ARGS) -clk_nets $gated_nets
+  clock_tree_synthesis {*}$::env(CTS_ARGS) -buf_list $::env(CLOCK_GATE_TREE_CELLS) -clk_nets $gated_nets
 }
 
 # root and other clocks

@@ -118,6 +118,7 @@ export CLOCK_TRUNK_PITCH = 800
 # square of that size, which keeps every gated tree under about 0.4 ns.
 export CLOCK_GATE_CELLS = sg13g2_slgcp_1
 export CLOCK_GATE_SPAN = 200
+export CLOCK_GATE_TREE_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # CTS_ARGS replaces the flow's own options, so the fanout limit of 8 is repeated here. A set
 # distance between buffers (100 um asked, 151 um taken) made the tree 1.4 ns later, and
 # timing-driven padding 0.8 ns, so neither is used. The hook adds -clk_nets.
