@@ -134,6 +134,17 @@ export HOLD_SLACK_MARGIN = 0.1
 # without a new floorplan.
 export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
 
+# ECO stage
+# The ECO after detailed routing extracts as sign-off does. The technology LEF gives Via3 no
+# resistance, and sign-off counts 20 ohm a cut as on the other vias.
+export ECO_RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export ECO_CUT_OHMS = Via3 20
+# Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast one with
+# 0.88 times.
+export ECO_CAP_SCALE = slow 1.12 fast 0.88
+export ECO_SETUP_MARGIN = 0.1
+export ECO_HOLD_MARGIN = 0.03
+
 # finishing stage
 # Decap cells break Metal1 spacing on this kit.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -23,7 +23,7 @@ ROUTED_DEF = $(FLOW_RESULTS)/routed.def
 
 
 .PHONY: flow-scripts
-.PHONY: flow-tools flow-settings floorplan place cts global-route route final layout-image
+.PHONY: flow-tools flow-settings floorplan place cts global-route route eco final layout-image
 
 flow-tools:
 	@test -n "$(PNR_EXE)" || { echo "flow.mk: PNR_EXE must name the place-and-route program (the project Makefile sets it)" >&2; exit 1; }
@@ -85,8 +85,36 @@ route: cts
 	$(FLOW_MAKE) route
 	$(call flow_def,$(FLOW_RESULTS)/5_route.odb,$(FLOW_RESULTS)/routed.def)
 
+# ECO on the routed layout
+# Extraction drops the router's patches from the database that it runs in, so each layout is
+# extracted from its DEF in a session of its own. The ECO repairs against the parasitics of the
+# routed layout, routes what it changed and fills, and its database then stands for the routed
+# stage, from which the finishing stage makes the final layout.
+ECO_ODB = $(FLOW_RESULTS)/5_4_eco.odb
+FLOW_SCRIPT = $(FLOW_MAKE) --eval='script-%: ; $$(SCRIPT_EXE) -no_init -threads $(FLOW_CORES) -exit $(FLOW_PROJECT)/flow/$$*.tcl'
+
+define eco_extract
+	ECO_DEF=$(FLOW_RESULTS)/$(1).def ECO_SPEF=$(FLOW_RESULTS)/$(1).spef $(FLOW_SCRIPT) SCRIPT_EXE=$(OPENROAD) \
+	  script-eco_extract > $(FLOW_LOGS)/$(1)_extract.log 2>&1
+endef
+
+eco: route
+	test $(ECO_ODB) -nt $(FLOW_RESULTS)/5_2_route.odb || { \
+	  rm -f $(ECO_ODB); \
+	  $(call flow_def,$(FLOW_RESULTS)/5_2_route.odb,$(FLOW_RESULTS)/5_2_route.def); \
+	  $(call eco_extract,5_2_route) || { tail -20 $(FLOW_LOGS)/5_2_route_extract.log; exit 1; }; \
+	  ECO_SPEF=$(FLOW_RESULTS)/5_2_route.spef ECO_OUT=$(FLOW_RESULTS)/5_4_eco.new.odb \
+	    $(FLOW_SCRIPT) SCRIPT_EXE=$(PNR_EXE) script-eco > $(FLOW_LOGS)/5_4_eco.log 2>&1 \
+	    || { tail -20 $(FLOW_LOGS)/5_4_eco.log; exit 1; }; \
+	  $(call flow_def,$(FLOW_RESULTS)/5_4_eco.new.odb,$(FLOW_RESULTS)/5_4_eco.def); \
+	  $(call eco_extract,5_4_eco) || { tail -20 $(FLOW_LOGS)/5_4_eco_extract.log; exit 1; }; \
+	  sed -s -n '/^extracted/,$$p' $(FLOW_LOGS)/5_2_route_extract.log $(FLOW_LOGS)/5_4_eco_extract.log; \
+	  mv $(FLOW_RESULTS)/5_4_eco.new.odb $(ECO_ODB); }
+	cmp -s $(ECO_ODB) $(FLOW_RESULTS)/5_route.odb || { cp $(ECO_ODB) $(FLOW_RESULTS)/5_route.odb; \
+	  cp $(FLOW_RESULTS)/5_4_eco.def $(ROUTED_DEF); cp $(FLOW_RESULTS)/5_4_eco.v $(basename $(ROUTED_DEF)).v; }
+
 # sign-off reads the final layout here
-final: route
+final: eco
 	$(FLOW_MAKE) finish
 	$(call flow_def,$(FLOW_RESULTS)/6_final.odb,$(FLOW_RESULTS)/final.def)
 	cp $(FLOW_RESULTS)/final.def $(FLOW_WORK)/results/final.def
