@@ -118,6 +118,7 @@ export CLOCK_TRUNK_PITCH = 800
 # square of that size, which keeps every gated tree under about 0.4 ns.
 export CLOCK_GATE_CELLS = sg13g2_slgcp_1
 export CLOCK_GATE_SPAN = 200
+export CLOCK_GATE_TREE_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # CTS_ARGS replaces the flow's own options, so the fanout limit of 8 is repeated here. A set
 # distance between buffers (100 um asked, 151 um taken) made the tree 1.4 ns later, and
 # timing-driven padding 0.8 ns, so neither is used. The hook adds -clk_nets.
@@ -132,6 +133,17 @@ export HOLD_SLACK_MARGIN = 0.1
 # The layer settings are read again before global routing, so a changed script counts
 # without a new floorplan.
 export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
+
+# ECO stage
+# The ECO after detailed routing extracts as sign-off does. The technology LEF gives Via3 no
+# resistance, and sign-off counts 20 ohm a cut as on the other vias.
+export ECO_RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export ECO_CUT_OHMS = Via3 20
+# Sign-off times the slow corner with 1.12 times the extracted capacitance and the fast one with
+# 0.88 times.
+export ECO_CAP_SCALE = slow 1.12 fast 0.88
+export ECO_SETUP_MARGIN = 0.1
+export ECO_HOLD_MARGIN = 0.03
 
 # finishing stage
 # Decap cells break Metal1 spacing on this kit.
