@@ -12,6 +12,9 @@ SYNTH_SDC ?= constraints/func.sdc
 SYNTH_NETLIST = $(SYNTH_DIR)/conc_core.v
 SYNTH_THREADS ?= 8
 
+# clock tree options that only the place-and-route program has, added to the flow's CTS_ARGS
+export CTS_TOOL_ARGS = -max_skew 0.5 -no_tree_balance -no_timing
+
 # lists from design.json; defines may be a list or a table
 design_list = $(shell $(PYTHON) -c 'import json, sys; value = json.load(open(sys.argv[1])).get(sys.argv[2]) or []; print(" ".join(value if isinstance(value, list) else [f"{k}={v}" for k, v in value.items()]))' $(DESIGN_JSON) $(1) 2>/dev/null)
 RTL_FILES := $(call design_list,files)
