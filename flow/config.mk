@@ -121,8 +121,9 @@ export CLOCK_GATE_SPAN = 200
 export CLOCK_GATE_TREE_CELLS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 # CTS_ARGS replaces the flow's own options, so the fanout limit of 8 is repeated here. A set
 # distance between buffers (100 um asked, 151 um taken) made the tree 1.4 ns later, and
-# timing-driven padding 0.8 ns, so neither is used. The hook adds -clk_nets.
-export CTS_ARGS = -sink_clustering_size 8 -max_skew 0.5 -no_tree_balance -no_timing
+# timing-driven padding 0.8 ns, so neither is used. The hook adds -clk_nets, and the tools'
+# make include adds the options of the place-and-route program.
+export CTS_ARGS = -sink_clustering_size 8 $(CTS_TOOL_ARGS)
 # Port budgets count from the built tree, so repair waits until the SDC is read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
