@@ -64,17 +64,25 @@ lassign [macro_size $half(0)] half_width half_height
 # rows of both blocks
 # Rows 0 and 1 share a channel, as do rows 2 and 3. The lower row of a pair is MX with its
 # pins up, the upper one R0 with its pins down. The upper row's bottom is snapped up, so each
-# channel is at least FLOORPLAN_CHANNEL wide. Rows 1 and 2 stand back to back, their sliver
-# of under a row cut away by the halo. Both blocks have 191.34 um macros, so their rows line
-# up and the channels face each other across the spine.
+# channel is at least FLOORPLAN_CHANNEL wide. Both blocks have 191.34 um macros, so their rows
+# line up and the channels face each other across the spine.
+# Rows 1 and 2 stand back to back, as do row 3 and the derandomizer. Their array n-wells
+# reach the facing edges, and the DRC deck sees the macros without the taps that join those
+# wells to VDD, so they are kept at least the kit's NW.b1 width (1.8 um) apart. That gap is
+# snapped to the horizontal track pitch only, which keeps the macro grid's straps on tracks
+# and costs no row.
 set south_band [snap_up $::env(FLOORPLAN_SOUTH_BAND) $row_height]
 set channel $::env(FLOORPLAN_CHANNEL)
+set well_gap 1.8
+set track_pitch [expr {$row_height / 9}]
 set macro_height [expr {max($hit_height, $stub_height)}]
 set row_y {}
 set below $south_band
 for {set row 0} {$row < 4} {incr row} {
-  if {$row % 2 == 0} {
+  if {$row == 0} {
     set y [snap_up $below $row_height]
+  } elseif {$row % 2 == 0} {
+    set y [snap_up [expr {$below + $well_gap}] $track_pitch]
   } else {
     set y [snap_up [expr {$below + $channel}] $row_height]
   }
@@ -115,7 +123,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # top row, whose pins face down. The west one stands at the core edge, so the 59 um that the
 # hit block is wider widens the spine under the north band; a pocket at the edge would only
 # reach the channels over the macros.
-set half_y [snap_up $block_top $row_height]
+set half_y [snap_up [expr {$block_top + $well_gap}] $track_pitch]
 place_at $half(0) 0 $half_y MX
 place_at $half(1) $stub_x $half_y MX
 set north_band [snap_up [expr {$half_y + $half_height}] $row_height]

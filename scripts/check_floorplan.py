@@ -13,6 +13,9 @@ HALF = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 INDEX = {HIT: "g_hit", STUB: "g_stub", HALF: "g_half"}
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 TOLERANCE = 0.01
+# The kit's NW.b1 width. The deck sees the macros without their well taps, so facing array
+# n-wells count as different nets.
+WELL_GAP = 1.8
 SETTINGS = Path(__file__).resolve().parents[1] / "build" / "flow" / "settings.txt"
 
 
@@ -275,6 +278,18 @@ def check_macros(design, masters, settings, core, check):
             check.fail("macros", f"derandomizer macro {index} faces {macro['orient']}, not north (MX)")
         if macro["box"][1] < block_top - TOLERANCE:
             check.fail("macros", f"derandomizer macro {index} is not above the macro blocks")
+    # macros that stand close, such as back-to-back rows, keep their wells apart
+    placed = sorted(macros.items())
+    for index, (name, macro) in enumerate(placed):
+        for other, neighbour in placed[index + 1:]:
+            first, second = macro["box"], neighbour["box"]
+            gap_x = max(first[0], second[0]) - min(first[2], second[2])
+            gap_y = max(first[1], second[1]) - min(first[3], second[3])
+            gap = max(gap_x, gap_y)
+            if gap < WELL_GAP - TOLERANCE:
+                check.fail("macros", f"{name} and {other} are {gap:.2f} um apart, under the n-well "
+                           f"gap of {WELL_GAP} um")
+
     west = min(half.values(), key=lambda macro: macro["box"][0])["box"]
     east = max(half.values(), key=lambda macro: macro["box"][0])["box"]
     if west[2] > hit[1]["box"][2] + TOLERANCE or east[0] < stub[0]["box"][0] - TOLERANCE:
