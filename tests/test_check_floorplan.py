@@ -49,11 +49,11 @@ def test_rotated_macro_fails(placed, tmp_path):
 
 
 def test_back_to_back_macros_too_close_fail(placed, tmp_path):
-    path = edited(tmp_path, placed, r"^(\s+- u_lat_store\.g_hit\\?\[4\\?\]\.u_sram\.u_macro \S+ \+ FIXED \( \d+) (\d+) \)",
+    path = edited(tmp_path, placed, r"^(\s+- u_derand\.g_half\\?\[0\\?\]\.u_sram\.u_macro \S+ \+ FIXED \( \d+) (\d+) \)",
                   lambda match: f"{match.group(1)} {int(match.group(2)) - 420} )")
     code, output = run(path)
     assert code == 1, output
-    assert re.search(r"g_hit\\?\[2\\?\].* and .*g_hit\\?\[4\\?\].* are 1\.44 um apart", output)
+    assert re.search(r"g_half\\?\[0\\?\].* and .*g_hit\\?\[6\\?\].* are 1\.44 um apart", output)
 
 
 def test_pin_on_wrong_edge_fails(placed, tmp_path):
