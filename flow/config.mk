@@ -51,9 +51,10 @@ export MAX_ROUTING_LAYER = Metal5
 # floorplan regions, in um from the core origin
 export FLOORPLAN_SOUTH_BAND ?= 60
 # A stub channel must lead at least 264 wires of its two macros to the spine on Metal3 and
-# Metal5, and a 43 um channel gave 205 tracks for them, so the channels are 62 um before
-# snapping to the row grid.
-export FLOORPLAN_CHANNEL ?= 62
+# Metal5, and a 43 um channel gave 205 tracks for them, so the channels need 62 um. They were
+# 65.70 um once the rows were snapped to the row grid, and are kept at that: with one track
+# less in the upper channel, global routing left 118 gcell edges short of tracks against 98.
+export FLOORPLAN_CHANNEL ?= 65.7
 export FLOORPLAN_COLUMN_GAP = 9.72
 # Halo x and y in um. Vertically it clears only the row at each pin edge, because the channels
 # hold the macros' own registers. Sideways it is half the gap between the hit columns, so no

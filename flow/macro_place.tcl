@@ -63,14 +63,14 @@ lassign [macro_size $half(0)] half_width half_height
 
 # rows of both blocks
 # Rows 0 and 1 share a channel, as do rows 2 and 3. The lower row of a pair is MX with its
-# pins up, the upper one R0 with its pins down. The upper row's bottom is snapped up, so each
-# channel is at least FLOORPLAN_CHANNEL wide. Both blocks have 191.34 um macros, so their rows
-# line up and the channels face each other across the spine.
+# pins up, the upper one R0 with its pins down. Both blocks have 191.34 um macros, so their
+# rows line up and the channels face each other across the spine. Rows are placed on the
+# horizontal track pitch, which keeps the macro grid's straps on tracks. A macro is 50.6 rows
+# tall, so at most one of its edges can meet the row grid anyway, and the halo cuts the same
+# rows either way.
 # Rows 1 and 2 stand back to back, as do row 3 and the derandomizer. Their array n-wells
 # reach the facing edges, and the DRC deck sees the macros without the taps that join those
-# wells to VDD, so they are kept at least the kit's NW.b1 width (1.8 um) apart. That gap is
-# snapped to the horizontal track pitch only, which keeps the macro grid's straps on tracks
-# and costs no row.
+# wells to VDD, so they are kept at least the kit's NW.b1 width (1.8 um) apart.
 set south_band [snap_up $::env(FLOORPLAN_SOUTH_BAND) $row_height]
 set channel $::env(FLOORPLAN_CHANNEL)
 set well_gap 1.8
@@ -79,13 +79,8 @@ set macro_height [expr {max($hit_height, $stub_height)}]
 set row_y {}
 set below $south_band
 for {set row 0} {$row < 4} {incr row} {
-  if {$row == 0} {
-    set y [snap_up $below $row_height]
-  } elseif {$row % 2 == 0} {
-    set y [snap_up [expr {$below + $well_gap}] $track_pitch]
-  } else {
-    set y [snap_up [expr {$below + $channel}] $row_height]
-  }
+  set space [expr {$row == 0 ? 0 : $row % 2 ? $channel : $well_gap}]
+  set y [snap_up [expr {$below + $space}] $track_pitch]
   lappend row_y $y
   set below [expr {$y + $macro_height}]
 }
@@ -175,3 +170,4 @@ utl::info FLW 3 [format "Rows at y = %s um, channels %.2f and %.2f um, north ban
   [expr {[lindex $row_y 1] - [lindex $row_y 0] - $macro_height}] \
   [expr {[lindex $row_y 3] - [lindex $row_y 2] - $macro_height}] \
   $north_band [expr {$stub_x - $hit_right}]]
+
