@@ -73,6 +73,8 @@ export FLOORPLAN_PIN_STRIP ?= 20
 export FLOORPLAN_CHANNEL_DENSITY ?= 10
 # Highest cell density in the north band in percent. The final drop adds its logic there.
 export FLOORPLAN_NORTH_DENSITY = 50
+# Depth in um of the band above each derandomizer macro that holds the registers at its pins.
+export FLOORPLAN_DERAND_BAND ?= 30
 
 # floorplan stage
 # Flops are swapped for scan flops before the grid is built, since the swap crashes on a

@@ -171,3 +171,43 @@ utl::info FLW 3 [format "Rows at y = %s um, channels %.2f and %.2f um, north ban
   [expr {[lindex $row_y 3] - [lindex $row_y 2] - $macro_height}] \
   $north_band [expr {$stub_x - $hit_right}]]
 
+# derandomizer registers
+# The placer's wire model does not see that the macro rows block the way, and it put the
+# derandomizer's line and capture registers in the upper stub channel and along the north
+# band, hundreds of um from the macro. Their wires then took about 140 tracks in the stub
+# channel's mouth. They are held in a band in front of each derandomizer's pins instead. The
+# region is inclusive, so other cells may still use the band. Holding the block macros'
+# registers in their channels the same way made the placer move whole units across the
+# spine, which then needed 2,400 north-south wires against 990 tracks.
+proc pin_registers {macro} {
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 4} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $macro && [[$other getMTerm] getName] in {D Q}
+          && [string match sg13g2_sdf* [[$cell getMaster] getName]]} {
+        lappend registers $cell
+      }
+    }
+  }
+  lsort -unique $registers
+}
+
+set band $::env(FLOORPLAN_DERAND_BAND)
+for {set index 0} {$index < 2} {incr index} {
+  set macro $half($index)
+  set region [odb::dbRegion_create $block derand_band_$index]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [[$macro getBBox] xMin] [[$macro getBBox] yMax] \
+    [[$macro getBBox] xMax] [expr {[[$macro getBBox] yMax] + round($band * $dbu)}]
+  set group [odb::dbGroup_create $region derand_band_$index]
+  set registers [pin_registers $macro]
+  foreach register $registers {
+    $group addInst $register
+  }
+  utl::info FLW 4 "[llength $registers] registers of [$macro getName] held within $band um of its pins."
+}
