@@ -34,8 +34,13 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # outline
 # Core size in um, the one place where the outline is set. The die margins put the core
 # origin on the site and row grids (0.48 and 3.78 um), which the track grids share.
-export CORE_WIDTH ?= 2000
-export CORE_HEIGHT ?= 1340
+# The core holds the placed cells of run r06 at 51% of the area that the macros leave free:
+# 0.5685 / 0.51 + 1.4245 = 2.539 mm2. At 1952 by 1300 um (1.50:1) the spine is 323.52 um and
+# global routing left 48 to 172 gcell edges short of tracks at the stub channel mouths. At
+# 1984 by 1280 um (1.55:1) the spine is 32 um wider and the north band, at 36% to 39%, still
+# far under its limit, and global routing finished with none short.
+export CORE_WIDTH ?= 1984
+export CORE_HEIGHT ?= 1280
 export DIE_MARGIN_X = 10.08
 export DIE_MARGIN_Y = 11.34
 export DIE_AREA = 0 0 $(shell awk 'BEGIN { print $(CORE_WIDTH) + 2 * $(DIE_MARGIN_X), $(CORE_HEIGHT) + 2 * $(DIE_MARGIN_Y) }')
