@@ -34,8 +34,13 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 # outline
 # Core size in um, the one place where the outline is set. The die margins put the core
 # origin on the site and row grids (0.48 and 3.78 um), which the track grids share.
-export CORE_WIDTH ?= 2000
-export CORE_HEIGHT ?= 1340
+# The core holds the placed cells of run r06 at 51% of the area that the macros leave free:
+# 0.5685 / 0.51 + 1.4245 = 2.539 mm2. At 1952 by 1300 um (1.50:1) the spine is 323.52 um and
+# global routing left 48 to 172 gcell edges short of tracks at the stub channel mouths. At
+# 1984 by 1280 um (1.55:1) the spine is 32 um wider and the north band, at 36% to 39%, still
+# far under its limit, and global routing finished with none short.
+export CORE_WIDTH ?= 1984
+export CORE_HEIGHT ?= 1280
 export DIE_MARGIN_X = 10.08
 export DIE_MARGIN_Y = 11.34
 export DIE_AREA = 0 0 $(shell awk 'BEGIN { print $(CORE_WIDTH) + 2 * $(DIE_MARGIN_X), $(CORE_HEIGHT) + 2 * $(DIE_MARGIN_Y) }')
@@ -51,9 +56,10 @@ export MAX_ROUTING_LAYER = Metal5
 # floorplan regions, in um from the core origin
 export FLOORPLAN_SOUTH_BAND ?= 60
 # A stub channel must lead at least 264 wires of its two macros to the spine on Metal3 and
-# Metal5, and a 43 um channel gave 205 tracks for them, so the channels are 62 um before
-# snapping to the row grid.
-export FLOORPLAN_CHANNEL ?= 62
+# Metal5, and a 43 um channel gave 205 tracks for them, so the channels need 62 um. They were
+# 65.70 um once the rows were snapped to the row grid, and are kept at that: with one track
+# less in the upper channel, global routing left 118 gcell edges short of tracks against 98.
+export FLOORPLAN_CHANNEL ?= 65.7
 export FLOORPLAN_COLUMN_GAP = 9.72
 # Halo x and y in um. Vertically it clears only the row at each pin edge, because the channels
 # hold the macros' own registers. Sideways it is half the gap between the hit columns, so no
@@ -72,6 +78,8 @@ export FLOORPLAN_PIN_STRIP ?= 20
 export FLOORPLAN_CHANNEL_DENSITY ?= 10
 # Highest cell density in the north band in percent. The final drop adds its logic there.
 export FLOORPLAN_NORTH_DENSITY = 50
+# Depth in um of the band above each derandomizer macro that holds the registers at its pins.
+export FLOORPLAN_DERAND_BAND ?= 30
 
 # floorplan stage
 # Flops are swapped for scan flops before the grid is built, since the swap crashes on a

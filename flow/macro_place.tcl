@@ -63,21 +63,24 @@ lassign [macro_size $half(0)] half_width half_height
 
 # rows of both blocks
 # Rows 0 and 1 share a channel, as do rows 2 and 3. The lower row of a pair is MX with its
-# pins up, the upper one R0 with its pins down. The upper row's bottom is snapped up, so each
-# channel is at least FLOORPLAN_CHANNEL wide. Rows 1 and 2 stand back to back, their sliver
-# of under a row cut away by the halo. Both blocks have 191.34 um macros, so their rows line
-# up and the channels face each other across the spine.
+# pins up, the upper one R0 with its pins down. Both blocks have 191.34 um macros, so their
+# rows line up and the channels face each other across the spine. Rows are placed on the
+# horizontal track pitch, which keeps the macro grid's straps on tracks. A macro is 50.6 rows
+# tall, so at most one of its edges can meet the row grid anyway, and the halo cuts the same
+# rows either way.
+# Rows 1 and 2 stand back to back, as do row 3 and the derandomizer. Their array n-wells
+# reach the facing edges, and the DRC deck sees the macros without the taps that join those
+# wells to VDD, so they are kept at least the kit's NW.b1 width (1.8 um) apart.
 set south_band [snap_up $::env(FLOORPLAN_SOUTH_BAND) $row_height]
 set channel $::env(FLOORPLAN_CHANNEL)
+set well_gap 1.8
+set track_pitch [expr {$row_height / 9}]
 set macro_height [expr {max($hit_height, $stub_height)}]
 set row_y {}
 set below $south_band
 for {set row 0} {$row < 4} {incr row} {
-  if {$row % 2 == 0} {
-    set y [snap_up $below $row_height]
-  } else {
-    set y [snap_up [expr {$below + $channel}] $row_height]
-  }
+  set space [expr {$row == 0 ? 0 : $row % 2 ? $channel : $well_gap}]
+  set y [snap_up [expr {$below + $space}] $track_pitch]
   lappend row_y $y
   set below [expr {$y + $macro_height}]
 }
@@ -115,7 +118,7 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # top row, whose pins face down. The west one stands at the core edge, so the 59 um that the
 # hit block is wider widens the spine under the north band; a pocket at the edge would only
 # reach the channels over the macros.
-set half_y [snap_up $block_top $row_height]
+set half_y [snap_up [expr {$block_top + $well_gap}] $track_pitch]
 place_at $half(0) 0 $half_y MX
 place_at $half(1) $stub_x $half_y MX
 set north_band [snap_up [expr {$half_y + $half_height}] $row_height]
@@ -167,3 +170,44 @@ utl::info FLW 3 [format "Rows at y = %s um, channels %.2f and %.2f um, north ban
   [expr {[lindex $row_y 1] - [lindex $row_y 0] - $macro_height}] \
   [expr {[lindex $row_y 3] - [lindex $row_y 2] - $macro_height}] \
   $north_band [expr {$stub_x - $hit_right}]]
+
+# derandomizer registers
+# The placer's wire model does not see that the macro rows block the way, and it put the
+# derandomizer's line and capture registers in the upper stub channel and along the north
+# band, hundreds of um from the macro. Their wires then took about 140 tracks in the stub
+# channel's mouth. They are held in a band in front of each derandomizer's pins instead. The
+# region is inclusive, so other cells may still use the band. Holding the block macros'
+# registers in their channels the same way made the placer move whole units across the
+# spine, which then needed 2,400 north-south wires against 990 tracks.
+proc pin_registers {macro} {
+  set registers {}
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 4} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell ne $macro && [[$other getMTerm] getName] in {D Q}
+          && [string match sg13g2_sdf* [[$cell getMaster] getName]]} {
+        lappend registers $cell
+      }
+    }
+  }
+  lsort -unique $registers
+}
+
+set band $::env(FLOORPLAN_DERAND_BAND)
+for {set index 0} {$index < 2} {incr index} {
+  set macro $half($index)
+  set region [odb::dbRegion_create $block derand_band_$index]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [[$macro getBBox] xMin] [[$macro getBBox] yMax] \
+    [[$macro getBBox] xMax] [expr {[[$macro getBBox] yMax] + round($band * $dbu)}]
+  set group [odb::dbGroup_create $region derand_band_$index]
+  set registers [pin_registers $macro]
+  foreach register $registers {
+    $group addInst $register
+  }
+  utl::info FLW 4 "[llength $registers] registers of [$macro getName] held within $band um of its pins."
+}
