@@ -84,3 +84,19 @@ Area is the standard-cell area.
      - none
      - 0 router violations, 1,008 NW.b1
      - 664,074
+   * - :doc:`r09_clock_eco`
+     - detailed route, ECO, whole sign-off (r06 netlist)
+     - +0.192 (extracted)
+     - 0
+     - +0.080
+     - none
+     - 0 router violations, 1,008 NW.b1
+     - 629,947
+   * - :doc:`r10_floorplan`
+     - detailed route at 1984 x 1280 um, partial sign-off
+     - -0.27 (flow's report)
+     - not recorded
+     - not timed
+     - 0 edges short at global route
+     - 0
+     - not recorded
