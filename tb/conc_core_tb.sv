@@ -10,8 +10,16 @@ module conc_core_tb;
   localparam int VECTOR_LINES = 16384;
   localparam int VECTOR_WORDS = 65536;
 
-  // counter index is the register address minus 0x10
-  localparam int COUNTERS = 14;
+`ifdef TWO_CLASS
+  localparam bit TWO_CLASS = 1'b1;
+`else
+  localparam bit TWO_CLASS = 1'b0;
+`endif
+
+  // Counter index is the register address minus 0x10, and HIGH_DROPS[c] of the two-class revision
+  // follows at index 14 + c.
+  localparam int COUNTERS = TWO_CLASS ? 22 : 14;
+  localparam int CNT_HIGH = 14;
   localparam int CNT_PARITY = 8;
   localparam int CNT_ACCEPTS = 9;
   localparam int CNT_DROPS = 10;
@@ -24,7 +32,11 @@ module conc_core_tb;
   localparam logic [7:0] REG_FE_DELAY = 8'h02;
   localparam logic [7:0] REG_DERAND_FILL = 8'h04;
   localparam logic [7:0] REG_CROSSING = 8'h05;
+  localparam logic [7:0] REG_CLASS_LOW = 8'h08;
+  localparam logic [7:0] REG_CLASS_HIGH = 8'h09;
   localparam logic [7:0] REG_COUNTERS = 8'h10;
+  localparam logic [7:0] REG_HIGH_DROPS = 8'h20;
+  localparam logic [15:0] VERSION_VALUE = TWO_CLASS ? 16'h0200 : 16'h0100;
 
   localparam int DATA_RANDOM = 0;
   localparam int DATA_VECTORS = 1;
@@ -123,6 +135,7 @@ module conc_core_tb;
   int generated_up_to;
   bit [3:0] plan_command [int];
   bit plan_no_strobe [int];
+  logic [383:0] plan_record [int];
   bit auto_accept;
   int auto_next;
   int auto_gap_low;
@@ -140,6 +153,7 @@ module conc_core_tb;
   int cross_epoch [HISTORY];
   int framed_number [HISTORY];
   int counter_snapshot [HISTORY][COUNTERS];
+  int counter_late [HISTORY][COUNTERS];
 
   // model state
   int write_count;
@@ -150,12 +164,51 @@ module conc_core_tb;
   int counter_total [COUNTERS];
   int counter_base_low [COUNTERS];
   int counter_base_high [COUNTERS];
-  logic [17:0] window_entry [16];
-  int window_count;
+  logic [17:0] high_entry [16];
+  logic [17:0] low_entry [16];
+  int high_count;
+  int low_count;
   bit window_truncated;
   int window_number;
   int window_first;
   int main_epoch;
+  int reset_cycle;
+
+  // drops of one crossing: at s + 5 (TRUNC_COUNT, and HIGH_DROPS of them) and at s + 6
+  int step_drops [8];
+  int step_high [8];
+  int step_late [8];
+
+  // class thresholds and the write that may still be changing them
+  localparam int RING = 256;
+  localparam int EVENTS = 64;
+  localparam int ALT_SLOTS = 64;
+  localparam int ALT_MAX = 12;
+  logic [15:0] class_value [2];
+  bit class_write_open;
+  int class_write_id;
+  int class_write_register;
+  logic [15:0] class_write_value;
+  realtime class_write_sample;
+  int class_write_crossings;
+  int event_crossings [EVENTS];
+  int unsigned event_allowed [EVENTS];
+  logic [15:0] ring_mask [RING];
+  logic [15:0] ring_mask_old [RING];
+  logic [15:0] ring_mask_new [RING];
+  int ring_event [RING];
+  int ring_event_index [RING];
+  int ring_drops [RING][8];
+  int ring_high [RING][8];
+  int ring_late [RING][8];
+  int frame_alt [FRAMES];
+  int alt_next;
+  int alt_event [ALT_SLOTS];
+  int alt_choices [ALT_SLOTS];
+  logic [15:0] alt_word [ALT_SLOTS][ALT_MAX][19];
+  int unsigned alt_candidates;
+  int class_writes_judged;
+  int class_switch_seen [ALT_MAX];
 
   // latency store
   logic [47:0] store_record [512][8];
@@ -214,6 +267,7 @@ module conc_core_tb;
 
   // readout stream by structure alone
   logic [15:0] seen_frame_words [$];
+  bit seen_frame_header [$];
   logic [15:0] seen_readout_words [$];
   int structure_remaining;
   int structure_map_left;
@@ -316,6 +370,12 @@ module conc_core_tb;
     cluster_chance = cluster_percent;
     if (block_length > 0 && (crossing / block_length) % 2 == 1)
       stub_chance = 0;
+    if (plan_record.exists(crossing)) begin
+      for (int chip = 0; chip < 8; chip++)
+        record[h][chip] = plan_record[crossing][48*chip +: 48];
+      plan_record.delete(crossing);
+      return;
+    end
     for (int chip = 0; chip < 8; chip++) begin
       if (data_mode == DATA_VECTORS) begin
         if (crossing < vector_crossings)
@@ -358,47 +418,223 @@ module conc_core_tb;
   endfunction
 
   // stub window
-  function automatic void close_window(int h);
+  // A stub is high class when its bend magnitude is at most the threshold of its chip. The base revision
+  // has one class, which is taken as high.
+  function automatic logic [15:0] class_mask(int h, logic [15:0] low_register, logic [15:0] high_register);
+    logic [15:0] mask;
+    logic [31:0] thresholds;
+    logic [11:0] slot;
+    int bend;
+    mask = '1;
+    if (!TWO_CLASS)
+      return mask;
+    thresholds = {high_register, low_register};
+    for (int chip = 0; chip < 8; chip++) begin
+      for (int stub = 0; stub < 2; stub++) begin
+        slot = (stub == 0) ? record[h][chip][47:36] : record[h][chip][35:24];
+        bend = int'($signed(slot[3:0]));
+        if (bend < 0)
+          bend = -bend;
+        mask[2*chip + stub] = bend <= int'(thresholds[4*chip +: 4]);
+      end
+    end
+    return mask;
+  endfunction
+
+  // A crossing whose strobe comes after the clk_ctl edge that samples the request of a threshold write,
+  // and before its acknowledge, may take either value. The model goes on with the old one and keeps
+  // both classings, and the frame tells which crossing took the new value first.
+  function automatic logic [15:0] crossing_classes(int h, int r);
+    logic [15:0] old_mask;
+    logic [15:0] values [2];
+    realtime strobe_edge;
+    ring_event[r] = -1;
+    old_mask = class_mask(h, class_value[0], class_value[1]);
+    if (!class_write_open)
+      return old_mask;
+    values = class_value;
+    values[class_write_register] = class_write_value;
+    strobe_edge = $realtime + period_ns / 2.0;
+    if (strobe_edge < class_write_sample)
+      return old_mask;
+    if (ctl_ack === 1'b1)
+      return class_mask(h, values[0], values[1]);
+    ring_event[r] = class_write_id;
+    ring_event_index[r] = class_write_crossings;
+    ring_mask_old[r] = old_mask;
+    ring_mask_new[r] = class_mask(h, values[0], values[1]);
+    class_write_crossings++;
+    return old_mask;
+  endfunction
+
+  function automatic void window_add(int h, logic [15:0] high_mask, int offset);
+    logic [11:0] slot;
+    logic [17:0] entry;
+    for (int chip = 0; chip < 8; chip++) begin
+      step_drops[chip] = 0;
+      step_high[chip] = 0;
+      step_late[chip] = 0;
+    end
+
+    // high class first, then low class, each in window order
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int chip = 0; chip < 8; chip++) begin
+        for (int stub = 0; stub < 2; stub++) begin
+          slot = (stub == 0) ? record[h][chip][47:36] : record[h][chip][35:24];
+          if (slot[11:4] == 8'hFF || high_mask[2*chip + stub] != (pass == 0))
+            continue;
+          entry = {3'(offset), 3'(chip), slot};
+          if (pass == 0) begin
+            if (high_count == 16) begin
+              step_drops[chip]++;
+              step_high[chip]++;
+              window_truncated = 1'b1;
+            end else begin
+              high_entry[high_count] = entry;
+              high_count++;
+              if (high_count + low_count > 16) begin
+                low_count--;
+                step_drops[int'(low_entry[low_count][14:12])]++;
+                window_truncated = 1'b1;
+              end
+            end
+          end else if (high_count + low_count >= 16) begin
+            step_late[chip]++;
+            window_truncated = 1'b1;
+          end else begin
+            low_entry[low_count] = entry;
+            low_count++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  logic [15:0] scratch_word [19];
+  int scratch_words;
+
+  function automatic void window_frame();
     logic [287:0] bits;
+    int count;
+    bits = '0;
+    count = 0;
+    for (int i = 0; i < high_count; i++) begin
+      bits[287 - 18*count -: 18] = high_entry[i];
+      count++;
+    end
+    for (int i = 0; i < low_count; i++) begin
+      bits[287 - 18*count -: 18] = low_entry[i];
+      count++;
+    end
+    scratch_words = (18 * count + 15) / 16;
+    scratch_word[0] = {5'(count), window_truncated, TWO_CLASS, 9'(window_number)};
+    for (int k = 1; k < 19; k++)
+      scratch_word[k] = (k <= scratch_words) ? bits[287 - 16*(k - 1) -: 16] : 16'h0000;
+  endfunction
+
+  // frames of a window for each crossing at which the pending threshold write may take effect
+  function automatic int window_alternatives();
+    logic [17:0] keep_high [16];
+    logic [17:0] keep_low [16];
+    int keep_high_count;
+    int keep_low_count;
+    bit keep_truncated;
+    logic [15:0] mask;
+    int event_id;
+    int choices;
+    int slot;
+    int r;
+    bit differs;
+    event_id = -1;
+    for (int x = window_first; x <= xt; x++) begin
+      r = x % RING;
+      if (ring_event[r] >= 0) begin
+        if (event_id >= 0 && ring_event[r] != event_id)
+          fail("bench: two threshold writes take effect within one window");
+        event_id = ring_event[r];
+      end
+    end
+    if (event_id < 0)
+      return -1;
+    choices = ((class_write_open && class_write_id == event_id) ? class_write_crossings : event_crossings[event_id % EVENTS]) + 1;
+    if (choices > ALT_MAX) begin
+      fail($sformatf("bench: a threshold write left %0d crossings open", choices - 1));
+      choices = ALT_MAX;
+    end
+    slot = alt_next % ALT_SLOTS;
+    alt_next++;
+    alt_event[slot] = event_id;
+    alt_choices[slot] = choices;
+    keep_high = high_entry;
+    keep_low = low_entry;
+    keep_high_count = high_count;
+    keep_low_count = low_count;
+    keep_truncated = window_truncated;
+    differs = 1'b0;
+
+    // choice j: the open crossings before the j-th take the old value
+    for (int j = 0; j < choices; j++) begin
+      high_count = 0;
+      low_count = 0;
+      window_truncated = 1'b0;
+      for (int x = window_first; x <= xt; x++) begin
+        r = x % RING;
+        mask = ring_mask[r];
+        if (ring_event[r] == event_id)
+          mask = (ring_event_index[r] < j) ? ring_mask_old[r] : ring_mask_new[r];
+        window_add(x % HISTORY, mask, x - window_first);
+        for (int chip = 0; chip < 8; chip++)
+          if (step_drops[chip] != ring_drops[r][chip] || step_high[chip] != ring_high[r][chip] || step_late[chip] != ring_late[r][chip])
+            differs = 1'b1;
+      end
+      window_frame();
+      for (int k = 0; k < 19; k++)
+        alt_word[slot][j][k] = scratch_word[k];
+    end
+    high_entry = keep_high;
+    low_entry = keep_low;
+    high_count = keep_high_count;
+    low_count = keep_low_count;
+    window_truncated = keep_truncated;
+    if (differs)
+      fail($sformatf("bench: the drops of the window from crossing %0d depend on when a threshold write takes effect", window_first));
+    return slot;
+  endfunction
+
+  function automatic void close_window(int h);
     int f;
-    int words;
     f = frame_next % FRAMES;
     frame_next++;
-    bits = '0;
-    for (int i = 0; i < window_count; i++)
-      bits[287 - 18*i -: 18] = window_entry[i];
-    words = (18 * window_count + 15) / 16;
-    frame_word[f][0] = {5'(window_count), window_truncated, 1'b0, 9'(window_number)};
-    for (int k = 0; k < words; k++)
-      frame_word[f][1 + k] = bits[287 - 16*k -: 16];
-    frame_stub_words[f] = words;
+    window_frame();
+    for (int k = 0; k < 19; k++)
+      frame_word[f][k] = scratch_word[k];
+    frame_stub_words[f] = scratch_words;
     frame_header_cycle[f] = cross_cycle[h] + 8;
     frame_last_input[f] = cross_cycle[h] + 2;
     frame_first[f] = window_first;
+    frame_alt[f] = window_alternatives();
     expected_frames.push_back(f);
   endfunction
 
   function automatic void window_step(int h);
-    logic [11:0] slot;
+    int r;
     if (window_offset == 0) begin
-      window_count = 0;
+      high_count = 0;
+      low_count = 0;
       window_truncated = 1'b0;
       window_number = crossing_number;
       window_first = xt;
     end
+    r = xt % RING;
+    ring_mask[r] = crossing_classes(h, r);
+    window_add(h, ring_mask[r], window_offset);
     for (int chip = 0; chip < 8; chip++) begin
-      for (int stub = 0; stub < 2; stub++) begin
-        slot = (stub == 0) ? record[h][chip][47:36] : record[h][chip][35:24];
-        if (slot[11:4] != 8'hFF) begin
-          if (window_count < 16) begin
-            window_entry[window_count] = {3'(window_offset), 3'(chip), slot};
-            window_count++;
-          end else begin
-            counter_total[chip]++;
-            window_truncated = 1'b1;
-          end
-        end
-      end
+      ring_drops[r][chip] = step_drops[chip];
+      ring_high[r][chip] = step_high[chip];
+      ring_late[r][chip] = step_late[chip];
+      counter_total[chip] += step_drops[chip] + step_late[chip];
+      if (TWO_CLASS)
+        counter_total[CNT_HIGH + chip] += step_high[chip];
     end
     if (window_offset == 7)
       close_window(h);
@@ -575,6 +811,12 @@ module conc_core_tb;
     end
     latency_reg = 500;
     fe_delay_reg = 0;
+    if (TWO_CLASS) begin
+      class_value[0] = 16'hFFFF;
+      class_value[1] = 16'hFFFF;
+    end
+    class_write_open = 1'b0;
+    reset_cycle = cycle;
     for (int port = 0; port < 8; port++) begin
       delay_now[port] = 0;
       delay_next[port] = 0;
@@ -631,8 +873,13 @@ module conc_core_tb;
     end
     cross_command[h] = command;
     model_crossing(xt, command);
-    for (int i = 0; i < COUNTERS; i++)
+    for (int i = 0; i < COUNTERS; i++) begin
       counter_snapshot[h][i] = counter_total[i];
+      counter_late[h][i] = counter_total[i];
+    end
+    if (cross_live[h])
+      for (int chip = 0; chip < 8; chip++)
+        counter_snapshot[h][chip] -= ring_late[xt % RING][chip];
   endfunction
 
   function automatic void drive_crossing();
@@ -872,6 +1119,61 @@ module conc_core_tb;
     last_cut = at_cycle;
   endfunction
 
+  // frames whose classes depend on a threshold write
+  function automatic void alternatives_header(int f, logic [15:0] word);
+    int slot;
+    slot = frame_alt[f];
+    alt_candidates = 0;
+    for (int j = 0; j < alt_choices[slot]; j++)
+      if (alt_word[slot][j][0] === word)
+        alt_candidates |= 32'd1 << j;
+    if (alt_candidates == 0)
+      fail($sformatf("frame header %h, expected %h", word, frame_word[f][0]));
+  endfunction
+
+  function automatic void alternatives_resolve(int f);
+    int slot;
+    int event_index;
+    int last;
+    int first;
+    int unsigned allowed;
+    slot = frame_alt[f];
+    event_index = alt_event[slot] % EVENTS;
+    last = alt_choices[slot] - 1;
+    if (alt_candidates == 0)
+      return;
+    allowed = 0;
+    first = -1;
+    for (int j = 0; j <= last; j++) begin
+      if (alt_candidates[j] && first < 0)
+        first = j;
+      if (alt_candidates[j])
+        allowed |= (j < last) ? 32'd1 << j : ~((32'd1 << last) - 1);
+    end
+    if ((event_allowed[event_index] & allowed) == 0) begin
+      fail($sformatf("frame %h takes the new thresholds from another crossing than the frame before it", frame_word[f][0]));
+      return;
+    end
+    event_allowed[event_index] &= allowed;
+    class_writes_judged++;
+    class_switch_seen[first]++;
+  endfunction
+
+  function automatic void alternatives_word(int f, logic [15:0] word);
+    int slot;
+    int unsigned earlier;
+    slot = frame_alt[f];
+    earlier = alt_candidates;
+    for (int j = 0; j < alt_choices[slot]; j++)
+      if (alt_word[slot][j][frame_position] !== word)
+        alt_candidates &= ~(32'd1 << j);
+    if (earlier != 0 && alt_candidates == 0)
+      fail($sformatf("stub word %0d of frame %h is %h, which no crossing at which the threshold write may take effect explains (%h with the old thresholds throughout)",
+                     frame_position, frame_word[f][0], word, frame_word[f][frame_position]));
+    if (frame_position == frame_stub_words[f])
+      alternatives_resolve(f);
+  endfunction
+
   function automatic void uplink_step();
     logic [15:0] word;
     logic frame;
@@ -903,13 +1205,18 @@ module conc_core_tb;
           header_latency_max = cycle - frame_last_input[f];
         if (cycle != frame_header_cycle[f])
           fail($sformatf("frame header %0d cycles after the last input word, expected 6", cycle - frame_last_input[f]));
-        if (word !== frame_word[f][0])
+        if (frame_alt[f] >= 0)
+          alternatives_header(f, word);
+        else if (word !== frame_word[f][0])
           fail($sformatf("frame header %h, expected %h", word, frame_word[f][0]));
         active_frame = f;
         frame_position = 0;
         seen_frame_words.push_back(word);
+        seen_frame_header.push_back(1'b1);
         numbering_frame(frame_first[f], int'(word[8:0]));
         seen_stub_words = (18 * int'(word[15:11]) + 15) / 16;
+        if (frame_alt[f] >= 0 && frame_stub_words[f] == 0)
+          alternatives_resolve(f);
       end else begin
         fail($sformatf("unexpected frame header %h", word));
         active_frame = -1;
@@ -932,10 +1239,14 @@ module conc_core_tb;
         fail($sformatf("uplink word %h outside a frame", word));
       return;
     end
-    if (frame_position <= seen_stub_words)
+    if (frame_position <= seen_stub_words) begin
       seen_frame_words.push_back(word);
+      seen_frame_header.push_back(1'b0);
+    end
     if (frame_position <= frame_stub_words[active_frame]) begin
-      if (word !== frame_word[active_frame][frame_position])
+      if (frame_alt[active_frame] >= 0)
+        alternatives_word(active_frame, word);
+      else if (word !== frame_word[active_frame][frame_position])
         fail($sformatf("stub word %0d of frame %h is %h, expected %h", frame_position, frame_word[active_frame][0], word, frame_word[active_frame][frame_position]));
       return;
     end
@@ -985,6 +1296,8 @@ module conc_core_tb;
   logic [15:0] ctl_job_value;
   logic [15:0] ctl_job_expected;
   int ctl_job_pulse;
+  realtime ctl_job_sample;
+  bit ctl_job_exact;
   int transfers_timed = 0;
   int transfers_before_reset = 0;
   int transfers_after_reset = 0;
@@ -1012,6 +1325,9 @@ module conc_core_tb;
       quiet = $realtime - ctl_ack_fall_time > 6 * 25.0 && $realtime - control_reset_seen > 10 * 25.0;
       ctl_req = 1'b1;
       ctl_req_cycle = cycle;
+      ctl_job_sample = $realtime + 12.5;
+      if (TWO_CLASS && ctl_job_write && (ctl_job_address == REG_CLASS_LOW || ctl_job_address == REG_CLASS_HIGH))
+        class_write_begin(ctl_job_address, ctl_job_data, ctl_job_sample);
 
       // wait for the ack, or drop the request early when asked to
       pulse = ctl_job_pulse;
@@ -1026,6 +1342,7 @@ module conc_core_tb;
         fail($sformatf("no ctl_ack for address %h", ctl_job_address));
       // count is the clk_ctl edge of the ack, the edge that samples ctl_req being the first
       timed = quiet && $realtime - control_reset_seen > 10 * 25.0 && count < 400;
+      ctl_job_exact = timed;
       if (timed)
         transfers_timed++;
       if (timed && count != 5)
@@ -1092,14 +1409,83 @@ module conc_core_tb;
     return 0;
   endfunction
 
+  function automatic logic [7:0] counter_address(int index);
+    if (index < CNT_HIGH)
+      return REG_COUNTERS + 8'(index);
+    return REG_HIGH_DROPS + 8'(index - CNT_HIGH);
+  endfunction
+
+  function automatic int counter_index(int address);
+    if (address >= int'(REG_COUNTERS) && address < int'(REG_COUNTERS) + CNT_HIGH)
+      return address - int'(REG_COUNTERS);
+    if (TWO_CLASS && address >= int'(REG_HIGH_DROPS) && address < int'(REG_HIGH_DROPS) + 8)
+      return CNT_HIGH + address - int'(REG_HIGH_DROPS);
+    return -1;
+  endfunction
+
+  function automatic bit drop_counter(int index);
+    return index < 8 || index >= CNT_HIGH;
+  endfunction
+
+  // Drops shown at clk_main edges up to at_edge. A crossing shows its high-class drops and push-outs at
+  // edge s + 5 and its low-class drops at s + 6.
+  function automatic int drops_at(int index, int at_edge);
+    int h;
+    for (int x = xt; x >= 0 && x > xt - 200; x--) begin
+      h = x % HISTORY;
+      if (cross_cycle[h] + 5 > at_edge)
+        continue;
+      if (at_edge >= reset_cycle && cross_cycle[h] < reset_cycle)
+        return 0;
+      return (cross_cycle[h] + 6 <= at_edge) ? counter_late[h][index] : counter_snapshot[h][index];
+    end
+    return 0;
+  endfunction
+
+  // The main side reads or writes at the third clk_main edge after the clk_ctl edge that follows the one
+  // that samples ctl_req. A transfer near a reset or another transfer is only known to fall between
+  // the request and the acknowledge.
+  function automatic void access_edges(output int first, output int last);
+    if (ctl_job_exact) begin
+      first = int'($ceil((ctl_job_sample + 25.0 + 2.0 * period_ns) / period_ns - 0.5));
+      last = first;
+    end else begin
+      first = ctl_req_cycle;
+      last = ctl_ack_cycle + 7;
+    end
+  endfunction
+
+  function automatic void class_write_begin(logic [7:0] address, logic [15:0] data, realtime sample);
+    class_write_id++;
+    class_write_open = 1'b1;
+    class_write_register = (address == REG_CLASS_LOW) ? 0 : 1;
+    class_write_value = data;
+    class_write_sample = sample;
+    class_write_crossings = 0;
+    event_allowed[class_write_id % EVENTS] = '1;
+    event_crossings[class_write_id % EVENTS] = 0;
+  endfunction
+
   function automatic void register_written(logic [7:0] address, logic [15:0] data);
     int index;
+    int first;
+    int last;
     if (address == REG_LATENCY)
       latency_reg = int'(data[8:0]);
     if (address == REG_FE_DELAY)
       fe_delay_reg = int'(data);
-    if (int'(address) >= int'(REG_COUNTERS) && int'(address) < int'(REG_COUNTERS) + COUNTERS) begin
-      index = int'(address) - int'(REG_COUNTERS);
+    if (TWO_CLASS && (address == REG_CLASS_LOW || address == REG_CLASS_HIGH)) begin
+      class_value[(address == REG_CLASS_LOW) ? 0 : 1] = data;
+      if (class_write_open)
+        event_crossings[class_write_id % EVENTS] = class_write_crossings;
+      class_write_open = 1'b0;
+    end
+    index = counter_index(int'(address));
+    if (index >= 0 && drop_counter(index)) begin
+      access_edges(first, last);
+      counter_base_low[index] = drops_at(index, first - 1);
+      counter_base_high[index] = drops_at(index, last - 1);
+    end else if (index >= 0) begin
       counter_base_low[index] = total_at(index, ctl_req_cycle - 6);
       counter_base_high[index] = total_at(index, ctl_ack_cycle);
     end
@@ -1198,13 +1584,21 @@ module conc_core_tb;
   function automatic void judge_counter(int index, logic [15:0] value);
     int low;
     int high;
-    low = saturate(total_at(index, ctl_req_cycle - 6) - counter_base_high[index]);
-    high = saturate(total_at(index, ctl_ack_cycle) - counter_base_low[index]);
+    int first;
+    int last;
+    if (drop_counter(index)) begin
+      access_edges(first, last);
+      low = saturate(drops_at(index, first - 1) - counter_base_high[index]);
+      high = saturate(drops_at(index, last - 1) - counter_base_low[index]);
+    end else begin
+      low = saturate(total_at(index, ctl_req_cycle - 6) - counter_base_high[index]);
+      high = saturate(total_at(index, ctl_ack_cycle) - counter_base_low[index]);
+    end
     if (int'(value) < low || int'(value) > high || $isunknown(value)) begin
       if (low == high)
-        fail($sformatf("counter %h reads %0d, expected %0d", int'(REG_COUNTERS) + index, value, low));
+        fail($sformatf("counter %h reads %0d, expected %0d", counter_address(index), value, low));
       else
-        fail($sformatf("counter %h reads %0d, expected %0d to %0d", int'(REG_COUNTERS) + index, value, low, high));
+        fail($sformatf("counter %h reads %0d, expected %0d to %0d", counter_address(index), value, low, high));
     end
   endfunction
 
@@ -1216,7 +1610,7 @@ module conc_core_tb;
         if (value !== ctl_job_expected)
           fail($sformatf("register %h reads %h, expected %h", ctl_job_address, value, ctl_job_expected));
       JOB_COUNTER:
-        judge_counter(int'(ctl_job_address) - int'(REG_COUNTERS), value);
+        judge_counter(counter_index(int'(ctl_job_address)), value);
       JOB_CROSSING:
         if ($isunknown(value) || value[15:12] != 0 || !crossing_in_window(int'(value), ctl_req_cycle - 6, ctl_ack_cycle))
           fail($sformatf("CROSSING reads %h, no crossing of that number during the read", value));
@@ -1236,7 +1630,7 @@ module conc_core_tb;
   endtask
 
   task automatic check_counter(int index);
-    post_job(JOB_COUNTER, 1'b0, REG_COUNTERS + 8'(index), 16'h0000, 16'h0000);
+    post_job(JOB_COUNTER, 1'b0, counter_address(index), 16'h0000, 16'h0000);
   endtask
 
   task automatic check_counters();
@@ -1245,7 +1639,7 @@ module conc_core_tb;
   endtask
 
   task automatic clear_counter(int index);
-    ctl_write(REG_COUNTERS + 8'(index), 16'(random_word()));
+    ctl_write(counter_address(index), 16'(random_word()));
   endtask
 
   task automatic check_read(logic [7:0] address, logic [15:0] expected);
@@ -1257,7 +1651,7 @@ module conc_core_tb;
   endtask
 
   function automatic int register_job(int address);
-    if (address >= int'(REG_COUNTERS) && address < int'(REG_COUNTERS) + COUNTERS)
+    if (counter_index(address) >= 0)
       return JOB_COUNTER;
     if (address == int'(REG_CROSSING))
       return JOB_CROSSING;
@@ -1266,7 +1660,11 @@ module conc_core_tb;
 
   function automatic logic [15:0] register_value(int address);
     if (address == int'(REG_VERSION))
-      return 16'h0100;
+      return VERSION_VALUE;
+    if (address == int'(REG_CLASS_LOW))
+      return class_value[0];
+    if (address == int'(REG_CLASS_HIGH))
+      return class_value[1];
     if (address == int'(REG_LATENCY))
       return 16'(latency_reg);
     if (address == int'(REG_FE_DELAY))
@@ -1819,7 +2217,7 @@ module conc_core_tb;
     ctl_write(REG_LATENCY, 16'd77);
     check_read(REG_LATENCY, 16'd77);
     main_reset(5);
-    check_read(REG_VERSION, 16'h0100);
+    check_read(REG_VERSION, VERSION_VALUE);
     ctl_request_delay = -1;
     ctl_hold = -1;
     check_counters();
@@ -1998,7 +2396,7 @@ module conc_core_tb;
     fork
       begin
         ctl_request_delay = 0;
-        check_read(REG_VERSION, 16'h0100);
+        check_read(REG_VERSION, VERSION_VALUE);
       end
       begin
         wait (ctl_req === 1'b1);
@@ -2320,7 +2718,7 @@ module conc_core_tb;
     pulse_job(2, 1'b0, REG_LATENCY, 16'h0000, 16'd321);
     pulse_job(4, 1'b1, REG_FE_DELAY, 16'h00FF, 16'h0000);
     pulse_job(3, 1'b0, REG_FE_DELAY, 16'h0000, 16'h00FF);
-    pulse_job(1, 1'b0, REG_VERSION, 16'h0000, 16'h0100);
+    pulse_job(1, 1'b0, REG_VERSION, 16'h0000, VERSION_VALUE);
     ctl_write(REG_FE_DELAY, 16'h0000);
     ctl_write(REG_LATENCY, 16'd500);
 
@@ -2388,6 +2786,7 @@ module conc_core_tb;
     int readout;
     int start;
     int mismatches;
+    logic [15:0] expected;
     watchdog_cycles = 200000;
     for (int i = 0; i < VECTOR_LINES; i++)
       vector_in[i] = {1'b1, 400'b0};
@@ -2426,10 +2825,13 @@ module conc_core_tb;
       fail($sformatf("uplink carried %0d frame words and %0d readout words, expected %0d and %0d", seen_frame_words.size(), seen_readout_words.size(), frames, readout));
     mismatches = 0;
     for (int i = 0; i < frames && i < seen_frame_words.size(); i++) begin
-      if (seen_frame_words[i] !== vector_out[2 + i][15:0]) begin
+      expected = vector_out[2 + i][15:0];
+      if (i < seen_frame_header.size() && seen_frame_header[i] && TWO_CLASS)
+        expected[9] = 1'b1;
+      if (seen_frame_words[i] !== expected) begin
         mismatches++;
         if (mismatches <= 10)
-          fail($sformatf("frame word %0d is %h, the model gives %h", i, seen_frame_words[i], vector_out[2 + i][15:0]));
+          fail($sformatf("frame word %0d is %h, the model gives %h", i, seen_frame_words[i], expected));
       end
     end
     for (int i = 0; i < readout && i < seen_readout_words.size(); i++) begin
@@ -2527,8 +2929,24 @@ module conc_core_tb;
       counter_base_low[i] = 0;
       counter_base_high[i] = 0;
     end
-    window_count = 0;
+    high_count = 0;
+    low_count = 0;
     window_truncated = 1'b0;
+    reset_cycle = 0;
+    class_value[0] = TWO_CLASS ? 16'hFFFF : 16'h0000;
+    class_value[1] = TWO_CLASS ? 16'hFFFF : 16'h0000;
+    class_write_open = 1'b0;
+    class_write_id = 0;
+    class_write_crossings = 0;
+    for (int r = 0; r < RING; r++)
+      ring_event[r] = -1;
+    for (int f = 0; f < FRAMES; f++)
+      frame_alt[f] = -1;
+    alt_next = 0;
+    alt_candidates = 0;
+    class_writes_judged = 0;
+    for (int j = 0; j < ALT_MAX; j++)
+      class_switch_seen[j] = 0;
     window_number = 0;
     window_first = 0;
     main_epoch = 0;
