@@ -65,7 +65,8 @@
       "+test=close_accepts",
       "+test=align",
       "+test=registers",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=classes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -441,6 +441,15 @@ module conc_core_tb;
     return mask;
   endfunction
 
+  function automatic logic [15:0] stub_present(int h);
+    logic [15:0] present;
+    for (int chip = 0; chip < 8; chip++) begin
+      present[2*chip] = record[h][chip][47:40] != 8'hFF;
+      present[2*chip + 1] = record[h][chip][35:28] != 8'hFF;
+    end
+    return present;
+  endfunction
+
   // A crossing whose strobe comes after the clk_ctl edge that samples the request of a threshold write,
   // and before its acknowledge, may take either value. The model goes on with the old one and keeps
   // both classings, and the frame tells which crossing took the new value first.
@@ -459,6 +468,8 @@ module conc_core_tb;
       return old_mask;
     if (ctl_ack === 1'b1)
       return class_mask(h, values[0], values[1]);
+    if (((old_mask ^ class_mask(h, values[0], values[1])) & stub_present(h)) == 16'h0000)
+      return old_mask;
     ring_event[r] = class_write_id;
     ring_event_index[r] = class_write_crossings;
     ring_mask_old[r] = old_mask;
@@ -2780,6 +2791,307 @@ module conc_core_tb;
     check_crossing_register();
   endtask
 
+  // planned records for the class tests
+  function automatic void plan_stub(int crossing, int chip, int stub, int bend);
+    logic [383:0] value;
+    if (!plan_record.exists(crossing))
+      plan_record[crossing] = '1;
+    value = plan_record[crossing];
+    value[48*chip + 47 - 12*stub -: 12] = {8'(random_range(0, 254)), 4'(bend)};
+    plan_record[crossing] = value;
+  endfunction
+
+  function automatic int nonzero_bend();
+    int value;
+    value = random_range(1, 15);
+    return (value > 7) ? value - 16 : value;
+  endfunction
+
+  function automatic int window_start(int from);
+    int x;
+    x = from;
+    while ((window_offset + x - xt) % 8 != 0)
+      x++;
+    return x;
+  endfunction
+
+  function automatic void fill_window(int first);
+    for (int x = first; x < first + 8; x++)
+      if (!plan_record.exists(x))
+        plan_record[x] = '1;
+  endfunction
+
+  // stubs at random places of a window, with random bends
+  function automatic void plan_window(int first, int stubs);
+    int position [128];
+    int pick;
+    int keep;
+    for (int i = 0; i < 128; i++)
+      position[i] = i;
+    for (int i = 0; i < stubs && i < 128; i++) begin
+      pick = random_range(i, 127);
+      keep = position[i];
+      position[i] = position[pick];
+      position[pick] = keep;
+      plan_stub(first + position[i] / 16, (position[i] % 16) / 2, position[i] % 2, random_range(-8, 7));
+    end
+    fill_window(first);
+  endfunction
+
+  // Chip 0 holds two high-class entries, chip 7 fills the window with fourteen low-class ones (threshold 0),
+  // and sixteen high-class stubs arrive at offset 7. They push out all fourteen, and the last two are
+  // dropped, so TRUNC_COUNT[7] adds 16 and HIGH_DROPS[7] adds 2 in one cycle.
+  function automatic void plan_full_pushout(int first);
+    plan_stub(first, 0, 0, 0);
+    plan_stub(first, 0, 1, 0);
+    for (int offset = 0; offset < 7; offset++)
+      for (int stub = 0; stub < 2; stub++)
+        plan_stub(first + offset, 7, stub, nonzero_bend());
+    for (int chip = 0; chip < 8; chip++)
+      for (int stub = 0; stub < 2; stub++)
+        plan_stub(first + 7, chip, stub, 0);
+    fill_window(first);
+  endfunction
+
+  // With thresholds 3 and 5 in turn, a bend of magnitude 4 or 5 changes class at each write, in
+  // opposite directions for even and odd chips. Every crossing of chips 4g to 4g + 3 carries such stubs,
+  // and a low-class stub at offset 0 and a high-class one at offset 7 mark where the classes meet.
+  function automatic void plan_flip_window(int first, int group);
+    int bends [4];
+    bends = '{4, 5, -4, -5};
+    plan_stub(first, 0, 0, -8);
+    plan_stub(first + 7, 7, 1, 0);
+    for (int offset = 0; offset < 8; offset++) begin
+      if (offset < 7)
+        plan_stub(first + offset, 4*group + 1 + 2*random_range(0, 1), 1, bends[random_range(0, 3)]);
+      if (offset > 0)
+        plan_stub(first + offset, 4*group + 2*random_range(0, 1), 0, bends[random_range(0, 3)]);
+    end
+    fill_window(first);
+  endfunction
+
+  task automatic write_classes(logic [15:0] low, logic [15:0] high);
+    ctl_write(REG_CLASS_LOW, low);
+    ctl_write(REG_CLASS_HIGH, high);
+    check_register(REG_CLASS_LOW);
+    check_register(REG_CLASS_HIGH);
+  endtask
+
+  // Leaves the control port idle long enough that the next transfer has its exact timing.
+  task automatic settle_control();
+    while ($realtime - ctl_ack_fall_time <= 6 * 25.0)
+      @(negedge clk_ctl);
+  endtask
+
+  task automatic check_drop_counters();
+    for (int chip = 0; chip < 8; chip++) begin
+      check_counter(chip);
+      if (TWO_CLASS)
+        check_counter(CNT_HIGH + chip);
+    end
+  endtask
+
+  // class thresholds, window order, drops and their counters
+  task automatic test_classes();
+    int levels [4];
+    int sizes [$];
+    int first;
+    int last;
+    int resync_at;
+    int index;
+    int needed;
+    int count;
+    logic [15:0] low;
+    logic [15:0] high;
+    logic [15:0] value;
+    watchdog_cycles = 200000;
+    levels = '{0, 7, 8, 15};
+    set_data(0, 0, -1);
+
+    // reset values, and writes before the first strobe
+    check_register(REG_CLASS_LOW);
+    check_register(REG_CLASS_HIGH);
+    for (int chip = 0; chip < 8; chip++)
+      check_register(int'(REG_HIGH_DROPS) + chip);
+    write_classes(16'h1234, 16'hFEDC);
+    for (int chip = 0; chip < 8; chip++) begin
+      ctl_write(REG_HIGH_DROPS + 8'(chip), 16'(random_word()));
+      check_register(int'(REG_HIGH_DROPS) + chip);
+    end
+    start_strobes();
+
+    // every chip at thresholds 0, 7, 8 and 15, in windows of 0 to 128 stubs
+    for (int rotation = 0; rotation < 4; rotation++) begin
+      for (int chip = 0; chip < 4; chip++) begin
+        low[4*chip +: 4] = 4'(levels[(chip + rotation) % 4]);
+        high[4*chip +: 4] = 4'(levels[(7 - chip + rotation) % 4]);
+      end
+      wait_crossings(8);
+      write_classes(low, high);
+      sizes = '{0, 15, 16, 17, 32, 33, 48, 64, 96, 128, 1, 2};
+      sizes[10] = random_range(1, 14);
+      sizes[11] = random_range(18, 40);
+      first = window_start(xt + 6);
+      foreach (sizes[i])
+        plan_window(first + 8*i, sizes[i]);
+      wait_until_crossing(first + 8*sizes.size() + 2);
+      check_drop_counters();
+    end
+
+    // push-outs of other chips: chips 0 and 1 fill the window with low-class entries by offset 3
+    write_classes(16'hFF00, 16'hFF8F);
+    first = window_start(xt + 6);
+    for (int offset = 0; offset < 4; offset++)
+      for (int chip = 0; chip < 2; chip++)
+        for (int stub = 0; stub < 2; stub++)
+          plan_stub(first + offset, chip, stub, nonzero_bend());
+    plan_stub(first + 4, 5, 0, -8);
+    plan_stub(first + 4, 5, 1, 7);
+    plan_stub(first + 5, 4, 1, random_range(-8, 7));
+    plan_stub(first + 5, 5, 0, random_range(-8, 7));
+    plan_stub(first + 6, 0, 0, nonzero_bend());
+    plan_stub(first + 6, 0, 1, nonzero_bend());
+    plan_stub(first + 6, 6, 1, random_range(-8, 7));
+    plan_stub(first + 7, 1, 1, nonzero_bend());
+    plan_stub(first + 7, 7, 0, random_range(-8, 7));
+    fill_window(first);
+    wait_until_crossing(first + 10);
+    check_drop_counters();
+
+    // fourteen push-outs and two high-class drops of one chip in one cycle
+    write_classes(16'hFFFF, 16'h0FFF);
+    first = window_start(xt + 6);
+    plan_full_pushout(first);
+    plan_full_pushout(first + 8);
+    wait_until_crossing(first + 18);
+    check_drop_counters();
+
+    // resync right after a crossing with every kind of drop
+    write_classes(16'h3333, 16'h3333);
+    for (int k = 2; k <= 8; k++) begin
+      first = window_start(xt + 6);
+      resync_at = first + k;
+      for (int chip = 0; chip < 8; chip++)
+        for (int stub = 0; stub < 2; stub++)
+          plan_stub(first, chip, stub, (chip == 7) ? 4 + random_range(0, 4) : random_range(-3, 3));
+      for (int x = first + 1; x < resync_at; x++)
+        plan_record[x] = '1;
+      for (int stub = 0; stub < 2; stub++) begin
+        plan_stub(resync_at - 1, 3, stub, random_range(-3, 3));
+        plan_stub(resync_at - 1, 4, stub, random_range(-3, 3));
+        plan_stub(resync_at - 1, 5, stub, random_range(-3, 3));
+        plan_stub(resync_at - 1, 0, stub, -4 - random_range(0, 4));
+        plan_stub(resync_at - 1, 1, stub, 4 + random_range(0, 3));
+      end
+      plan(resync_at, 1'b0, 1'b0, 1'b1);
+      plan_stub(resync_at, 2, 0, 1);
+      plan_stub(resync_at, 6, 1, -7);
+      plan_stub(resync_at + 1, 7, 0, 0);
+      plan_stub(resync_at + 1, 1, 1, 5);
+      fill_window(resync_at);
+      wait_until_crossing(resync_at + 10);
+      check_drop_counters();
+    end
+
+    // threshold writes inside windows, each taking effect at one crossing
+    write_classes(16'h5353, 16'h5353);
+    for (int group = 0; group < 2; group++) begin
+      first = window_start(xt + 6);
+      last = first + 8 * 24;
+      for (int w = 0; w < 24; w++)
+        plan_flip_window(first + 8*w, group);
+      wait_until_crossing(first + 2);
+      value = 16'h5353;
+      while (xt < last - 24) begin
+        value = (value == 16'h5353) ? 16'h3535 : 16'h5353;
+        ctl_write(group == 0 ? REG_CLASS_LOW : REG_CLASS_HIGH, value);
+        wait_crossings(random_range(8, 12));
+      end
+      wait_until_crossing(last + 2);
+      write_classes(16'h5353, 16'h5353);
+    end
+    if (TWO_CLASS && class_writes_judged == 0)
+      fail("bench: no frame depended on the crossing at which a threshold write took effect");
+
+    // clears meeting increments, in windows of about 58 stubs of both classes
+    write_classes(16'hF870, 16'h078F);
+    set_data(45, 0, -1);
+    wait_crossings(6);
+    for (int i = 0; i < 24; i++) begin
+      index = random_range(0, 7);
+      if (TWO_CLASS && i % 2 == 1)
+        index += CNT_HIGH;
+      settle_control();
+      clear_counter(index);
+      settle_control();
+      check_counter(index);
+    end
+    set_data(0, 0, -1);
+    wait_crossings(8);
+    check_drop_counters();
+
+    // saturation: every stub high class, so offsets 1 to 7 drop all sixteen
+    write_classes(16'hFFFF, 16'hFFFF);
+    set_data(100, 0, -1);
+    while (counter_total[7] < 32768 + 100)
+      wait_crossings(8);
+    check_drop_counters();
+    while (counter_total[7] < 65535 - 46)
+      wait_crossings(8);
+    set_data(0, 0, -1);
+    wait_crossings(8);
+
+    // chip 7 alone up to 65526, then sixteen and two more in one cycle
+    write_classes(16'hFFFF, 16'h0FFF);
+    needed = (65526 - counter_total[7]) / 2;
+    first = window_start(xt + 6);
+    while (needed > 0) begin
+      for (int chip = 0; chip < 8; chip++)
+        for (int stub = 0; stub < 2; stub++)
+          plan_stub(first, chip, stub, 0);
+      for (int offset = 1; offset < 8 && needed > 0; offset++) begin
+        plan_stub(first + offset, 7, 0, 0);
+        plan_stub(first + offset, 7, 1, 0);
+        needed--;
+      end
+      fill_window(first);
+      first += 8;
+    end
+    wait_until_crossing(first + 2);
+    check_counter(7);
+    if (TWO_CLASS)
+      check_counter(CNT_HIGH + 7);
+    count = 0;
+    for (int w = 0; w < 5; w++)
+      plan_full_pushout(window_start(xt + 6) + 8*w);
+    wait_crossings(14);
+    check_counter(7);
+    if (TWO_CLASS)
+      check_counter(CNT_HIGH + 7);
+    wait_crossings(40);
+    check_drop_counters();
+
+    // clears meeting sixteen at once
+    first = window_start(xt + 6);
+    for (int w = 0; w < 16; w++)
+      plan_full_pushout(first + 8*w);
+    wait_until_crossing(first + 4);
+    for (int i = 0; i < 4; i++) begin
+      settle_control();
+      clear_counter(7);
+      settle_control();
+      check_counter(7);
+      if (TWO_CLASS) begin
+        settle_control();
+        clear_counter(CNT_HIGH + 7);
+        settle_control();
+        check_counter(CNT_HIGH + 7);
+      end
+    end
+    wait_until_crossing(first + 8*16 + 2);
+    check_counters();
+  endtask
+
   // reference model vectors
   task automatic test_vectors();
     int frames;
@@ -2859,6 +3171,12 @@ module conc_core_tb;
       $display("writes abandoned at a clk_ctl reset: %0d left the old value, %0d the new one", abandoned_old, abandoned_new);
     $display("model counts since the last main reset: accepts %0d, drops %0d, tag errors %0d, no data %0d, parity errors %0d",
              counter_total[CNT_ACCEPTS], counter_total[CNT_DROPS], counter_total[CNT_TAG], counter_total[CNT_NODATA], counter_total[CNT_PARITY]);
+    if (class_writes_judged > 0) begin
+      $display("frames judged against a threshold write: %0d", class_writes_judged);
+      for (int j = 0; j < ALT_MAX; j++)
+        if (class_switch_seen[j] > 0)
+          $display("  %0d of them took the new thresholds after %0d open crossings", class_switch_seen[j], j);
+    end
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -3009,6 +3327,7 @@ module conc_core_tb;
       "align": test_align();
       "registers": test_registers();
       "vectors": test_vectors();
+      "classes": test_classes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
