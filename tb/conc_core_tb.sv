@@ -2853,6 +2853,29 @@ module conc_core_tb;
     fill_window(first);
   endfunction
 
+  // With every threshold 0, a window holds a given number of high-class entries (bend 0) at offset 0 and
+  // is filled with low-class ones by offset 6. Sixteen high-class stubs at offset 7 push out every
+  // low-class entry and drop the rest.
+  function automatic void plan_pushout_all(int first, int held);
+    int position;
+    int slots [$];
+    int pick;
+    for (int i = 0; i < held; i++)
+      plan_stub(first, i / 2, i % 2, 0);
+    for (int i = held; i < 7 * 16; i++)
+      slots.push_back(i);
+    for (int i = 0; i < 16 - held; i++) begin
+      pick = random_range(0, slots.size() - 1);
+      position = slots[pick];
+      slots.delete(pick);
+      plan_stub(first + position / 16, (position % 16) / 2, position % 2, nonzero_bend());
+    end
+    for (int chip = 0; chip < 8; chip++)
+      for (int stub = 0; stub < 2; stub++)
+        plan_stub(first + 7, chip, stub, 0);
+    fill_window(first);
+  endfunction
+
   // With thresholds 3 and 5 in turn, a bend of magnitude 4 or 5 changes class at each write, in
   // opposite directions for even and odd chips. Every crossing of chips 4g to 4g + 3 carries such stubs,
   // and a low-class stub at offset 0 and a high-class one at offset 7 mark where the classes meet.
@@ -2883,6 +2906,28 @@ module conc_core_tb;
       @(negedge clk_ctl);
   endtask
 
+  // Clears a counter at the given clk_main edge if a clk_ctl edge before it allows, else returns at once.
+  task automatic clear_meeting(int index, int target, output bit done);
+    realtime request;
+    int access;
+    done = 1'b0;
+    settle_control();
+    ctl_request_delay = 0;
+    forever begin
+      @(negedge clk_ctl);
+      request = $realtime + 25.0;
+      access = int'($ceil((request + 12.5 + 25.0 + 2.0 * period_ns) / period_ns - 0.5));
+      if (access > target)
+        break;
+      if (access == target) begin
+        clear_counter(index);
+        done = 1'b1;
+        break;
+      end
+    end
+    ctl_request_delay = -1;
+  endtask
+
   task automatic check_drop_counters();
     for (int chip = 0; chip < 8; chip++) begin
       check_counter(chip);
@@ -2901,6 +2946,7 @@ module conc_core_tb;
     int index;
     int needed;
     int count;
+    bit done;
     logic [15:0] low;
     logic [15:0] high;
     logic [15:0] value;
@@ -2964,6 +3010,14 @@ module conc_core_tb;
     plan_full_pushout(first);
     plan_full_pushout(first + 8);
     wait_until_crossing(first + 18);
+    check_drop_counters();
+
+    // every number of high-class entries held when a crossing pushes out all low-class ones
+    write_classes(16'h0000, 16'h0000);
+    first = window_start(xt + 6);
+    for (int held = 0; held < 16; held++)
+      plan_pushout_all(first + 8*held, held);
+    wait_until_crossing(first + 8*16 + 2);
     check_drop_counters();
 
     // resync right after a crossing with every kind of drop
@@ -3071,24 +3125,25 @@ module conc_core_tb;
     wait_crossings(40);
     check_drop_counters();
 
-    // clears meeting sixteen at once
+    // clears that meet the sixteen drops of chip 7 at edge s + 5 of offset 7
     first = window_start(xt + 6);
-    for (int w = 0; w < 16; w++)
+    for (int w = 0; w < 80; w++)
       plan_full_pushout(first + 8*w);
-    wait_until_crossing(first + 4);
-    for (int i = 0; i < 4; i++) begin
-      settle_control();
-      clear_counter(7);
-      settle_control();
-      check_counter(7);
-      if (TWO_CLASS) begin
+    wait_until_crossing(first + 1);
+    count = 0;
+    for (int w = 0; w < 80 && count < 4; w++) begin
+      index = (TWO_CLASS && count % 2 == 1) ? CNT_HIGH + 7 : 7;
+      clear_meeting(index, cross_cycle[xt % HISTORY] + 3 * (first + 8*w + 7 - xt) + 5, done);
+      if (done) begin
+        count++;
         settle_control();
-        clear_counter(CNT_HIGH + 7);
-        settle_control();
-        check_counter(CNT_HIGH + 7);
+        check_counter(index);
       end
     end
-    wait_until_crossing(first + 8*16 + 2);
+    $display("clears at the edge of sixteen drops: %0d", count);
+    if (count < 2)
+      fail($sformatf("bench: only %0d clears met the drops of a window", count));
+    wait_until_crossing(first + 8*80 + 2);
     check_counters();
   endtask
 
