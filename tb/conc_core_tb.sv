@@ -3086,18 +3086,24 @@ module conc_core_tb;
 
     // saturation: every stub high class, so offsets 1 to 7 drop all sixteen
     write_classes(16'hFFFF, 16'hFFFF);
+    settle_control();
+    clear_counter(7);
+    if (TWO_CLASS) begin
+      settle_control();
+      clear_counter(CNT_HIGH + 7);
+    end
     set_data(100, 0, -1);
-    while (counter_total[7] < 32768 + 100)
+    while (counter_total[7] - counter_base_high[7] < 32768 + 100)
       wait_crossings(8);
     check_drop_counters();
-    while (counter_total[7] < 65535 - 46)
+    while (counter_total[7] - counter_base_high[7] < 65535 - 46)
       wait_crossings(8);
     set_data(0, 0, -1);
     wait_crossings(8);
 
     // chip 7 alone up to 65526, then sixteen and two more in one cycle
     write_classes(16'hFFFF, 16'h0FFF);
-    needed = (65526 - counter_total[7]) / 2;
+    needed = (65526 - (counter_total[7] - counter_base_high[7])) / 2;
     first = window_start(xt + 6);
     while (needed > 0) begin
       for (int chip = 0; chip < 8; chip++)
