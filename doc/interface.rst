@@ -66,7 +66,11 @@ before the reset, with that transfer's read data.
 
 A transfer takes three ``clk_main`` cycles on the main side, and ``ctl_ack``
 rises at the fifth ``clk_ctl`` edge, counting the edge that samples
-``ctl_req``. A master that lowers
+``ctl_req``. The request level rises at the ``clk_ctl`` edge after the one
+that samples ``ctl_req``, and the ``clk_main`` side carries out the transfer
+(a write takes effect, a read takes its value) at the third ``clk_main`` edge
+after that, or at the fourth when the level changes too close to the first
+edge for its synchronizer to take it there. A master that lowers
 ``ctl_req`` before ``ctl_ack`` rises still has its transfer carried out, and
 ``ctl_ack`` is then high for one cycle. It must still hold ``ctl_we``,
 ``ctl_addr`` and ``ctl_wdata`` until ``ctl_ack`` rises. A new request is taken only after the

@@ -517,10 +517,11 @@ per-chip drop counters with their wide increments are most of the
 difference. ``WINDOW_STUBS`` stays 16 in both revisions. It was set by the
 base revision's cell count, and the revision's larger count does not move
 it.
+
 Scaled from the placed cell area of run r06 (0.5685 mm²), the revision needs
 about 0.637 mm², which is 51% of the free area of the first outline and 57%
-of the proposed frozen outline. These are estimates from synthesis, not from
-a placement of the revision.
+of the fixed outline. These are estimates from synthesis. The placement of
+the revision in the fixed outline is run r12.
 
 Size
 ----
@@ -539,13 +540,14 @@ macros leave free, 0.57 to 0.62 mm² of cells need a core of 2.54 to
 with the die 10.08 um wider and 11.34 um taller on each side so the core
 origin lies on the site and row grids.
 
-The proposed frozen outline comes from the placed cell area of run r06,
-0.5685 mm². At 51% of the free area the core is 0.5685 / 0.51 + 1.4245 =
-2.539 mm², or 1952 by 1300 um at 1.5:1, and the die is 1972.16 by 1322.68 um
-(2,608,537 um²). Every macro places in it at the same rows, the spine
-narrows to 323.52 um, and the north band starts at 37% to 39% density (run
-r07). Until its spine routes without shortage, the layout is made on the
-first outline.
+The outline is fixed from the placed cell area of run r06, 0.5685 mm². At
+51% of the free area the core is 0.5685 / 0.51 + 1.4245 = 2.539 mm². At
+1.5:1 that is 1952 by 1300 um, whose stub channels and their mouths are
+short of horizontal tracks at global routing (runs r07 and r10). The same
+area as 1984 by 1280 um (1.55:1) routes without shortage, because the wider
+spine gives the channel mouths room, so that is the outline: core 1984 by
+1280 um, die 2004.16 by 1302.68 um (2,610,779 um²). The base revision fills
+51% of its free area at placement and the two-class revision about 56%.
 
 Only Metal5, which runs east to west, crosses the macros, so every
 north-south wire must use the macro-free areas. The floorplan follows the
@@ -564,7 +566,7 @@ stub block     east edge: the four 512x64 macros, stub macro *r* in row *r*
                beside chips 2\ *r* and 2\ *r* + 1, channels open west
 derandomizer   one 256x64 macro above each block with its pins facing north,
                the west one against the core edge
-spine          371.52 um between the blocks: readout engine, latency-store
+spine          355.68 um between the blocks: readout engine, latency-store
                control, write-data fan-out and the clock trunk
 north band     the whole width above the derandomizer macros: front-end
                input in chip order, stub window, frame arbiter next to the
@@ -577,16 +579,22 @@ A macro row is 191.34 um. Each channel must lead its macros' address,
 write-data and read-capture wires to the spine on the two horizontal layers
 (Metal3 and Metal5), at least 2 x (9 + 64 + 56 + 3) = 264 wires for a stub
 channel. A 43 um channel gives 205 tracks at the router's layer reduction, so
-the channels are 62 um, 65.70 um on the row grid (run r04). The blocks are
-then 4 x 191.34 + 2 x 65.70 = 896.76 um tall above the 60.48 um south band,
-and the north band is 258.9 um tall. Lower rows of a pair are mirrored (MX)
-so their pins face up, and upper rows are unmirrored (R0). Macros keep these
-two orientations only.
+the channels are 62 um, 65.70 um on the track pitch (run r04). Lower rows of
+a pair are mirrored (MX) so their pins face up, and upper rows are
+unmirrored (R0). Macros keep these two orientations only. Where two macros
+stand back to back (rows 1 and 2, row 3 and the derandomizer) they are
+1.86 um apart, because the kit's DRC deck sees the macros' array n-wells
+without their taps and needs 1.8 um between them (run r10). The rows then
+start at 60.48, 317.52, 510.72 and 767.76 um above the core origin, the
+derandomizer at 960.96 um, and the north band is 198.9 um tall.
 
 A channel is kept for its own macros. While the cells spread, the density
 between 20 um strips along the two pin edges is held at 10%, so the macros'
 registers sit at their pins and other units' logic stays out of the
-channels. The limit is lifted after global placement.
+channels. The limit is lifted after global placement. The derandomizer's
+registers are held in a band 30 um deep in front of its pins, because
+without it the placer spreads them into the upper stub channel and along
+the north band (run r10).
 
 Pins follow the data: ``clk_main`` at the southwest corner beside the
 chip's clock receiver, ``fe_data0`` to ``fe_data7`` on the north edge in
