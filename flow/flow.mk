@@ -99,18 +99,27 @@ define eco_extract
 	  script-eco_extract > $(FLOW_LOGS)/$(1)_extract.log 2>&1
 endef
 
+# Each round repairs what the extraction of the last one shows, since the rerouted nets of a
+# round can miss again by a few picoseconds or femtofarads.
+ECO_ROUNDS ?= 2
+
 eco: route
 	test $(ECO_ODB) -nt $(FLOW_RESULTS)/5_2_route.odb || { \
 	  rm -f $(ECO_ODB); \
-	  $(call flow_def,$(FLOW_RESULTS)/5_2_route.odb,$(FLOW_RESULTS)/5_2_route.def); \
-	  $(call eco_extract,5_2_route) || { tail -20 $(FLOW_LOGS)/5_2_route_extract.log; exit 1; }; \
-	  ECO_SPEF=$(FLOW_RESULTS)/5_2_route.spef ECO_OUT=$(FLOW_RESULTS)/5_4_eco.new.odb \
-	    $(FLOW_SCRIPT) SCRIPT_EXE=$(PNR_EXE) script-eco > $(FLOW_LOGS)/5_4_eco.log 2>&1 \
-	    || { tail -20 $(FLOW_LOGS)/5_4_eco.log; exit 1; }; \
-	  $(call flow_def,$(FLOW_RESULTS)/5_4_eco.new.odb,$(FLOW_RESULTS)/5_4_eco.def); \
+	  input=5_2_route; \
+	  for round in $$(seq $(ECO_ROUNDS)); do \
+	    $(call flow_def,$(FLOW_RESULTS)/$$input.odb,$(FLOW_RESULTS)/$$input.def); \
+	    $(call eco_extract,$$input) || { tail -20 $(FLOW_LOGS)/$${input}_extract.log; exit 1; }; \
+	    sed -n '/^extracted/,$$p' $(FLOW_LOGS)/$${input}_extract.log; \
+	    ECO_IN=$$input.odb ECO_SPEF=$(FLOW_RESULTS)/$$input.spef ECO_OUT=$(FLOW_RESULTS)/5_4_eco_$$round.odb \
+	      $(FLOW_SCRIPT) SCRIPT_EXE=$(PNR_EXE) script-eco > $(FLOW_LOGS)/5_4_eco_$$round.log 2>&1 \
+	      || { tail -20 $(FLOW_LOGS)/5_4_eco_$$round.log; exit 1; }; \
+	    input=5_4_eco_$$round; \
+	  done; \
+	  $(call flow_def,$(FLOW_RESULTS)/$$input.odb,$(FLOW_RESULTS)/5_4_eco.def); \
 	  $(call eco_extract,5_4_eco) || { tail -20 $(FLOW_LOGS)/5_4_eco_extract.log; exit 1; }; \
-	  sed -s -n '/^extracted/,$$p' $(FLOW_LOGS)/5_2_route_extract.log $(FLOW_LOGS)/5_4_eco_extract.log; \
-	  mv $(FLOW_RESULTS)/5_4_eco.new.odb $(ECO_ODB); }
+	  sed -n '/^extracted/,$$p' $(FLOW_LOGS)/5_4_eco_extract.log; \
+	  cp $(FLOW_RESULTS)/$$input.odb $(ECO_ODB); }
 	cmp -s $(ECO_ODB) $(FLOW_RESULTS)/5_route.odb || { cp $(ECO_ODB) $(FLOW_RESULTS)/5_route.odb; \
 	  cp $(FLOW_RESULTS)/5_4_eco.def $(ROUTED_DEF); cp $(FLOW_RESULTS)/5_4_eco.v $(basename $(ROUTED_DEF)).v; }
 

@@ -18,8 +18,8 @@ package conc_pkg;
   localparam int PACKET_WORDS = 27;
   localparam int QUEUE_DEPTH = 4;
 
-  // Per-chip drops counted in one cycle. In the two-class revision one crossing can push up to 16
-  // low-class entries of one chip out of the window.
+  // Per-chip drops counted in one cycle. In the two-class revision one crossing can push up to 14
+  // low-class entries of one chip out of the window and drop 2 of its own stubs.
   localparam int DROP_BITS = TWO_CLASS ? 5 : 2;
 
   // register reset values
