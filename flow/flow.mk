@@ -3,7 +3,9 @@ FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
 # The netlist keeps the includer's spelling, so the includer's rule that writes it applies.
 FLOW_NETLIST ?= $(or $(SYNTH_NETLIST),$(FLOW_PROJECT)/build/synth/conc_core.v)
 FLOW_SDC ?= $(FLOW_PROJECT)/constraints/func.sdc
-FLOW_CORES ?= 8
+# Placement, the clock tree and global routing differ with the thread count, so it is pinned
+# to the count that the recorded runs used.
+FLOW_CORES ?= 6
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/conc_core/base
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/conc_core/base
 OPENROAD ?= openroad
@@ -109,7 +111,7 @@ eco: route
 	  input=5_2_route; \
 	  for round in $$(seq $(ECO_ROUNDS)); do \
 	    $(call flow_def,$(FLOW_RESULTS)/$$input.odb,$(FLOW_RESULTS)/$$input.def); \
-	    $(call eco_extract,$$input) || { tail -20 $(FLOW_LOGS)/$${input}_extract.log; exit 1; }; \
+	    $(call eco_extract,$${input}) || { tail -20 $(FLOW_LOGS)/$${input}_extract.log; exit 1; }; \
 	    sed -n '/^extracted/,$$p' $(FLOW_LOGS)/$${input}_extract.log; \
 	    ECO_IN=$$input.odb ECO_SPEF=$(FLOW_RESULTS)/$$input.spef ECO_OUT=$(FLOW_RESULTS)/5_4_eco_$$round.odb \
 	      $(FLOW_SCRIPT) SCRIPT_EXE=$(PNR_EXE) script-eco > $(FLOW_LOGS)/5_4_eco_$$round.log 2>&1 \
