@@ -100,3 +100,19 @@ Area is the standard-cell area.
      - 0 edges short at global route
      - 0
      - not recorded
+   * - :doc:`r11_fixed_outline`
+     - detailed route, one ECO round, whole sign-off
+     - -0.089 (extracted)
+     - -0.089
+     - -0.037
+     - none
+     - 0 router violations, 0 DRC
+     - 651,763
+   * - :doc:`r13_twoclass_place`
+     - global route of the two-class revision (fails)
+     - +0.362 (placement, ideal clocks)
+     - 0
+     - not timed
+     - 508 nets for 284 tracks at the lower stub channel
+     - not run
+     - not recorded
