@@ -607,14 +607,17 @@ Clocks and power grid
 
 ``clk_main`` enters at the southwest corner. Four ``sg13g2_buf_16`` lead it
 along the middle of the south band and up the centre line of the spine to a
-root at mid-height, 1,663 um from the pin. Each clock gate is moved to the
-middle of its registers and copied once for each 200 um square that its
-registers cover. The gated trees are built first, and the root tree is then
-built from the end of the trunk with them as its sinks, at most eight loads
-per driver. The limits are 3.0 ns of insertion delay and 0.6 ns of skew over
-every ``clk_main`` sink, macro clock pins included, at the slow corner. The
-tree gives 3.23 ns and 0.33 ns (run r06), so the insertion delay is still
-0.23 ns over its limit. ``clk_ctl`` has a tree of its own with two levels.
+root at mid-height. Each clock gate is moved to the middle of its registers
+and copied once for each 200 um square that its registers cover. The gated
+trees are built first, from buffers only, because the flow's clock tree step
+copies every tree inverter out to each of its loads, which broke the fanout
+limit and added levels (run r09). The root tree is then built from the end
+of the trunk with the gates as its sinks, at most eight loads per driver.
+The limits are 3.0 ns of insertion delay and 0.6 ns of skew over every
+``clk_main`` sink, macro clock pins included, at the slow corner. The tree
+gives 2.521 ns and 0.244 ns over 6,016 sinks, with the macro clock pins at
+2.277 to 2.461 ns (run r12). ``clk_ctl`` has a tree of its own with two
+levels.
 
 The grid has Metal1 followpin rails, vertical TopMetal1 straps (2.2 um
 every 75.6 um) that are the block's supply pins, and horizontal Metal5
