@@ -521,7 +521,7 @@ it.
 Scaled from the placed cell area of run r06 (0.5685 mm²), the revision needs
 about 0.637 mm², which is 51% of the free area of the first outline and 57%
 of the fixed outline. These are estimates from synthesis. The placement of
-the revision in the fixed outline is run r12.
+the revision in the fixed outline is run r13.
 
 Size
 ----
@@ -546,8 +546,9 @@ The outline is fixed from the placed cell area of run r06, 0.5685 mm². At
 short of horizontal tracks at global routing (runs r07 and r10). The same
 area as 1984 by 1280 um (1.55:1) routes without shortage, because the wider
 spine gives the channel mouths room, so that is the outline: core 1984 by
-1280 um, die 2004.16 by 1302.68 um (2,610,779 um²). The base revision fills
-51% of its free area at placement and the two-class revision about 56%.
+1280 um, die 2004.16 by 1302.68 um (2,610,779 um²). At placement the base
+revision fills 51.9% of its free area (run r12) and the two-class revision
+57.1% (run r13).
 
 Only Metal5, which runs east to west, crosses the macros, so every
 north-south wire must use the macro-free areas. The floorplan follows the
