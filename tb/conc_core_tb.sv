@@ -49,12 +49,14 @@ module conc_core_tb;
   localparam int JOB_CROSSING = 3;
 
   // ports
-  logic clk_main;
+  // Both clocks start low where they are declared. Set at time 0 instead, after an all-ones start, they would
+  // make a falling edge that the bench counts as a cycle, one ahead of the edges it derives from time.
+  logic clk_main = 1'b0;
   logic rst_main_n;
   logic [15:0] fe_data [8];
   logic fc_strobe;
   logic [3:0] fc_cmd;
-  logic clk_ctl;
+  logic clk_ctl = 1'b0;
   logic rst_ctl_n;
   logic ctl_req;
   logic ctl_we;
@@ -335,13 +337,11 @@ module conc_core_tb;
     period_ns = 8.316;
     void'($value$plusargs("period_ns=%f", period_ns));
     half = period_ns / 2.0;
-    clk_main = 1'b0;
     forever #(half) clk_main = ~clk_main;
   end
 
   // clk_ctl edges fall on odd picoseconds and clk_main edges on even ones, so the two never coincide
   initial begin : control_clock
-    clk_ctl = 1'b0;
     #3.701;
     forever #12.5 clk_ctl = ~clk_ctl;
   end
