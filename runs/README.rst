@@ -108,6 +108,14 @@ Area is the standard-cell area.
      - none
      - 0 router violations, 0 DRC
      - 651,763
+   * - :doc:`r12_final_base`
+     - detailed route, two ECO rounds, whole sign-off
+     - -0.0045 (extracted)
+     - -0.0045
+     - +0.074
+     - none
+     - 0 router violations, 0 DRC
+     - 651,834
    * - :doc:`r13_twoclass_place`
      - global route of the two-class revision (fails)
      - +0.362 (placement, ideal clocks)
