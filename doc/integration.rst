@@ -67,7 +67,7 @@ pins and LEF pin shapes, so either can be placed in the same spot.
 file                          contents
 ============================= =================================================
 ``conc_core.gds``             layout with the cells and macros it uses, top
-                              cell ``conc_core``, 2020.16 by 1362.68 um
+                              cell ``conc_core``, 2004.16 by 1302.68 um
 ``conc_core.lef``             abstract with 215 signal pins, ``VDD`` and
                               ``VSS`` as TopMetal1 straps and antenna areas.
                               Metal1 to TopMetal1 are blocked over the outline
