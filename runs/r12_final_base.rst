@@ -38,7 +38,8 @@ The project's own checks pass on this layout: the clock report (insertion
 delay 2.521 ns, skew 0.244 ns, macro clock pins at 2.277 to 2.461 ns), the
 scan shift through 7 chains of 857 or 858 and one of 48 flip-flops, the
 four-state reset check, the reset-domain check on the final netlist and the
-floorplan check.
+floorplan check. ``make views`` built the hand-off views of this layout and
+``make views-check`` read each of them back without a failure.
 
 =================================  ==========  ==========  ==========
 figure                             r06         r11         r12
