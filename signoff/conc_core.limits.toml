@@ -92,3 +92,16 @@ max = 0
 [[goal]]
 figure = "bench_max_header_latency"
 max = 9
+
+# outline fixed at RTL freeze: core 1984 by 1280 um, die 2004.16 by 1302.68 um,
+# from 51% starting utilization of the area that the macros leave free
+[[goal]]
+figure = "die_area_um2"
+max = 2611000
+
+# a rectangle of about 1.5:1
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.4
+max = 1.6
