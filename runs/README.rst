@@ -124,3 +124,11 @@ Area is the standard-cell area.
      - 508 nets for 284 tracks at the lower stub channel
      - not run
      - not recorded
+   * - :doc:`r14_twoclass_mutants`
+     - testbench, coverage and mutants of both revisions
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not recorded

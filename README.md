@@ -33,11 +33,14 @@ bench fault behind the gate-level failures is fixed, and the check then
 passes all 24 items on the same layout. What is still open stands in
 [signoff/pending](signoff/pending) with its figure.
 
-The two-class revision passes its testbench, coverage and mutants, and it
-places in the base floorplan with the same outline, rows, macros, pins and
-grid (`make compare-floorplans`). Its global routing does not finish: the
-lower stub channel's mouth and the spine beside it are short of tracks
-(run r13). It has no routed layout, so its sign-off has not run.
+The two-class revision passes its testbench, coverage and mutants. Its two
+surviving mutants hold the list clock of the stub window open in cycles in
+which the list already holds its next value, so no port or register can
+show them (run r14). It places in the base floorplan with the same
+outline, rows, macros, pins and grid (`make compare-floorplans`). Its
+global routing does not finish: the lower stub channel's mouth and the
+spine beside it are short of tracks (run r13). It has no routed layout, so
+its sign-off has not run.
 
 | target | limit | base | two-class | run |
 |---|---|---|---|---|
@@ -46,7 +49,7 @@ lower stub channel's mouth and the spine beside it are short of tracks
 | `bench_max_header_latency` (cycles) | at most 9 | 6 | 6 | r12; revision r13 |
 | accept to complete packet (cycles) | at most 14 | 12, held by an assertion | 12, held by an assertion | r12; revision r13 |
 | RTL line and branch coverage | 90% | 100%, 99.6% | 100%, 100% | r12; revision r13 |
-| mutants caught (general, control) | 26 of 30, 14 of 20 | 30, 20 | 29, 19 | r12; revision r13 |
+| mutants caught (general, control) | 26 of 30, 14 of 20 | 30, 20 | 29, 19 | r12, r14; revision r13, r14 |
 | setup slack, both modes, all corners, extracted | not negative | -0.0045 ns (func, slow corner, 1 endpoint) | not routed | r12 |
 | hold slack, both modes, all corners, extracted | not negative | +0.074 ns | not routed | r12 |
 | `clk_main` insertion delay, all sinks and macro clock pins | at most 3.0 ns | 2.521 ns | not routed | r12, `make clock-report` |
