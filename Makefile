@@ -23,8 +23,11 @@ all: final twoclass-final
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)-bench
 
-function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,goals --out $(SIGNOFF_OUT)-function
+# The die goals are measured on the layout, here the placed one.
+function: place
+	cp $(PLACED_DEF) $(FLOW_WORK)/results/placed.def
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants,placement,goals -D layout=placed \
+	  --out $(SIGNOFF_OUT)-function
 
 # the placed netlist against the RTL
 equivalence-placed: place

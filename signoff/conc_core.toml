@@ -4,8 +4,9 @@ patience = 3
 
 [vars]
 flow = "flow"
+layout = "final"
 
 [files]
 synth = "build/synth/conc_core.v"
-def = "build/$flow/results/final.def"
+def = "build/$flow/results/$layout.def"
 gds = "build/$flow/results/final.gds"

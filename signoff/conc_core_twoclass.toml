@@ -5,10 +5,11 @@ patience = 3
 [vars]
 flow = "flow_twoclass"
 base = "flow"
+layout = "final"
 
 [files]
 synth = "build/synth_twoclass/conc_core.v"
-def = "build/$flow/results/final.def"
+def = "build/$flow/results/$layout.def"
 gds = "build/$flow/results/final.gds"
 
 # the second revision keeps the base's outline and pins
