@@ -14,7 +14,8 @@ set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
 # spine and south band
 # The macros west of the core's centre form the hit block and those east of it the stub
-# block. The spine is the gap between them, and the south band lies below the lowest macro.
+# block. The spine is the gap between them, and the south band lies below the hit block,
+# since the stub block stands on the core's edge.
 set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set spine_west [$core xMin]
 set spine_east [$core xMax]
@@ -26,10 +27,10 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   if {([$box xMin] + [$box xMax]) / 2 < $centre_x} {
     set spine_west [expr {max($spine_west, [$box xMax])}]
+    set band_top [expr {min($band_top, [$box yMin])}]
   } else {
     set spine_east [expr {min($spine_east, [$box xMin])}]
   }
-  set band_top [expr {min($band_top, [$box yMin])}]
 }
 if {$spine_east <= $spine_west || $band_top <= [$core yMin]} {
   utl::error FLW 21 "No spine or south band between the macros for the clock trunk."

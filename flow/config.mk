@@ -54,12 +54,15 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # floorplan regions, in um from the core origin
-export FLOORPLAN_SOUTH_BAND ?= 60
-# A stub channel must lead at least 264 wires of its two macros to the spine on Metal3 and
-# Metal5, and a 43 um channel gave 205 tracks for them, so the channels need 62 um. They were
-# 65.70 um once the rows were snapped to the row grid, and are kept at that: with one track
-# less in the upper channel, global routing left 118 gcell edges short of tracks against 98.
-export FLOORPLAN_CHANNEL ?= 65.7
+# The hit block stands on a south band that carries only the clock trunk, and the stub block on
+# the core's south edge, so the channels take the 60 um that a full band would hold. The
+# fast-command, control, reset and scan pins all lie under the spine.
+export FLOORPLAN_SOUTH_BAND ?= 15
+export FLOORPLAN_STUB_SOUTH_BAND ?= 0
+# Hit channel height. A hit channel's mouth takes about 220 wires on Metal3 and Metal5 and a
+# stub channel's about 230 (doc/plan.rst, wire budget), so the channels come out at 88.38 um
+# (hit) and 95.94 um (stub, up to the hit block's top).
+export FLOORPLAN_CHANNEL ?= 88.2
 export FLOORPLAN_COLUMN_GAP = 9.72
 # Halo x and y in um. Vertically it clears only the row at each pin edge, because the channels
 # hold the macros' own registers. Sideways it is half the gap between the hit columns, so no
@@ -72,8 +75,9 @@ export MACRO_PLACE_HALO = 0 0
 # fan out, and the highest cell density there in percent.
 export FLOORPLAN_MOUTH_DEPTH = 20
 export FLOORPLAN_MOUTH_DENSITY = 30
-# Width in um of the strip along each pin edge of a channel that holds the macro's own
-# registers, and the highest cell density in percent between the strips while cells spread.
+# Depth in um of the rows along each pin edge of a channel in which the macro's own registers
+# are fixed at their pins, and the highest cell density in percent over the channels while the
+# other cells spread.
 export FLOORPLAN_PIN_STRIP ?= 20
 export FLOORPLAN_CHANNEL_DENSITY ?= 10
 # Highest cell density in the north band in percent. The final drop adds its logic there.

@@ -7,3 +7,11 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+
+# The registers at the latency store's pins were fixed for global placement only, so that
+# the legalizer and the repairs may move them like any other cell.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}

@@ -63,28 +63,44 @@ lassign [macro_size $half(0)] half_width half_height
 
 # rows of both blocks
 # Rows 0 and 1 share a channel, as do rows 2 and 3. The lower row of a pair is MX with its
-# pins up, the upper one R0 with its pins down. Both blocks have 191.34 um macros, so their
-# rows line up and the channels face each other across the spine. Rows are placed on the
-# horizontal track pitch, which keeps the macro grid's straps on tracks. A macro is 50.6 rows
-# tall, so at most one of its edges can meet the row grid anyway, and the halo cuts the same
-# rows either way.
+# pins up, the upper one R0 with its pins down. Rows are placed on the horizontal track pitch,
+# which keeps the macro grid's straps on tracks. A macro is 50.6 rows tall, so at most one of
+# its edges can meet the row grid anyway, and the halo cuts the same rows either way.
 # Rows 1 and 2 stand back to back, as do row 3 and the derandomizer. Their array n-wells
 # reach the facing edges, and the DRC deck sees the macros without the taps that join those
 # wells to VDD, so they are kept at least the kit's NW.b1 width (1.8 um) apart.
-set south_band [snap_up $::env(FLOORPLAN_SOUTH_BAND) $row_height]
+# The hit block stands on the south band. The stub block's channels carry more wires, so it
+# stands on its own, lower band and its channels take what that frees, up to the hit block's
+# top, where both derandomizer macros stand.
 set channel $::env(FLOORPLAN_CHANNEL)
 set well_gap 1.8
 set track_pitch [expr {$row_height / 9}]
 set macro_height [expr {max($hit_height, $stub_height)}]
-set row_y {}
-set below $south_band
-for {set row 0} {$row < 4} {incr row} {
-  set space [expr {$row == 0 ? 0 : $row % 2 ? $channel : $well_gap}]
-  set y [snap_up [expr {$below + $space}] $track_pitch]
-  lappend row_y $y
-  set below [expr {$y + $macro_height}]
+
+proc block_rows {south channel} {
+  upvar well_gap well_gap track_pitch track_pitch macro_height macro_height
+  set rows {}
+  set below $south
+  for {set row 0} {$row < 4} {incr row} {
+    set space [expr {$row == 0 ? 0 : $row % 2 ? $channel : $well_gap}]
+    set y [snap_up [expr {$below + $space}] $track_pitch]
+    lappend rows $y
+    set below [expr {$y + $macro_height}]
+  }
+  return $rows
 }
-set block_top $below
+
+set south_band [snap_up $::env(FLOORPLAN_SOUTH_BAND) $row_height]
+set row_y [block_rows $south_band $channel]
+set block_top [expr {[lindex $row_y 3] + $macro_height}]
+set stub_south [snap_up $::env(FLOORPLAN_STUB_SOUTH_BAND) $row_height]
+set stub_channel [snap_down [expr {($block_top - $stub_south - 4 * $macro_height - $well_gap) / 2}] \
+  $track_pitch]
+set stub_row_y [block_rows $stub_south $stub_channel]
+while {[lindex $stub_row_y 3] + $macro_height > $block_top + 1e-6} {
+  set stub_channel [expr {$stub_channel - $track_pitch}]
+  set stub_row_y [block_rows $stub_south $stub_channel]
+}
 set row_orient {MX R0 MX R0}
 
 # block columns
@@ -95,9 +111,8 @@ set hit_right [expr {[lindex $hit_column_x 1] + $hit_width}]
 set stub_x [snap_down [expr {$core_width - $stub_width}] $site_width]
 
 # Chip order: row r from the south holds chips 2r and 2r+1, the same two chips as stub
-# macro r in the same row of the stub block, so a chip's hit and stub read data enter the
-# spine at the same height from both sides. Chip 2r+1 takes the east column beside the
-# spine; chip 2r the west column, keeping the west-to-east order of the front-end pins.
+# macro r in row r of the stub block. Chip 2r+1 takes the east column beside the spine, chip
+# 2r the west column, keeping the west-to-east order of the front-end pins.
 proc place_at {inst x y orient} {
   set x [expr {$::core_x + $x}]
   set y [expr {$::core_y + $y}]
@@ -110,7 +125,7 @@ for {set chip 0} {$chip < 8} {incr chip} {
     [lindex $row_orient $row]
 }
 for {set pair 0} {$pair < 4} {incr pair} {
-  place_at $stub($pair) $stub_x [lindex $row_y $pair] [lindex $row_orient $pair]
+  place_at $stub($pair) $stub_x [lindex $stub_row_y $pair] [lindex $row_orient $pair]
 }
 
 # derandomizer
@@ -145,6 +160,8 @@ if {$mouth > 0} {
     set top [lindex $row_y [expr {$lower + 1}]]
     block_region $hit_right $bottom [expr {$hit_right + $mouth}] $top \
       -max_density $::env(FLOORPLAN_MOUTH_DENSITY)
+    set bottom [expr {[lindex $stub_row_y $lower] + $macro_height}]
+    set top [lindex $stub_row_y [expr {$lower + 1}]]
     block_region [expr {$stub_x - $mouth}] $bottom $stub_x $top \
       -max_density $::env(FLOORPLAN_MOUTH_DENSITY)
   }
@@ -152,23 +169,28 @@ if {$mouth > 0} {
 
 block_region 0 $north_band $core_width $core_height -max_density $::env(FLOORPLAN_NORTH_DENSITY)
 
+# The south band under the hit block carries the clock trunk and the wires to the spine, and
+# its pins are all under the spine, so other logic is kept out of it while the cells spread.
+block_region 0 0 $hit_right $south_band -max_density $::env(FLOORPLAN_CHANNEL_DENSITY)
+
 # A channel's horizontal tracks are all that lead its macros' wires to the spine, so other
-# logic is kept out of it while the cells spread: between the strips along the two pin edges,
-# where the macros' own registers sit, the density is held low.
-set strip $::env(FLOORPLAN_PIN_STRIP)
+# logic is kept out of it while the cells spread. The macros' own registers are fixed at their
+# pins by then, and the density over the whole channel is held low.
 foreach lower {0 2} {
-  set bottom [expr {[lindex $row_y $lower] + $macro_height + $strip}]
-  set top [expr {[lindex $row_y [expr {$lower + 1}]] - $strip}]
-  if {$top > $bottom} {
-    block_region 0 $bottom $hit_right $top -max_density $::env(FLOORPLAN_CHANNEL_DENSITY)
-    block_region $stub_x $bottom $core_width $top -max_density $::env(FLOORPLAN_CHANNEL_DENSITY)
+  foreach rows [list $row_y $stub_row_y] x1 [list 0 $stub_x] x2 [list $hit_right $core_width] {
+    set bottom [expr {[lindex $rows $lower] + $macro_height}]
+    set top [lindex $rows [expr {$lower + 1}]]
+    block_region $x1 $bottom $x2 $top -max_density $::env(FLOORPLAN_CHANNEL_DENSITY)
   }
 }
 
-utl::info FLW 3 [format "Rows at y = %s um, channels %.2f and %.2f um, north band from\
-  y = %.2f um, spine %.2f um wide." [join [lmap y $row_y { format %.2f $y }] ", "] \
+utl::info FLW 3 [format "Hit rows at y = %s um, stub rows at y = %s um, channels %.2f and %.2f\
+  um (hit), %.2f and %.2f um (stub), north band from y = %.2f um, spine %.2f um wide." \
+  [join [lmap y $row_y { format %.2f $y }] ", "] [join [lmap y $stub_row_y { format %.2f [expr {$y + 0.0}] }] ", "] \
   [expr {[lindex $row_y 1] - [lindex $row_y 0] - $macro_height}] \
   [expr {[lindex $row_y 3] - [lindex $row_y 2] - $macro_height}] \
+  [expr {[lindex $stub_row_y 1] - [lindex $stub_row_y 0] - $macro_height}] \
+  [expr {[lindex $stub_row_y 3] - [lindex $stub_row_y 2] - $macro_height}] \
   $north_band [expr {$stub_x - $hit_right}]]
 
 # derandomizer registers

@@ -55,8 +55,23 @@ foreach pin $uplink {
   set y [expr {$y - 4.2}]
 }
 
-# every other port on the south edge, east of the clock; the placer picks the spots, so
-# the scan ports land near the ends of their chains
+# every other port on the south edge under the spine, between the two macro blocks, whose
+# rows reach down to the south band and the core's edge; the placer picks the spots, so the
+# scan ports land near the ends of their chains
+set spine_west [expr {$core_left + $::env(FLOORPLAN_COLUMN_GAP)}]
+set spine_east $die_right
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  switch -glob -- [$master getName] {
+    RM_IHPSG13_1P_512x32_* {
+      set spine_west [expr {$core_left + $::env(FLOORPLAN_COLUMN_GAP) + 2 * $width}]
+    }
+    RM_IHPSG13_1P_512x64_* {
+      set spine_east [expr {[$core xMax] / double($dbu) - $width}]
+    }
+  }
+}
 set south {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getName] ni $placed && [$bterm getSigType] ni {POWER GROUND}} {
@@ -64,4 +79,4 @@ foreach bterm [$block getBTerms] {
   }
 }
 set_io_pin_constraint -pin_names $south \
-  -region bottom:[expr {$core_left + 30}]-[expr {$die_right - 10}]
+  -region bottom:[expr {$spine_west + 10}]-[expr {$spine_east - 10}]

@@ -9,6 +9,8 @@ if {[all_pins_placed]} {
     -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
 }
 
+source [file join [file dirname [info script]] channel_registers.tcl]
+
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 
 proc center {inst} {
@@ -170,16 +172,118 @@ if {$main_chains < 1} {
     of their own."
 }
 
+# Flops in a channel between macro rows form one loop, in along one pin edge from the mouth
+# and out along the other, so their chain crosses the mouth twice. Chains that snaked across
+# the whole core in bands entered and left the channels at every band.
+proc channel_loops {block flops} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+  set hit {}
+  set stub {}
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match RM_IHPSG13_1P_512x32_* $name]} {
+      lappend hit $inst
+    } elseif {[string match RM_IHPSG13_1P_512x64_* $name]} {
+      lappend stub $inst
+    }
+  }
+  set loops {}
+  foreach macros [list $hit $stub] {
+    set rows [lsort -integer -unique [lmap inst $macros { [$inst getBBox] yMin }]]
+    set left [tcl::mathfunc::min {*}[lmap inst $macros { [$inst getBBox] xMin }]]
+    set right [tcl::mathfunc::max {*}[lmap inst $macros { [$inst getBBox] xMax }]]
+    set height [[[lindex $macros 0] getBBox] dy]
+    set mouth [expr {($left + $right) / 2.0 / $dbu < $centre_x ? $right : $left}]
+    foreach lower {0 2} {
+      set bottom [expr {[lindex $rows $lower] + $height}]
+      set top [lindex $rows [expr {$lower + 1}]]
+      set middle [expr {($bottom + $top) / 2.0 / $dbu}]
+      set inward {}
+      set outward {}
+      foreach flop $flops {
+        lassign [center $flop] x y
+        if {$x * $dbu < $left || $x * $dbu > $right || $y * $dbu < $bottom || $y * $dbu > $top} {
+          continue
+        }
+        set distance [expr {abs($x - $mouth / double($dbu))}]
+        if {$y < $middle} {
+          lappend inward [list $distance $flop]
+        } else {
+          lappend outward [list $distance $flop]
+        }
+      }
+      set order [concat [lmap item [lsort -real -index 0 $inward] { lindex $item 1 }] \
+        [lmap item [lsort -real -decreasing -index 0 $outward] { lindex $item 1 }]]
+      if {[llength $order]} {
+        lappend loops [list [expr {$mouth / double($dbu)}] $middle $order]
+      }
+    }
+  }
+  return $loops
+}
+
+set loops [channel_loops $block $main]
+array unset in_loop
+foreach loop $loops {
+  foreach flop [lindex $loop 2] {
+    set in_loop($flop) 1
+  }
+}
+set rest {}
+foreach flop $main {
+  if {![info exists in_loop($flop)]} {
+    lappend rest $flop
+  }
+}
+
+# Each loop joins the chain whose strip holds its mouth, after that chain's flop nearest the
+# mouth, and the chain takes that many fewer flops from its strip.
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_width [expr {[$core dx] / double($dbu)}]
+array unset chain_loops
+for {set chain 0} {$chain < $main_chains} {incr chain} {
+  set chain_loops($chain) {}
+}
+foreach loop $loops {
+  set chain [expr {min($main_chains - 1, int(([lindex $loop 0] - $core_left) / $core_width * $main_chains))}]
+  lappend chain_loops($chain) $loop
+}
+
 set band [expr {4 * $row_height}]
-set by_x [lsort -real -index 0 [lmap flop $main { list [lindex [center $flop] 0] $flop }]]
+set by_x [lsort -real -index 0 [lmap flop $rest { list [lindex [center $flop] 0] $flop }]]
 set chains {}
 set start 0
 for {set chain 0} {$chain < $main_chains} {incr chain} {
-  set end [expr {($chain + 1) * [llength $by_x] / $main_chains}]
+  set size [expr {($chain + 1) * [llength $main] / $main_chains - $chain * [llength $main] / $main_chains}]
+  foreach loop $chain_loops($chain) {
+    set size [expr {$size - [llength [lindex $loop 2]]}]
+  }
+  if {$size < 2} {
+    utl::error FLW 25 "The channel loops of chain $chain hold more than its share of flops."
+  }
+  set end [expr {$chain == $main_chains - 1 ? [llength $by_x] : $start + $size}]
   set strip [lmap item [lrange $by_x $start [expr {$end - 1}]] { lindex $item 1 }]
   set half [expr {[llength $strip] / 2}]
-  lappend chains [concat [snake [lrange $strip 0 [expr {$half - 1}]] $band 1] \
+  set order [concat [snake [lrange $strip 0 [expr {$half - 1}]] $band 1] \
     [snake [lrange $strip $half end] $band 0]]
+  foreach loop $chain_loops($chain) {
+    lassign $loop mouth_x mouth_y members
+    set nearest 0
+    set best Inf
+    for {set index 0} {$index < [llength $order]} {incr index} {
+      lassign [center [lindex $order $index]] x y
+      set distance [expr {abs($x - $mouth_x) + abs($y - $mouth_y)}]
+      if {$distance < $best} {
+        set best $distance
+        set nearest $index
+      }
+    }
+    set order [linsert $order [expr {$nearest + 1}] {*}$members]
+  }
+  lappend chains $order
   set start $end
 }
 foreach clock $own_clocks {

@@ -251,13 +251,17 @@ def check_macros(design, masters, settings, core, check):
             gap = macro["box"][0] - hit[chip - 1]["box"][2]
             if gap < float(settings["FLOORPLAN_COLUMN_GAP"]) - TOLERANCE:
                 check.fail("macros", f"hit columns of row {row} are {gap:.2f} um apart")
+    stub_rows = [stub[index]["box"][1] for index in sorted(stub)]
+    if stub_rows != sorted(stub_rows):
+        check.fail("macros", "stub macros 0 to 3 do not stand in rows from south to north")
     for stub_row, macro in stub.items():
-        if abs(macro["box"][1] - rows[stub_row]) > TOLERANCE:
-            check.fail("macros", f"stub macro {stub_row} is not in row {stub_row}")
         if right - macro["box"][2] > site + TOLERANCE:
             check.fail("macros", f"stub macro {stub_row} is not at the east edge")
     if rows[0] < south - TOLERANCE:
         check.fail("macros", f"row 0 starts {rows[0] - bottom:.2f} um above the core, within the south band")
+    stub_south = bottom + float(settings["FLOORPLAN_STUB_SOUTH_BAND"])
+    if stub_rows[0] < stub_south - TOLERANCE:
+        check.fail("macros", f"stub row 0 starts {stub_rows[0] - bottom:.2f} um above the core, within its band")
     for block, macros_of in (("hit", hit), ("stub", stub)):
         for index, macro in macros_of.items():
             row = index // 2 if block == "hit" else index
@@ -604,7 +608,8 @@ def main():
     try:
         settings = read_settings(args.settings)
         missing = [name for name in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER", "MACRO_HALO",
-                                     "FLOORPLAN_SOUTH_BAND", "FLOORPLAN_CHANNEL", "FLOORPLAN_COLUMN_GAP",
+                                     "FLOORPLAN_SOUTH_BAND", "FLOORPLAN_STUB_SOUTH_BAND",
+                                     "FLOORPLAN_CHANNEL", "FLOORPLAN_COLUMN_GAP",
                                      "FLOORPLAN_NORTH_DENSITY", "CLOCK_PIN_CORNER", "CHECK_MAX_UTILIZATION",
                                      "SCAN_IN_PORT", "SCAN_OUT_PORT", "SCAN_ENABLE_PORT", "SCAN_OWN_CLOCKS",
                                      "SCAN_MAX_FANOUT", "TECH_LEF", "SC_LEF", "ADDITIONAL_LEFS")
