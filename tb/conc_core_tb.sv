@@ -1293,6 +1293,7 @@ module conc_core_tb;
     if (cycle > watchdog_cycles) begin
       fail("watchdog expired");
       $display("BENCH FAIL");
+      $error("watchdog expired");
       $finish;
     end
   end
@@ -3240,8 +3241,10 @@ module conc_core_tb;
     end
     if (error_count == 0)
       $display("BENCH PASS");
-    else
+    else begin
       $display("BENCH FAIL %0d errors", error_count);
+      $error("%0d errors", error_count);
+    end
     $finish;
   endtask
 
