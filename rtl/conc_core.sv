@@ -42,6 +42,7 @@ module conc_core
   logic [16:0] rec_count;
   logic        rec_resync;
   logic [383:0] rec_data;
+  logic [16*CHIPS-1:0] part_data;
   logic [2*CHIPS-1:0] rec_high;
   logic [2*CHIPS-1:0] rec_low;
   logic        acc_valid;
@@ -160,6 +161,7 @@ module conc_core
     .cfg_fe_delay(cfg_fe_delay),
     .cfg_class(cfg_class),
     .rec_data(rec_data),
+    .part_data(part_data),
     .rec_high(rec_high),
     .rec_low(rec_low)
   );
@@ -169,8 +171,10 @@ module conc_core
     .clk(clk_main),
     .rst_n(main_rst_n),
     .scan_en(scan_en),
+    .word_phase(word_phase),
+    .run(run),
     .rec_valid(rec_valid),
-    .rec_data(rec_data),
+    .part_data(part_data),
     .rec_count(rec_count),
     .rec_crossing(rec_crossing),
     .rd_req(store_rd_req),

@@ -16,6 +16,7 @@ module fe_input
   input  logic [15:0] cfg_fe_delay,
   input  logic [4*CHIPS-1:0] cfg_class,
   output logic [383:0] rec_data,
+  output logic [16*CHIPS-1:0] part_data,
   output logic [2*CHIPS-1:0] rec_high,
   output logic [2*CHIPS-1:0] rec_low
 );
@@ -41,6 +42,20 @@ module fe_input
     end
   end
 
+  // delay of the crossing
+  // A crossing takes FE_DELAY as it stands at the end of its phase 0, for its record and for all
+  // three write parts, so a change between the parts cannot store a crossing other than the one
+  // that the stub window gets.
+  logic [15:0] crossing_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crossing_delay <= '0;
+    end else if (word_phase == 2'd0) begin
+      crossing_delay <= cfg_fe_delay;
+    end
+  end
+
   // aligned record
   logic [47:0] aligned [CHIPS];
   logic align;
@@ -49,9 +64,9 @@ module fe_input
 
   always_comb begin
     for (int p = 0; p < CHIPS; p++) begin
-      aligned[p] = {line[p][3 * cfg_fe_delay[2 * p +: 2] + 2],
-                    line[p][3 * cfg_fe_delay[2 * p +: 2] + 1],
-                    line[p][3 * cfg_fe_delay[2 * p +: 2]]};
+      aligned[p] = {line[p][3 * crossing_delay[2 * p +: 2] + 2],
+                    line[p][3 * crossing_delay[2 * p +: 2] + 1],
+                    line[p][3 * crossing_delay[2 * p +: 2]]};
     end
   end
 
@@ -62,6 +77,23 @@ module fe_input
       for (int p = 0; p < CHIPS; p++) begin
         rec_data[48 * p +: 48] <= aligned[p];
       end
+    end
+  end
+
+  // write parts
+  // The latency store takes each crossing in three parts, eight bits of a chip's stubs and eight
+  // of its clusters in each, so a channel's mouth carries a third of the write words. Part 0 is
+  // taken in phase 1 and part 1 in phase 2 from the delay words, part 2 in the next phase 0 from
+  // the record, so the macros are still written at the record's usual edge.
+  always_comb begin
+    for (int p = 0; p < CHIPS; p++) begin
+      int base;
+      base = 3 * crossing_delay[2 * p +: 2];
+      case (word_phase)
+        2'd1: part_data[16 * p +: 16] = {line[p][base + 1][15:8], line[p][base][7:0]};
+        2'd2: part_data[16 * p +: 16] = {line[p][base + 2][7:0], line[p][base][15:8]};
+        default: part_data[16 * p +: 16] = {rec_data[48 * p + 24 +: 8], rec_data[48 * p +: 8]};
+      endcase
     end
   end
 

@@ -5,8 +5,10 @@ module lat_store
   input  logic                        rst_n,
   input  logic                        scan_en,
 
+  input  logic [1:0]                  word_phase,
+  input  logic                        run,
   input  logic                        rec_valid,
-  input  logic [CHIPS*48-1:0]         rec_data,
+  input  logic [CHIPS*16-1:0]         part_data,
   input  logic [COUNT_BITS-1:0]       rec_count,
   input  logic [CROSSING_BITS-1:0]    rec_crossing,
 
@@ -28,6 +30,11 @@ module lat_store
 
   assign read_lap = rd_count[COUNT_BITS-1:9];
 
+  // write parts, in phases 1, 2 and 0
+  logic [2:0] part_load;
+
+  assign part_load = {rec_valid, run && word_phase == 2'd2, run && word_phase == 2'd1};
+
   // read tracking for the capture rows
   // with regular strobes a read never meets a write. If one does, the write
   // is kept, and the missing cap_valid makes the readout flag a stale tag.
@@ -48,11 +55,14 @@ module lat_store
     logic [8:0]  address;
     logic        enable;
     logic        write;
+    logic [7:0]  first_part;
+    logic [7:0]  second_part;
+    logic [15:0] last_part;
     logic [31:0] write_data;
     logic [31:0] read_data;
     logic [31:0] capture;
     logic [7:0]  expected_lap;
-    logic        write_clock;
+    logic [2:0]  write_clock;
     logic        read_clock;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -67,20 +77,41 @@ module lat_store
       end
     end
 
-    clock_gate u_write_gate (
-      .clk         (clk),
-      .enable      (rec_valid),
-      .test_enable (scan_en),
-      .gated_clk   (write_clock)
-    );
+    for (genvar part = 0; part < 3; part++) begin : g_part
+      clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (part_load[part]),
+        .test_enable (scan_en),
+        .gated_clk   (write_clock[part])
+      );
+    end
 
-    always_ff @(posedge write_clock or negedge rst_n) begin
+    // clusters: word 1 bits 7:0, then word 2 bits 15:8 and 7:0 with the tag
+    always_ff @(posedge write_clock[0] or negedge rst_n) begin
       if (!rst_n) begin
-        write_data <= '0;
+        first_part <= '0;
       end else begin
-        write_data <= {write_tag, rec_data[48*c+23 -: 24]};
+        first_part <= part_data[16*c +: 8];
       end
     end
+
+    always_ff @(posedge write_clock[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        second_part <= '0;
+      end else begin
+        second_part <= part_data[16*c +: 8];
+      end
+    end
+
+    always_ff @(posedge write_clock[2] or negedge rst_n) begin
+      if (!rst_n) begin
+        last_part <= '0;
+      end else begin
+        last_part <= {write_tag, part_data[16*c +: 8]};
+      end
+    end
+
+    assign write_data = {last_part[15:8], first_part, second_part, last_part[7:0]};
 
     sram_512x32 u_sram (
       .clk   (clk),
@@ -128,12 +159,15 @@ module lat_store
     logic [8:0]  address;
     logic        enable;
     logic        write;
+    logic [15:0] first_part;
+    logic [15:0] second_part;
+    logic [26:0] last_part;
     logic [58:0] write_data;
     logic [63:0] read_data;
     logic [58:0] capture;
     logic [7:0]  expected_lap;
     logic [4:0]  pad_unused;
-    logic        write_clock;
+    logic [2:0]  write_clock;
     logic        read_clock;
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -148,20 +182,43 @@ module lat_store
       end
     end
 
-    clock_gate u_write_gate (
-      .clk         (clk),
-      .enable      (rec_valid),
-      .test_enable (scan_en),
-      .gated_clk   (write_clock)
-    );
+    for (genvar part = 0; part < 3; part++) begin : g_part
+      clock_gate u_write_gate (
+        .clk         (clk),
+        .enable      (part_load[part]),
+        .test_enable (scan_en),
+        .gated_clk   (write_clock[part])
+      );
+    end
 
-    always_ff @(posedge write_clock or negedge rst_n) begin
+    // stubs of both chips: word 0 bits 15:8 and 7:0, then word 1 bits 15:8 with the tag and
+    // the crossing number
+    always_ff @(posedge write_clock[0] or negedge rst_n) begin
       if (!rst_n) begin
-        write_data <= '0;
+        first_part <= '0;
       end else begin
-        write_data <= {rec_crossing[3*k+2 -: 3], write_tag, rec_data[96*k+47 -: 24], rec_data[96*k+95 -: 24]};
+        first_part <= {part_data[32*k+8 +: 8], part_data[32*k+24 +: 8]};
       end
     end
+
+    always_ff @(posedge write_clock[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        second_part <= '0;
+      end else begin
+        second_part <= {part_data[32*k+8 +: 8], part_data[32*k+24 +: 8]};
+      end
+    end
+
+    always_ff @(posedge write_clock[2] or negedge rst_n) begin
+      if (!rst_n) begin
+        last_part <= '0;
+      end else begin
+        last_part <= {rec_crossing[3*k+2 -: 3], write_tag, part_data[32*k+8 +: 8], part_data[32*k+24 +: 8]};
+      end
+    end
+
+    assign write_data = {last_part[26:16], first_part[15:8], second_part[15:8], last_part[15:8],
+                         first_part[7:0], second_part[7:0], last_part[7:0]};
 
     sram_512x64 u_sram (
       .clk   (clk),
