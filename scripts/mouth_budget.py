@@ -172,16 +172,39 @@ def budget(components, pins, nets, channel, registers):
     return counts
 
 
+def read_congestion(path):
+    """Horizontal gcell edges over capacity, from the router's congestion report."""
+    text = open(path).read()
+    entries = re.findall(r"violation type: (\w+) congestion\n\tsrcs:.*\n\tcomment: capacity:(\d+) usage:(\d+) "
+                         r"congestion:(\d+)\n\tbbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text)
+    if text.count("violation type:") != len(entries):
+        raise DefError(f"{path}: {text.count('violation type:') - len(entries)} entries could not be read")
+    return [(int(capacity), int(usage), float(x1), float(y1), float(x2), float(y2))
+            for direction, capacity, usage, over, x1, y1, x2, y2 in entries if direction == "Horizontal"]
+
+
+def mouth_overflow(entries, channel, reach):
+    """Edges over capacity within reach um of a channel's mouth and within its height."""
+    rect = channel["rect"]
+    mouth = channel["mouth"]
+    return [entry for entry in entries
+            if entry[2] <= mouth + reach and entry[4] >= mouth - reach and entry[5] > rect[1] and entry[3] < rect[3]]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", required=True, help="LEF with the macros' sizes")
+    parser.add_argument("--congestion", help="the global router's congestion report of the same layout; "
+                        "with it, any edge over capacity at a mouth fails")
+    parser.add_argument("--reach", type=float, default=14.4, help="um on either side of a mouth (default 14.4)")
     args = parser.parse_args()
     try:
         sizes = read_lef_sizes(args.lef)
         components, pins, nets = read_def(args.def_file)
         found = channels(components, sizes)
         registers = macro_registers(components, nets)
+        congestion = read_congestion(args.congestion) if args.congestion else None
     except (DefError, OSError, KeyError, ValueError) as error:
         print(f"mouth_budget: {error}", file=sys.stderr)
         return 2
@@ -190,7 +213,21 @@ def main():
         counts = budget(components, pins, nets, channel, registers)
         print(f"{channel['name']:22} " + " ".join(f"{counts[label]:15d}" for label in CLASSES)
               + f" {sum(counts.values()):6d}")
-    return 0
+    if congestion is None:
+        return 0
+    status = 0
+    print()
+    for channel in found:
+        over = mouth_overflow(congestion, channel, args.reach)
+        if over:
+            status = 1
+            worst = max(over, key=lambda entry: entry[1] - entry[0])
+            print(f"{channel['name']:22} {len(over)} gcell edges over capacity, worst {worst[1]} wires on "
+                  f"{worst[0]} tracks at ({worst[2]:.1f}, {worst[3]:.1f}) um")
+        else:
+            print(f"{channel['name']:22} no gcell edge over capacity")
+    print("MOUTHS PASSED" if status == 0 else "MOUTHS FAILED")
+    return status
 
 
 if __name__ == "__main__":
