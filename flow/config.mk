@@ -59,9 +59,9 @@ export MAX_ROUTING_LAYER = Metal5
 # fast-command, control, reset and scan pins all lie under the spine.
 export FLOORPLAN_SOUTH_BAND ?= 15
 export FLOORPLAN_STUB_SOUTH_BAND ?= 0
-# Hit channel height. A hit channel's mouth takes about 220 wires on Metal3 and Metal5 and a
-# stub channel's about 230 (doc/plan.rst, wire budget), so the channels come out at 88.38 um
-# (hit) and 95.94 um (stub, up to the hit block's top).
+# Hit channel height. A hit channel's mouth takes about 179 wires on Metal3 and Metal5 and a
+# stub channel's about 189 (doc/plan.rst, wire budget), which need 69 and 73 um at 85% of the
+# tracks. The channels come out at 88.38 um (hit) and 95.94 um (stub, up to the hit block's top).
 export FLOORPLAN_CHANNEL ?= 88.2
 export FLOORPLAN_COLUMN_GAP = 9.72
 # Halo x and y in um. Vertically it clears only the row at each pin edge, because the channels
@@ -81,9 +81,14 @@ export FLOORPLAN_MOUTH_DENSITY = 30
 export FLOORPLAN_PIN_STRIP ?= 20
 export FLOORPLAN_CHANNEL_DENSITY ?= 10
 # Highest cell density in the north band in percent. The final drop adds its logic there.
+# Global placement aims lower, since the clock tree and repair add cells there afterwards
+# (50.4% in one tile of the two-class revision at 50%, run r15).
 export FLOORPLAN_NORTH_DENSITY = 50
+export FLOORPLAN_NORTH_PLACE_DENSITY = 46
 # Depth in um of the band above each derandomizer macro that holds the registers at its pins.
-export FLOORPLAN_DERAND_BAND ?= 30
+# The band lies in the north band, whose placement density leaves it 46% of its rows, so it is
+# 34 um deep (30 um held 100.4% of its room).
+export FLOORPLAN_DERAND_BAND ?= 34
 
 # floorplan stage
 # Flops are swapped for scan flops before the grid is built, since the swap crashes on a
@@ -146,6 +151,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # The layer settings are read again before global routing, so a changed script counts
 # without a new floorplan.
 export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
+# Share of each channel mouth's tracks that global routing leaves to detailed routing.
+export FASTROUTE_MOUTH_RESERVE = 0.15
 
 # ECO stage
 # The ECO after detailed routing extracts as sign-off does. The technology LEF gives Via3 no
