@@ -151,8 +151,6 @@ export HOLD_SLACK_MARGIN = 0.1
 # The layer settings are read again before global routing, so a changed script counts
 # without a new floorplan.
 export PRE_GLOBAL_ROUTE_TCL = $(FASTROUTE_TCL)
-# Share of each channel mouth's tracks that global routing leaves to detailed routing.
-export FASTROUTE_MOUTH_RESERVE = 0.15
 
 # ECO stage
 # The ECO after detailed routing extracts as sign-off does. The technology LEF gives Via3 no
