@@ -40,6 +40,7 @@ module conc_core_tb;
 
   localparam int DATA_RANDOM = 0;
   localparam int DATA_VECTORS = 1;
+  localparam int DATA_TAGGED = 2;
 
   localparam int NEVER = -1000000;
 
@@ -142,6 +143,15 @@ module conc_core_tb;
   int auto_next;
   int auto_gap_low;
   int auto_gap_high;
+
+  // tagged data and the FE_DELAY that each crossing takes
+  int tag_first;
+  int delay_taken [8];
+  int delay_edge;
+  logic [15:0] delay_value;
+  int delay_first_new;
+  int delay_phase_writes [3];
+  int delay_moves [4][4];
 
   // crossing history
   logic [47:0] record [HISTORY][8];
@@ -282,6 +292,25 @@ module conc_core_tb;
   int numbering_checked;
   int numbering_unchecked;
 
+  // frames and packets as the uplink carries them
+  localparam int CARRIED = 64;
+  bit agreement_on;
+  int carried_next;
+  int carried_number [CARRIED];
+  bit carried_truncated [CARRIED];
+  int carried_count [CARRIED];
+  logic [17:0] carried_entry [CARRIED][16];
+  int carried_position;
+  int carried_stub_words;
+  logic [15:0] carried_word [19];
+  logic [15:0] taken_word [27];
+  int taken_length;
+  int taken_needed;
+  int agreement_packets;
+  int agreement_chips;
+  int agreement_stubs;
+  int agreement_skipped;
+
   // control port
   int ctl_request_delay;
   int ctl_hold;
@@ -396,6 +425,39 @@ module conc_core_tb;
         record[h][chip] = value;
       end
     end
+  endfunction
+
+  // Tagged data for FE_DELAY writes in traffic. Every byte of a write part carries bits of the crossing
+  // that the port sent the words in, so a part taken from another crossing shows in the packet. A chip
+  // has both stubs in one crossing of sixteen, and every chip has them in one crossing of 64, which
+  // truncates that window.
+  function automatic bit tagged_stubs(int source, int chip);
+    return (source + 2*chip) % 16 == 0 || source % 64 == 19;
+  endfunction
+
+  function automatic logic [47:0] tagged_record(int source, int chip);
+    logic [7:0] tag;
+    logic [11:0] stub;
+    if (source < tag_first)
+      return '1;
+    tag = {1'b0, 7'(source)};
+    stub = tagged_stubs(source, chip) ? {tag, tag[3:0]} : 12'hFFF;
+    return {stub, stub, tag, tag, tag};
+  endfunction
+
+  // A crossing takes FE_DELAY as it stands at edge s + 1, so a write at edge s or earlier reaches it.
+  function automatic void tagged_crossing(int h);
+    if (delay_edge != NEVER && delay_edge <= cycle) begin
+      delay_phase_writes[(3 - (cycle - delay_edge)) % 3]++;
+      for (int port = 0; port < 8; port++) begin
+        delay_moves[delay_taken[port]][delay_value[2*port +: 2]]++;
+        delay_taken[port] = int'(delay_value[2*port +: 2]);
+      end
+      delay_edge = NEVER;
+      delay_first_new = xt;
+    end
+    for (int chip = 0; chip < 8; chip++)
+      record[h][chip] = tagged_record(xt - delay_taken[chip], chip);
   endfunction
 
   // latency store
@@ -883,6 +945,8 @@ module conc_core_tb;
       auto_next = xt + random_range(auto_gap_low, auto_gap_high);
     end
     cross_command[h] = command;
+    if (data_mode == DATA_TAGGED)
+      tagged_crossing(h);
     model_crossing(xt, command);
     for (int i = 0; i < COUNTERS; i++) begin
       counter_snapshot[h][i] = counter_total[i];
@@ -895,6 +959,7 @@ module conc_core_tb;
 
   function automatic void drive_crossing();
     int h;
+    logic [47:0] words;
     phase = (phase == 2) ? 0 : phase + 1;
     if (main_release_request && rst_main_n === 1'b0 && phase == release_phase) begin
       rst_main_n = 1'b1;
@@ -912,8 +977,10 @@ module conc_core_tb;
       new_crossing();
     end
     h = xt % HISTORY;
-    for (int port = 0; port < 8; port++)
-      fe_data[port] = record[(xt + delay_now[port]) % HISTORY][port][47 - 16*phase -: 16];
+    for (int port = 0; port < 8; port++) begin
+      words = (data_mode == DATA_TAGGED) ? tagged_record(xt, port) : record[(xt + delay_now[port]) % HISTORY][port];
+      fe_data[port] = words[47 - 16*phase -: 16];
+    end
     fc_strobe = phase == 0 && !cross_no_strobe[h];
     fc_cmd = (phase == 0) ? cross_command[h] : 4'(random_word());
   endfunction
@@ -1185,6 +1252,191 @@ module conc_core_tb;
       alternatives_resolve(f);
   endfunction
 
+  // packets against the frames, from the uplink alone
+  // Each accepted crossing's packet must show for every chip the stubs that the frame listed for that
+  // crossing, and clusters from the same crossing of the port as those stubs. A truncated window is
+  // judged only for the chips before its last entry, and only while its list is in window order.
+  function automatic void carried_frame();
+    logic [287:0] bits;
+    int f;
+    f = carried_next % CARRIED;
+    carried_next++;
+    bits = '0;
+    for (int k = 1; k <= carried_stub_words; k++)
+      bits[287 - 16*(k - 1) -: 16] = carried_word[k];
+    carried_number[f] = int'(carried_word[0][8:0]);
+    carried_truncated[f] = carried_word[0][10];
+    carried_count[f] = int'(carried_word[0][15:11]);
+    if (carried_count[f] > 16)
+      carried_count[f] = 16;
+    for (int i = 0; i < carried_count[f]; i++)
+      carried_entry[f][i] = bits[287 - 18*i -: 18];
+  endfunction
+
+  function automatic string slot_text(logic [11:0] values [2], int count);
+    string text;
+    if (count == 0)
+      return "none";
+    text = $sformatf("%h", values[0]);
+    for (int i = 1; i < count; i++)
+      text = $sformatf("%s %h", text, values[i]);
+    return text;
+  endfunction
+
+  function automatic void judge_chip(int number, int f, int offset, int chip, logic [31:0] map, logic [11:0] slot [32], bit covered);
+    logic [11:0] packet_stubs [2];
+    logic [11:0] frame_stubs [2];
+    logic [11:0] source_stubs [2];
+    logic [7:0] parts [3];
+    int packet_count;
+    int frame_count;
+    int source_count;
+    bit differ;
+
+    // stubs of the packet and of the frame
+    packet_count = 0;
+    for (int stub = 0; stub < 2; stub++)
+      if (map[4*chip + stub]) begin
+        packet_stubs[packet_count] = slot[4*chip + stub];
+        packet_count++;
+      end
+    frame_count = 0;
+    for (int i = 0; i < carried_count[f]; i++)
+      if (int'(carried_entry[f][i][17:15]) == offset && int'(carried_entry[f][i][14:12]) == chip) begin
+        if (frame_count < 2)
+          frame_stubs[frame_count] = carried_entry[f][i][11:0];
+        frame_count++;
+      end
+    if (covered) begin
+      agreement_chips++;
+      if (frame_count > 0)
+        agreement_stubs++;
+      differ = packet_count != frame_count;
+      for (int i = 0; i < packet_count && !differ; i++)
+        differ = packet_stubs[i] !== frame_stubs[i];
+      if (differ)
+        fail($sformatf("packet of crossing %0d, chip %0d: stubs %s, but the frame listed %s for that crossing",
+                       number, chip, slot_text(packet_stubs, packet_count), slot_text(frame_stubs, frame_count > 2 ? 2 : frame_count)));
+    end else begin
+      agreement_skipped++;
+    end
+
+    // the three write parts of the clusters, each naming its source crossing
+    if (!map[4*chip + 2] || !map[4*chip + 3]) begin
+      fail($sformatf("packet of crossing %0d, chip %0d: a cluster is missing, and tagged data has both", number, chip));
+      return;
+    end
+    parts[0] = slot[4*chip + 2][11:4];
+    parts[1] = {slot[4*chip + 2][3:0], slot[4*chip + 3][11:8]};
+    parts[2] = slot[4*chip + 3][7:0];
+    if (parts[0] !== parts[1] || parts[1] !== parts[2] || parts[0][7] !== 1'b0) begin
+      fail($sformatf("packet of crossing %0d, chip %0d: its cluster parts carry crossing tags %h, %h and %h, so the stored words mix crossings",
+                     number, chip, parts[0], parts[1], parts[2]));
+      return;
+    end
+    if ((number - int'(parts[0]) + 4096) % 128 > 3)
+      fail($sformatf("packet of crossing %0d, chip %0d: its data was sent at crossing tag %h, more than three crossings earlier",
+                     number, chip, parts[0]));
+
+    // stubs of the same source crossing as the clusters
+    source_count = tagged_stubs(int'(parts[0]), chip) ? 2 : 0;
+    source_stubs[0] = {parts[0], parts[0][3:0]};
+    source_stubs[1] = source_stubs[0];
+    differ = packet_count != source_count;
+    for (int i = 0; i < packet_count && !differ; i++)
+      differ = packet_stubs[i] !== source_stubs[i];
+    if (differ)
+      fail($sformatf("packet of crossing %0d, chip %0d: stubs %s, but its clusters come from crossing tag %h, whose stubs are %s",
+                     number, chip, slot_text(packet_stubs, packet_count), parts[0], slot_text(source_stubs, source_count)));
+  endfunction
+
+  function automatic void judge_packet();
+    logic [383:0] bits;
+    logic [31:0] map;
+    logic [11:0] slot [32];
+    logic [5:0] last;
+    int number;
+    int f;
+    int offset;
+    int position;
+    bit ordered;
+    number = int'(taken_word[0][11:0]);
+    map = {taken_word[1], taken_word[2]};
+    bits = '0;
+    for (int k = 3; k < taken_length; k++)
+      bits[383 - 16*(k - 3) -: 16] = taken_word[k];
+    position = 0;
+    for (int s = 0; s < 32; s++) begin
+      slot[s] = 12'hFFF;
+      if (map[s]) begin
+        slot[s] = bits[383 - 12*position -: 12];
+        position++;
+      end
+    end
+
+    // the frame of the crossing, newest first
+    f = -1;
+    offset = 0;
+    for (int k = 0; k < CARRIED && k < carried_next && f < 0; k++) begin
+      offset = (number % 512 - carried_number[(carried_next - 1 - k) % CARRIED] + 512) % 512;
+      if (offset < 8)
+        f = (carried_next - 1 - k) % CARRIED;
+    end
+    if (f < 0) begin
+      fail($sformatf("packet of crossing %0d, but no frame carried that crossing", number));
+      return;
+    end
+    agreement_packets++;
+
+    ordered = 1'b1;
+    for (int i = 1; i < carried_count[f]; i++)
+      if (carried_entry[f][i][17:12] < carried_entry[f][i - 1][17:12])
+        ordered = 1'b0;
+    last = (carried_count[f] > 0) ? carried_entry[f][carried_count[f] - 1][17:12] : 6'd0;
+    for (int chip = 0; chip < 8; chip++)
+      judge_chip(number, f, offset, chip, map, slot, !carried_truncated[f] || (ordered && {3'(offset), 3'(chip)} < last));
+  endfunction
+
+  // Headers with the overflow or no-data flag stand alone and are not judged.
+  function automatic void taken_step(logic [15:0] word);
+    if (taken_length == 0 && word === 16'h0000)
+      return;
+    taken_word[taken_length] = word;
+    taken_length++;
+    if (taken_length == 1)
+      taken_needed = (word[14] === 1'b1 || word[13] === 1'b1) ? 1 : 3;
+    else if (taken_length == 3)
+      taken_needed = 3 + (12 * $countones({taken_word[1], taken_word[2]}) + 15) / 16;
+    if (taken_length == taken_needed) begin
+      if (taken_needed > 1)
+        judge_packet();
+      taken_length = 0;
+    end
+  endfunction
+
+  function automatic void carried_step(logic [15:0] word, logic frame);
+    if (frame === 1'b1) begin
+      carried_position = 0;
+      carried_word[0] = word;
+      carried_stub_words = (18 * int'(word[15:11]) + 15) / 16;
+      if (carried_stub_words > 18)
+        carried_stub_words = 18;
+      if (carried_stub_words == 0)
+        carried_frame();
+      return;
+    end
+    if (carried_position < 0 || carried_position >= 23)
+      return;
+    carried_position++;
+    if (carried_position <= carried_stub_words) begin
+      carried_word[carried_position] = word;
+      if (carried_position == carried_stub_words)
+        carried_frame();
+      return;
+    end
+    taken_step(word);
+  endfunction
+
   function automatic void uplink_step();
     logic [15:0] word;
     logic frame;
@@ -1198,6 +1450,8 @@ module conc_core_tb;
         fail($sformatf("uplink sends %h with up_frame %b during a main reset", word, frame));
       return;
     end
+    if (agreement_on)
+      carried_step(word, frame);
     while (cut_cycle.size() > 0 && cut_cycle[0] <= cycle) begin
       apply_cut(cut_cross[0], cut_cycle[0]);
       void'(cut_cycle.pop_front());
@@ -1340,6 +1594,8 @@ module conc_core_tb;
       ctl_job_sample = $realtime + 12.5;
       if (TWO_CLASS && ctl_job_write && (ctl_job_address == REG_CLASS_LOW || ctl_job_address == REG_CLASS_HIGH))
         class_write_begin(ctl_job_address, ctl_job_data, ctl_job_sample);
+      if (data_mode == DATA_TAGGED && ctl_job_write && ctl_job_address == REG_FE_DELAY)
+        delay_write_begin(ctl_job_data, ctl_job_sample, quiet);
 
       // wait for the ack, or drop the request early when asked to
       pulse = ctl_job_pulse;
@@ -1457,14 +1713,27 @@ module conc_core_tb;
   // The main side reads or writes at the third clk_main edge after the clk_ctl edge that follows the one
   // that samples ctl_req. A transfer near a reset or another transfer is only known to fall between
   // the request and the acknowledge.
+  function automatic int exact_edge(realtime sample);
+    return int'($ceil((sample + 25.0 + 2.0 * period_ns) / period_ns - 0.5));
+  endfunction
+
   function automatic void access_edges(output int first, output int last);
     if (ctl_job_exact) begin
-      first = int'($ceil((ctl_job_sample + 25.0 + 2.0 * period_ns) / period_ns - 0.5));
+      first = exact_edge(ctl_job_sample);
       last = first;
     end else begin
       first = ctl_req_cycle;
       last = ctl_ack_cycle + 7;
     end
+  endfunction
+
+  // The model gives each crossing its delay when the crossing starts, so it needs the edge of the write
+  // from the request on.
+  function automatic void delay_write_begin(logic [15:0] data, realtime sample, bit exact);
+    if (!exact)
+      fail("bench: an FE_DELAY write in tagged traffic is too close to another transfer or a reset for its edge to be known");
+    delay_edge = exact_edge(sample);
+    delay_value = data;
   endfunction
 
   function automatic void class_write_begin(logic [7:0] address, logic [15:0] data, realtime sample);
@@ -2660,7 +2929,7 @@ module conc_core_tb;
   task automatic test_align();
     int settings [4][8];
     logic [15:0] value;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     settings = '{'{0, 0, 0, 0, 0, 0, 0, 0},
                  '{3, 3, 3, 3, 3, 3, 3, 3},
                  '{0, 3, 1, 2, 3, 0, 2, 1},
@@ -2688,7 +2957,62 @@ module conc_core_tb;
     end
     quiesce(5000);
     check_counters();
+    delay_writes(60);
+    check_counters();
     check_read(REG_DERAND_FILL, 16'h0000);
+  endtask
+
+  // FE_DELAY writes in traffic
+  // The ports keep their timing while two to four of their delays change, and the two crossings on each
+  // side of the change are accepted. The clk_ctl edges drift against the crossings by 52 ps a cycle, so
+  // the writes fall in every phase. The data stays tagged to the end of the run, because the ports no
+  // longer match the delays that the random data assumes.
+  task automatic delay_writes(int count);
+    logic [15:0] value;
+    int port;
+    int moves;
+    value = 16'(fe_delay_reg);
+    for (port = 0; port < 8; port++)
+      delay_taken[port] = int'(value[2*port +: 2]);
+    tag_first = xt + 8;
+    data_mode = DATA_TAGGED;
+    agreement_on = 1'b1;
+    wait_crossings(40);
+    for (int w = 0; w < count; w++) begin
+      for (int k = random_range(2, 4); k > 0; k--) begin
+        port = random_range(0, 7);
+        value[2*port +: 2] = 2'(int'(value[2*port +: 2]) + random_range(1, 3));
+      end
+      settle_control();
+      ctl_write(REG_FE_DELAY, value);
+      if (delay_edge != NEVER || delay_first_new - 2 + latency_reg <= xt + 1)
+        fail("bench: the crossings around an FE_DELAY write cannot be accepted");
+      plan_spaced(delay_first_new - 2 + latency_reg, 4, 1);
+      wait_crossings(random_range(24, 40));
+    end
+    quiesce(5000);
+    check_read(REG_FE_DELAY, value);
+    agreement_on = 1'b0;
+
+    // the setup itself
+    moves = 0;
+    for (int from = 0; from < 4; from++)
+      for (int to = 0; to < 4; to++)
+        if (from != to && delay_moves[from][to] > 0)
+          moves++;
+    $display("FE_DELAY writes in traffic: %0d at edge s, %0d at s + 1, %0d at s + 2 of a crossing; %0d of 12 changes of one port's delay",
+             delay_phase_writes[0], delay_phase_writes[1], delay_phase_writes[2], moves);
+    $display("packets judged against their frames: %0d, chips %0d, with stubs %0d, after a truncated window's last entry %0d",
+             agreement_packets, agreement_chips, agreement_stubs, agreement_skipped);
+    for (int k = 0; k < 3; k++)
+      if (delay_phase_writes[k] < 3)
+        fail($sformatf("bench: only %0d FE_DELAY writes at edge s + %0d of a crossing", delay_phase_writes[k], k));
+    if (moves < 12)
+      fail($sformatf("bench: only %0d of the 12 changes of one port's delay were made", moves));
+    if (agreement_packets != 4 * count || taken_length != 0)
+      fail($sformatf("bench: %0d packets judged against their frames, expected %0d", agreement_packets, 4 * count));
+    if (agreement_skipped == 0 || agreement_stubs == 0)
+      fail("bench: no packet met a truncated window, or none had stubs");
   endtask
 
   // registers and counters
@@ -3288,6 +3612,26 @@ module conc_core_tb;
     auto_next = 0;
     auto_gap_low = 3;
     auto_gap_high = 10;
+    tag_first = 0;
+    delay_edge = NEVER;
+    delay_first_new = 0;
+    for (int port = 0; port < 8; port++)
+      delay_taken[port] = 0;
+    for (int k = 0; k < 3; k++)
+      delay_phase_writes[k] = 0;
+    for (int from = 0; from < 4; from++)
+      for (int to = 0; to < 4; to++)
+        delay_moves[from][to] = 0;
+    agreement_on = 1'b0;
+    carried_next = 0;
+    carried_position = -1;
+    carried_stub_words = 0;
+    taken_length = 0;
+    taken_needed = 0;
+    agreement_packets = 0;
+    agreement_chips = 0;
+    agreement_stubs = 0;
+    agreement_skipped = 0;
     for (int h = 0; h < HISTORY; h++) begin
       cross_cycle[h] = NEVER;
       cross_live[h] = 1'b0;
