@@ -78,6 +78,7 @@ compare-floorplans: place twoclass-place
 	$(PYTHON) scripts/compare_layouts.py $(BASE_PLACED_DEF) $(TWOCLASS_PLACED_DEF)
 
 # the whole sign-off, then the project's own checks of the routed layout
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 FINAL_NETLIST = $(FLOW_RESULTS)/final.v
 
 own-checks: final
@@ -91,7 +92,7 @@ own-checks: final
 
 signoff-level: final
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -6,9 +6,11 @@ by working concrete cases through it and recomputing its budgets. Each fault
 that could be shown with a failing case is listed below with the fix that the
 specification now carries and the testbench run or flow run that covers it.
 Runs are named as the testbench's plusargs (``+test=NAME``). DR-13 to
-DR-16 come from a second reading of the specification at RTL freeze, and
+DR-16 come from a second reading of the specification at RTL freeze,
 DR-17 to DR-20 from a reading of the two-class revision's specification
-before its layout.
+before its layout, DR-21 to DR-24 from a reading of the floorplan that
+gives the channels room for both revisions (run r15), and DR-25 and DR-26
+from a reading of the write words in three parts (run r16).
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +202,68 @@ before its layout.
      - The list names both registers, and ``VERSION`` gives its reset per
        revision.
      - ``registers`` on the two-class revision.
+   * - DR-21
+     - With a 30 um south band under the hit block, 36 of the 69 south pins
+       stood under the hit block and the band's rows were 79% full of the
+       control port and registers (base) or readout logic (two-class
+       revision). Their nets can only leave east inside the band: 138 nets
+       against about 125 tracks in the base, and in the revision 464 nets
+       against 183 tracks, so its global routing failed.
+     - serious
+     - The south pins lie under the spine only, the band under the hit
+       block is held at 10% density while cells spread and carries the
+       clock trunk alone, and it is 15.12 um tall.
+     - Global routing of both revisions in run r15, ``make
+       check-floorplan``.
+   * - DR-22
+     - The mouth budget counted Metal5 over the macros as free room. A
+       channel wire reaches it only past the macros, through the 9.72 um
+       gap between the hit columns or the die margin west of the hit block.
+       Measured at the mouths, 221 and 223 wires cross the hit mouths
+       (89% and 90% of the tracks of an 80.82 um channel) and 232 and 230
+       the stub mouths (79%), so the hit channels were the ones short of
+       room.
+     - serious
+     - The budget gives the measured wires, and the hit channels take the
+       15 um from the south band, 88.38 um each.
+     - ``scripts/mouth_budget.py`` at global routing of both revisions,
+       run r15.
+   * - DR-23
+     - The channels hold every latency-store macro's hold delay, and the
+       specification gave neither the delay nor the cell count. Before
+       repair hold into the macros misses by 0.896 ns, so each data and
+       address pin takes two delay cells, about 1,430 cells in the
+       channels.
+     - minor
+     - The specification gives the delay, the cells and their place. Both
+       ends of each delay chain lie inside the channel, so they add no
+       mouth wires.
+     - Hold slack of the sign-off runs of both revisions.
+   * - DR-24
+     - The specification and settings still gave the clock tree figures of
+       run r12, 840 flip-flops per chain and a 95.76 um stub channel, and did
+       not say which chains carry the channel loops.
+     - minor
+     - The figures come from the new runs, and the test section names the
+       chains that carry the channel loops.
+     - Run r15 and the sign-off runs.
+   * - DR-25
+     - With the write word in three parts, part 0 took ``FE_DELAY`` in
+       phase 1 and part 1 and the record in phase 2. A delay change between
+       them stored crossing 39 of port 0 as ``00712662`` against the
+       record's ``00612662``, so the packet and the frame disagreed about
+       its stubs, in about one of three writes made during traffic.
+     - minor
+     - A crossing takes ``FE_DELAY`` as it stands at the end of its phase 0
+       for its record and all three parts, and the interface gives that
+       rule.
+     - A testbench check that writes ``FE_DELAY`` during traffic and
+       compares each packet with the frame's entries of its crossing.
+   * - DR-26
+     - The floorplan table still gave the first try's rows (30.24 um band,
+       80.82 um channels), the measured mouth table came from the netlists
+       with one-part write words, and the settings quoted the old budget.
+     - minor
+     - The tables give the rows of the flow, and the mouths are measured
+       again on the netlists with the write parts.
+     - Run r16.

@@ -126,9 +126,10 @@ revision until software writes a threshold. The classes, the window order,
 the drops and the edges at which the counters show them are specified in
 the two-class revision section of :doc:`plan`.
 
-``LATENCY`` is used by an accept at its decode edge. ``FE_DELAY`` takes
-effect at the next crossing, and the records of the three crossings after a
-change may mix words of the old and new delay. It should be set before the
+``LATENCY`` is used by an accept at its decode edge. Crossing *X* takes
+``FE_DELAY`` as it stands at edge *s*\ :sub:`X` + 1, for the stub window
+and the latency store alike. A changed delay may repeat or skip a crossing
+of that port in the records that follow, so it should be set before the
 front-end chips send data.
 
 Simultaneous events

@@ -109,6 +109,25 @@ written, so the four stub macros hold all 12 bits of it.
 Crossing *X* is written at edge *s*\ :sub:`X` + 5. Every macro is written
 at edges of one residue modulo 3, and reads use the other edges.
 
+A macro's write word reaches the registers at its pins in three parts of
+eight bits a chip, so a channel's mouth carries a third of the write
+words. Word *k* of the aligned crossing is in the delay words from cycle
+*s*\ :sub:`X` + *k* + 1, and the record holds all three words in cycle
+*s*\ :sub:`X` + 4:
+
+====  ============================  ===================  ===================  ====================
+part  loaded at edge                hit macro bits        stub macro bits       source
+====  ============================  ===================  ===================  ====================
+0     *s*\ :sub:`X` + 2 (phase 1)   word 1 [7:0]         word 0 [15:8]        delay words
+1     *s*\ :sub:`X` + 3 (phase 2)   word 2 [15:8]        word 0 [7:0]         delay words
+2     *s*\ :sub:`X` + 4 (phase 0)   word 2 [7:0], tag    word 1 [15:8], tag,  record
+                                                          number
+====  ============================  ===================  ===================  ====================
+
+Crossing *X* takes ``FE_DELAY`` as it stands at edge *s*\ :sub:`X` + 1
+for its record and for all three parts, so the stored crossing is always
+the one that the stub window gets.
+
 An accept in crossing *A* requests crossing *A* - *L*, where *L* is the
 ``LATENCY`` register. Its write count is the write count of *A* minus *L*,
 modulo 2\ :sup:`17`. The read returns the tags of all twelve macros, and a
@@ -510,9 +529,10 @@ synthesis slack estimate    +0.02 ns         +0.16 ns
 
 By units synthesized alone, the stub window grows by 28,100 um² and the
 front-end input by 6,700 um², together 8.0% of the base cell area, all in
-the north band. The registers and counters add 14,800 um² in the south band,
-and 2,400 um² more comes from synthesizing the units together, so the cell
-area grows by 12%, more than the 8% that the drop was expected to add. The
+the north band. The control registers and counters add 14,800 um², which
+are placed in the south end of the spine, and 2,400 um² more comes from
+synthesizing the units together, so the cell area grows by 12%, more than
+the 8% that the drop was expected to add. The
 per-chip drop counters with their wide increments are most of the
 difference. ``WINDOW_STUBS`` stays 16 in both revisions. It was set by the
 base revision's cell count, and the revision's larger count does not move
@@ -557,14 +577,16 @@ data flow:
 =============  ==========================================================
 region         contents
 =============  ==========================================================
-south band     60 um along the south edge: clock entry and trunk, fast
-               commands, control port and registers
-hit block      west edge: the eight 512x32 macros in two columns of four,
-               rows 0 and 1 (and 2 and 3) paired with their pin edges on a
-               shared channel that opens east; row *r* holds chips 2\ *r*
-               (west) and 2\ *r* + 1 (east)
-stub block     east edge: the four 512x64 macros, stub macro *r* in row *r*
-               beside chips 2\ *r* and 2\ *r* + 1, channels open west
+south band     15.12 um under the hit block: clock entry and trunk; the
+               fast-command, control port and register logic sits in the
+               south end of the spine
+hit block      west edge, on the south band: the eight 512x32 macros in two
+               columns of four, rows 0 and 1 (and 2 and 3) paired with
+               their pin edges on a shared channel that opens east; row *r*
+               holds chips 2\ *r* (west) and 2\ *r* + 1 (east)
+stub block     east edge, on the core's south edge: the four 512x64 macros,
+               stub macro *r* in row *r* with chips 2\ *r* and 2\ *r* + 1,
+               channels open west
 derandomizer   one 256x64 macro above each block with its pins facing north,
                the west one against the core edge
 spine          355.68 um between the blocks: readout engine, latency-store
@@ -576,26 +598,102 @@ channels       between paired macro rows: the macros' address, write-data
                and read-capture registers and their hold delay
 =============  ==========================================================
 
-A macro row is 191.34 um. Each channel must lead its macros' address,
-write-data and read-capture wires to the spine on the two horizontal layers
-(Metal3 and Metal5), at least 2 x (9 + 64 + 56 + 3) = 264 wires for a stub
-channel. A 43 um channel gives 205 tracks at the router's layer reduction, so
-the channels are 62 um, 65.70 um on the track pitch (run r04). Lower rows of
-a pair are mirrored (MX) so their pins face up, and upper rows are
-unmirrored (R0). Macros keep these two orientations only. Where two macros
-stand back to back (rows 1 and 2, row 3 and the derandomizer) they are
-1.86 um apart, because the kit's DRC deck sees the macros' array n-wells
-without their taps and needs 1.8 um between them (run r10). The rows then
-start at 60.48, 317.52, 510.72 and 767.76 um above the core origin, the
-derandomizer at 960.96 um, and the north band is 198.9 um tall.
+A macro row is 191.34 um. Lower rows of a pair are mirrored (MX) so their
+pins face up, and upper rows are unmirrored (R0). Macros keep these two
+orientations only. Where two macros stand back to back (rows 1 and 2, row 3
+and the derandomizer) they are 1.86 um apart, because the kit's DRC deck
+sees the macros' array n-wells without their taps and needs 1.8 um between
+them (run r10). Both blocks end at the same height, 959.10 um above the core
+origin, so the derandomizer macros stand at 960.96 um and the north band is
+198.9 um tall. Within that height the two blocks share out their channels
+by the wires that cross them:
 
-A channel is kept for its own macros. While the cells spread, the density
-between 20 um strips along the two pin edges is held at 10%, so the macros'
-registers sit at their pins and other units' logic stays out of the
-channels. The limit is lifted after global placement. The derandomizer's
-registers are held in a band 30 um deep in front of its pins, because
-without it the placer spreads them into the upper stub channel and along
-the north band (run r10).
+=====  ==============================  =============  ===============
+block  rows (um above the core)        south band     channels
+=====  ==============================  =============  ===============
+hit    15.12, 294.84, 488.04, 767.76   15.12 um       88.38 um
+stub   0, 287.28, 480.48, 767.76       none           95.94 um
+=====  ==============================  =============  ===============
+
+The stub block stands on the core's south edge because its channels carry
+the wider words. The fast-command, control, reset and scan pins then lie
+west of it, under the spine and the hit block.
+
+Wire budget at the channel mouths
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every wire of a channel leaves it through its mouth on the two horizontal
+layers, Metal3 and Metal5, because the macros block Metal1 to Metal4 and
+Metal5 runs east to west. At the router's layer reduction of 0.3 and the
+0.42 um track pitch, a 7.2 um gcell edge carries 22 wires, or 3.06 wires per
+um of mouth. The wires that must cross a mouth follow from the latency
+store's words:
+
+===================================  ==============  ==============
+wires per channel                    hit channel     stub channel
+===================================  ==============  ==============
+write parts                          4 x 8           4 x 8
+lap tag and crossing number          8               8 + 2 x 3
+read data to the readout             4 x 24          2 x 51
+tag check results                    4               2
+address sources (write and read)     19              19
+part loads, enables, expected lap,   about 20        about 20
+scan and clock
+total                                about 179       about 189
+===================================  ==============  ==============
+
+Written in one part, the write words would add 64 wires to each channel
+(4 x 24 or 2 x 48 in place of 4 x 8), so the parts take a quarter of the
+wires out of every mouth.
+
+Each macro's address, write and capture registers and its expected lap
+stand in the rows in front of its pins, so every one of these wires crosses
+the mouth once. A wire can also leave a hit channel past the macros, through
+the 9.72 um gap between the hit columns or the die margin west of the hit
+block, and reach Metal5 over the macro rows, but these paths are narrow, so
+the mouths take the wires on their own height. With 85% of the tracks as the
+most that a mouth may use, 179 wires need 69 um and 189 wires 73 um. The
+hit channels are 88.38 um and the stub channels 95.94 um.
+
+Measured at global routing, the wires that cross each mouth are, by the
+class of the cell inside the channel that they connect (run r15):
+
+=====================  ======  =========  =======  =======  =====  =====  =====
+mouth                  macro   macro      tree     repair   clock  other  total
+                       pins    registers  buffers  buffers  gates  logic
+=====================  ======  =========  =======  =======  =====  =====  =====
+lower hit, base        7       246        7        24       5      11     300
+upper hit, base        9       229        9        16       4      21     288
+lower stub, base       4       229        6        32       3      15     289
+upper stub, base       3       230        6        19       5      18     281
+lower hit, two-class   7       233        7        36       2      55     340
+upper hit, two-class   4       204        11       44       5      25     293
+lower stub, two-class  3       223        3        22       8      37     296
+upper stub, two-class  2       220        8        47       3      80     360
+=====================  ======  =========  =======  =======  =====  =====  =====
+
+These counts hold every net with one end in the channel and one outside it.
+At global routing the router finds a few gcell edges of each base mouth
+filled to their tracks or one over, and up to 25 such edges at a two-class
+mouth (run r15). Both revisions route with no violation, but the 85% limit
+is not yet met at the mouths.
+
+Two further ways to cut the wires were weighed. One address register per
+channel saves registers but no wire, because the 19 address sources already
+cross each mouth once. The two-class revision's counters add no wire to a
+channel, because the channels are held for their own macros' registers.
+
+A channel is kept for its own macros. After the first global placement,
+each macro's write, address and capture registers are set in the rows
+within 20 um of the macro's pin edge, each at the pin that it drives or
+reads, together with the registers of the lap that the macro's reads
+expect. They are held there while the other cells spread, with the density
+over the rest of the channel at 10%, and are legalized with the others
+afterwards. The derandomizer's registers are held in a band 30 um deep in
+front of its pins, because without it the placer spreads them into the
+upper stub channel and along the north band (run r10). The scan chains
+take each channel's registers as one loop, in from the mouth along one pin
+edge and out along the other, so a chain crosses a mouth twice.
 
 Pins follow the data: ``clk_main`` at the southwest corner beside the
 chip's clock receiver, ``fe_data0`` to ``fe_data7`` on the north edge in
@@ -643,6 +741,11 @@ Test
 Every flip-flop is swapped for its scan flip-flop after the floorplan and
 stitched by placement into eight chains after the first global placement.
 Chains 0 to 6 share the ``clk_main`` flip-flops, each holding one seventh
-rounded up (840 in run r06), chain 7 the ``clk_ctl`` flip-flops, and no chain ends on the first stage of a
-synchronizer. ``scan_en`` drives the clock gates' test enables and a buffer
+rounded up (857 or 858 in the base and 891 or 892 in the two-class
+revision, run r15), and chain 7 the 48 ``clk_ctl`` flip-flops. A chain
+climbs the west half of its strip of the core in bands of four rows and
+comes back down the east half. The flip-flops of each channel form one loop
+within the chain whose strip holds the channel's mouth (chain 2 for the hit
+channels and chain 4 for the stub channels), so a chain enters and leaves a
+channel once. No chain ends on the first stage of a synchronizer. ``scan_en`` drives the clock gates' test enables and a buffer
 tree to the scan enables. ``scan_mode`` bypasses both reset synchronizers.
