@@ -81,14 +81,9 @@ export FLOORPLAN_MOUTH_DENSITY = 30
 export FLOORPLAN_PIN_STRIP ?= 20
 export FLOORPLAN_CHANNEL_DENSITY ?= 10
 # Highest cell density in the north band in percent. The final drop adds its logic there.
-# Global placement aims lower, since the clock tree and repair add cells there afterwards
-# (50.4% in one tile of the two-class revision at 50%, run r15).
 export FLOORPLAN_NORTH_DENSITY = 50
-export FLOORPLAN_NORTH_PLACE_DENSITY = 46
 # Depth in um of the band above each derandomizer macro that holds the registers at its pins.
-# The band lies in the north band, whose placement density leaves it 46% of its rows, so it is
-# 34 um deep (30 um held 100.4% of its room).
-export FLOORPLAN_DERAND_BAND ?= 34
+export FLOORPLAN_DERAND_BAND ?= 30
 
 # floorplan stage
 # Flops are swapped for scan flops before the grid is built, since the swap crashes on a

@@ -167,7 +167,7 @@ if {$mouth > 0} {
   }
 }
 
-block_region 0 $north_band $core_width $core_height -max_density $::env(FLOORPLAN_NORTH_PLACE_DENSITY)
+block_region 0 $north_band $core_width $core_height -max_density $::env(FLOORPLAN_NORTH_DENSITY)
 
 # The south band under the hit block carries the clock trunk and the wires to the spine, and
 # its pins are all under the spine, so other logic is kept out of it while the cells spread.
