@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import math
 import re
 import sys
 
@@ -62,7 +63,20 @@ def read_def(path):
         head = statement.split("+")[0]
         terminals = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
         nets[name] = (terminals, use.group(1) if use else "SIGNAL")
-    return components, pins, nets
+    tracks = {layer: (int(start) / units, int(count), int(step) / units)
+              for start, count, step, layer in re.findall(r"TRACKS Y (-?\d+) DO (\d+) STEP (\d+) LAYER (\S+)", text)}
+    straps = collections.defaultdict(list)
+    special = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")] if "\nSPECIALNETS" in text else ""
+    for layer, width, x1, y1, x2, y2 in re.findall(
+            r"(?:NEW|ROUTED) (\S+) (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+)(?: \S+)? \) \( (\S+) (\S+)(?: \S+)? \)",
+            special):
+        x2 = x1 if x2 == "*" else x2
+        y2 = y1 if y2 == "*" else y2
+        if y1 == y2:
+            half = int(width) / units / 2
+            straps[layer].append((min(int(x1), int(x2)) / units, int(y1) / units - half,
+                                  max(int(x1), int(x2)) / units, int(y1) / units + half))
+    return units, components, pins, nets, tracks, straps
 
 
 def channels(components, sizes):
@@ -191,6 +205,58 @@ def mouth_overflow(entries, channel, reach):
             if entry[2] <= mouth + reach and entry[4] >= mouth - reach and entry[5] > rect[1] and entry[3] < rect[3]]
 
 
+def read_guides(path, units):
+    """Metal3 and Metal5 boxes of the route guides, in um, by layer."""
+    guides = collections.defaultdict(list)
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) == 1 and words[0] not in "()":
+                net = words[0]
+            elif len(words) == 5 and words[4] in ("Metal3", "Metal5"):
+                x1, y1, x2, y2 = (int(value) / units for value in words[:4])
+                guides[words[4]].append((net, x1, y1, x2, y2))
+            elif words and words[0] not in "()" and len(words) != 5:
+                raise DefError(f"{path}: cannot read '{line.strip()}'")
+    if not guides:
+        raise DefError(f"{path} holds no Metal3 or Metal5 guide")
+    return guides
+
+
+def mouth_usage(guides, tracks, straps, channel, adjustment):
+    """Wires and counted tracks on each gcell edge of the mouth, over the gcell rows that lie
+    wholly inside the channel. The edge is the gcell boundary at the mouth or just inside it."""
+    heights = collections.Counter(round(box[4] - box[2], 3) for boxes in guides.values() for box in boxes)
+    gcell = heights.most_common(1)[0][0]
+    rect = channel["rect"]
+    if channel["side"] == "east":
+        boundary = math.floor(channel["mouth"] / gcell + 1e-6) * gcell
+    else:
+        boundary = math.ceil(channel["mouth"] / gcell - 1e-6) * gcell
+    first = math.ceil(rect[1] / gcell - 1e-6)
+    last = math.floor(rect[3] / gcell + 1e-6)
+    edges = []
+    for row in range(first, last):
+        bottom, top = row * gcell, (row + 1) * gcell
+        used = 0
+        capacity = 0
+        for layer in ("Metal3", "Metal5"):
+            crossing = {box[0] for box in guides[layer]
+                        if box[1] < boundary - 1e-6 and box[3] > boundary + 1e-6
+                        and abs(box[2] - bottom) < 1e-3 and abs(box[4] - top) < 1e-3}
+            used += len(crossing)
+            start, count, step = tracks[layer]
+            free = sum(1 for index in range(count)
+                       if bottom <= start + index * step < top
+                       and not any(strap[0] <= boundary <= strap[2]
+                                   and strap[1] - step / 2 < start + index * step < strap[3] + step / 2
+                                   for strap in straps.get(layer, [])))
+            capacity += int(free * (1 - adjustment))
+        edges.append((bottom, used, capacity))
+    return boundary, edges
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -198,13 +264,22 @@ def main():
     parser.add_argument("--congestion", help="the global router's congestion report of the same layout; "
                         "with it, any edge over capacity at a mouth fails")
     parser.add_argument("--reach", type=float, default=14.4, help="um on either side of a mouth (default 14.4)")
+    parser.add_argument("--guides", help="the global router's guides of the same layout; with them, the wires on "
+                        "each gcell edge of a mouth against its tracks")
+    parser.add_argument("--adjustment", type=float, default=0.3, help="the router's layer adjustment (default 0.3)")
+    parser.add_argument("--limit", type=float, default=85.0,
+                        help="highest share of a mouth edge's tracks in percent (default 85)")
     args = parser.parse_args()
     try:
         sizes = read_lef_sizes(args.lef)
-        components, pins, nets = read_def(args.def_file)
+        units, components, pins, nets, tracks, straps = read_def(args.def_file)
         found = channels(components, sizes)
         registers = macro_registers(components, nets)
         congestion = read_congestion(args.congestion) if args.congestion else None
+        guides = read_guides(args.guides, units) if args.guides else None
+        for layer in ("Metal3", "Metal5"):
+            if guides is not None and layer not in tracks:
+                raise DefError(f"the DEF has no {layer} tracks")
     except (DefError, OSError, KeyError, ValueError) as error:
         print(f"mouth_budget: {error}", file=sys.stderr)
         return 2
@@ -213,9 +288,22 @@ def main():
         counts = budget(components, pins, nets, channel, registers)
         print(f"{channel['name']:22} " + " ".join(f"{counts[label]:15d}" for label in CLASSES)
               + f" {sum(counts.values()):6d}")
-    if congestion is None:
-        return 0
     status = 0
+    if guides is not None:
+        print()
+        for channel in found:
+            boundary, edges = mouth_usage(guides, tracks, straps, channel, args.adjustment)
+            worst = max(edges, key=lambda edge: edge[1] / edge[2])
+            share = 100.0 * worst[1] / worst[2]
+            status |= share > args.limit
+            print(f"{channel['name']:22} edge x = {boundary:.2f} um, {len(edges)} gcells:"
+                  f" {sum(edge[1] for edge in edges)} wires on {sum(edge[2] for edge in edges)} tracks,"
+                  f" worst {worst[1]} on {worst[2]} ({share:.0f}%) at y = {worst[0]:.1f} um"
+                  f" {'over ' if share > args.limit else 'within '}{args.limit:g}%")
+    if congestion is None:
+        if guides is not None:
+            print("MOUTHS PASSED" if status == 0 else "MOUTHS FAILED")
+        return status
     print()
     for channel in found:
         over = mouth_overflow(congestion, channel, args.reach)

@@ -28,6 +28,7 @@ def layout(tmp_path, crossing):
     ]
     text = "\n".join([
         "VERSION 5.8 ;", "DESIGN conc_core ;", "UNITS DISTANCE MICRONS 1000 ;",
+        "TRACKS Y 0 DO 3000 STEP 420 LAYER Metal3 ;", "TRACKS Y 0 DO 3000 STEP 420 LAYER Metal5 ;",
         f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
         f"NETS {len(nets)} ;", *nets, "END NETS", "END DESIGN", ""])
     path = tmp_path / "layout.def"
@@ -81,3 +82,25 @@ def test_fails_on_a_file_that_is_no_def(tmp_path):
     path.write_text("nothing\n")
     result = run(str(path))
     assert result.returncode == 2
+
+
+def guides(tmp_path, wires):
+    """Wires across the lower hit channel's mouth (x = 842.4 um) in the gcell row at 252 um."""
+    lines = []
+    for index in range(wires):
+        lines += [f"net{index}", "(", "835200 252000 856800 259200 Metal3", ")"]
+    path = tmp_path / "route.guide"
+    path.write_text("\n".join(lines) + "\n")
+    return path
+
+
+def test_passes_a_mouth_edge_within_its_share(tmp_path):
+    result = run(str(layout(tmp_path, crossing=True)), "--guides", str(guides(tmp_path, 10)))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "MOUTHS PASSED" in result.stdout
+
+
+def test_fails_a_mouth_edge_above_its_share(tmp_path):
+    result = run(str(layout(tmp_path, crossing=True)), "--guides", str(guides(tmp_path, 22)))
+    assert result.returncode == 1
+    assert "MOUTHS FAILED" in result.stdout
