@@ -2,16 +2,11 @@ r04: global routing of the first floorplan
 ==========================================
 
 The placed design of r03 was taken through the clock tree to global routing,
-which stopped with congestion. The router named the mouth of the upper stub
-channel:
-
-.. code-block:: text
-
-   [WARNING GRT-9012] 4% of the die asks for more than detailed routing can fill, up to 200%
-     near (1238.4, 734.4) um. With 4632 tracks over 115% and 900 gcell edges short of free tracks
-   [WARNING GRT-1285] 476 nets must cross the edge of the area from (1231.2, 676.8) to
-     (2020.2, 734.4) um, but at these settings the router counts 205 tracks across it
-   [ERROR GRT-0116] Global routing finished with congestion.
+which stopped with congestion (the router's lines are in
+``tools/log_excerpts.rst``, global routing). It named the mouth of the upper
+stub channel, from (1231.2, 676.8) to (2020.2, 734.4) um, where 476 nets
+must cross an edge that it counts 205 tracks across, and found 4% of the die
+asking for more than detailed routing can fill.
 
 A channel carries its macros' address, write-data and read-capture
 registers, and every one of their wires leaves the channel through its mouth

@@ -27,10 +27,9 @@ The placement matches the base floorplan part for part::
    north band: density by tile, west to east: 43% 43% 43% 43% 44% 42% 45% 45% 43% 42% (limit 50%)
 
 Setup repair at placement ends at +0.362 ns with ideal clocks. Global
-routing does not finish::
-
-   [WARNING GRT-1285] 508 nets must cross the edge of the area from (1209.6, 252.0) to (2004.2, 331.2) um, but at these settings the router counts 284 tracks across it, so the route can't finish.
-   [ERROR GRT-0116] Global routing finished with congestion.
+routing does not finish (``tools/log_excerpts.rst``, global routing): 508
+nets must cross the edge of the area from (1209.6, 252.0) to (2004.2,
+331.2) um, which the router counts 284 tracks across.
 
 The area is the lower stub channel, whose wires must all leave it westward
 on Metal3 and Metal5. The base takes the same channel with 440 such nets and
