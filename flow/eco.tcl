@@ -73,7 +73,8 @@ dict for {name pins} [pin_state $block] {
 global_route -end_incremental
 utl::info FLW 40 "The ECO changed $changed nets."
 
-if {$changed} {
+# A round also routes the nets that an earlier round left with guides and no wires.
+if {$changed || ![design_is_routed]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
   if {[repair_antennas]} {
     detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
