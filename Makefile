@@ -15,7 +15,7 @@ include scripts/views.mk
 PLACED_NETLIST = $(FLOW_RESULTS)/placed.v
 
 .PHONY: all ci bench function equivalence-placed early check-floorplan clock-report own-checks pytest \
-  signoff signoff-level compare-floorplans reset-domains clean
+  signoff signoff-level compare-floorplans compare-routed reset-domains views views-check clean
 
 all: final twoclass-final
 
@@ -73,9 +73,17 @@ TWOCLASS_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=design_twoclass.json \
 twoclass-%: place
 	$(TWOCLASS_MAKE) $*
 
-# outline, rows, macros, pins and grid of the two revisions
+# hand-off views of both revisions, and their check against the layouts
+views: revision-views twoclass-revision-views
+
+views-check: revision-views-check twoclass-revision-views-check
+
+# outline, rows, macros, pins and grid of the two revisions, placed and routed
 compare-floorplans: place twoclass-place
 	$(PYTHON) scripts/compare_layouts.py $(BASE_PLACED_DEF) $(TWOCLASS_PLACED_DEF)
+
+compare-routed: final twoclass-final
+	$(PYTHON) scripts/compare_layouts.py $(abspath $(FLOW_WORK))/results/final.def $(TWOCLASS_WORK)/results/final.def
 
 # the whole sign-off, then the project's own checks of the routed layout
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
@@ -102,6 +110,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-level || status=1; \
 	$(MAKE) --no-print-directory twoclass-signoff-level || status=1; \
 	$(MAKE) --no-print-directory compare-floorplans || status=1; \
+	$(MAKE) --no-print-directory compare-routed || status=1; \
 	exit $$status
 
 clean:

@@ -19,14 +19,19 @@ VIEWS_LAYOUT ?= $(if $(filter $(abspath $(VIEWS_FLOW)),$(abspath $(FLOW_WORK))),
 # The rules hold one RC corner, so the slow and fast parasitics scale its capacitance through
 # the SPEF unit, by the same factors as the sign-off's maximum and minimum RC.
 VIEWS_SLOW = slow_1p08V_125C
+VIEWS_TYP = typ_1p20V_25C
 VIEWS_FAST = fast_1p32V_m40C
 VIEWS_SLOW_CAP = 1.12
+VIEWS_TYP_CAP = 1
 VIEWS_FAST_CAP = 0.88
+VIEWS_CORNERS = $(VIEWS_SLOW) $(VIEWS_TYP) $(VIEWS_FAST)
+
+# the flow's library setting of a corner
+views_libs = $(call views_setting,$(if $(findstring slow,$(1)),SLOW,$(if $(findstring typ,$(1)),TYP,FAST))_LIB_FILES)
 
 VIEWS_PREFIX = $(VIEWS_DIR)/$(VIEWS_DESIGN)
 VIEWS_FILES = $(VIEWS_PREFIX).gds $(VIEWS_PREFIX).lef $(VIEWS_PREFIX).v $(VIEWS_PREFIX).pg.v \
-  $(VIEWS_PREFIX)_$(VIEWS_SLOW).lib $(VIEWS_PREFIX)_$(VIEWS_FAST).lib \
-  $(VIEWS_PREFIX)_$(VIEWS_SLOW).spef $(VIEWS_PREFIX)_$(VIEWS_FAST).spef \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PREFIX)_$(corner).lib $(VIEWS_PREFIX)_$(corner).spef) \
   $(VIEWS_PREFIX)_func.sdc $(VIEWS_PREFIX)_shift.sdc $(VIEWS_PREFIX)_pins.csv
 
 views_env = THREADS=$(VIEWS_THREADS) VIEWS_ODB=$(VIEWS_ODB)
@@ -38,9 +43,9 @@ define views_run
 	  || { tail -20 $(VIEWS_WORK)/$(3).log; exit 1; }
 endef
 
-.PHONY: views views-files views-check
+.PHONY: revision-views views-files revision-views-check
 
-views: $(VIEWS_LAYOUT)
+revision-views: $(VIEWS_LAYOUT)
 	$(MAKE) --no-print-directory views-files
 
 views-files: $(VIEWS_FILES)
@@ -50,7 +55,8 @@ views-files: $(VIEWS_FILES)
 $(VIEWS_WORK)/settings.txt: flow/config.mk
 	mkdir -p $(VIEWS_WORK)
 	$(FLOW_MAKE) --eval='setting-%: ; @echo "$$*=$$($$*)"' \
-	  setting-SLOW_LIB_FILES setting-FAST_LIB_FILES setting-RCX_RULES setting-TECH_LEF setting-SC_LEF > $@.tmp
+	  setting-SLOW_LIB_FILES setting-TYP_LIB_FILES setting-FAST_LIB_FILES setting-RCX_RULES setting-TECH_LEF \
+	  setting-SC_LEF > $@.tmp
 	mv $@.tmp $@
 
 # layout
@@ -75,6 +81,10 @@ $(VIEWS_PREFIX)_$(VIEWS_SLOW).spef: $(VIEWS_WORK)/nominal.spef
 	mkdir -p $(VIEWS_DIR)
 	sed '0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT $(VIEWS_SLOW_CAP) PF/' $< > $@
 
+$(VIEWS_PREFIX)_$(VIEWS_TYP).spef: $(VIEWS_WORK)/nominal.spef
+	mkdir -p $(VIEWS_DIR)
+	sed '0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT $(VIEWS_TYP_CAP) PF/' $< > $@
+
 $(VIEWS_PREFIX)_$(VIEWS_FAST).spef: $(VIEWS_WORK)/nominal.spef
 	mkdir -p $(VIEWS_DIR)
 	sed '0,/^\*C_UNIT/s/^\*C_UNIT .*/*C_UNIT $(VIEWS_FAST_CAP) PF/' $< > $@
@@ -88,8 +98,7 @@ $(VIEWS_WORK)/model.sdc: constraints/func.sdc
 
 $(VIEWS_PREFIX)_%.lib: $(VIEWS_PREFIX)_%.spef $(VIEWS_WORK)/model.sdc $(VIEWS_WORK)/settings.txt scripts/views_liberty.tcl
 	$(call views_run,$(views_env) VIEWS_SPEF=$< VIEWS_SDC=$(VIEWS_WORK)/model.sdc \
-	  VIEWS_LIBS="$(call views_setting,$(if $(findstring $(VIEWS_SLOW),$*),SLOW,FAST)_LIB_FILES)" \
-	  VIEWS_LIBRARY=$(VIEWS_DESIGN)_$* VIEWS_LIB=$@,views_liberty,liberty_$*)
+	  VIEWS_LIBS="$(call views_libs,$*)" VIEWS_LIBRARY=$(VIEWS_DESIGN)_$* VIEWS_LIB=$@,views_liberty,liberty_$*)
 
 # constraints
 # The written file names the slow library in set_driving_cell. That name is dropped, so the
@@ -113,15 +122,17 @@ views_sdc_shift = constraints/shift.sdc constraints/scan_ports.sdc
 # in a small chip, and the GDS, abstract and pin file are compared.
 define views_check
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_DESIGN=$(VIEWS_DESIGN) VIEWS_CORNER=$(1) VIEWS_MODE=$(3) \
-	  VIEWS_LIBS="$(call views_setting,$(if $(findstring $(VIEWS_SLOW),$(1)),SLOW,FAST)_LIB_FILES)" \
+	  VIEWS_LIBS="$(call views_libs,$(1))" \
 	  $(STA) -threads $(VIEWS_THREADS) -exit scripts/$(2).tcl > $(VIEWS_WORK)/check_$(3)_$(1).log 2>&1 \
 	  || { tail -30 $(VIEWS_WORK)/check_$(3)_$(1).log; exit 1; }
 endef
 
-views-check: views
+revision-views-check: revision-views
 	rm -f $(VIEWS_WORK)/check_*.log
 	$(call views_check,$(VIEWS_SLOW),views_check_timing,ports)
 	$(call views_check,$(VIEWS_SLOW),views_check_model,model)
+	$(call views_check,$(VIEWS_TYP),views_check_timing,ports)
+	$(call views_check,$(VIEWS_TYP),views_check_model,model)
 	$(call views_check,$(VIEWS_FAST),views_check_timing,ports)
 	$(call views_check,$(VIEWS_FAST),views_check_model,model)
 	$(call views_check,$(VIEWS_SLOW),views_check_timing,func)
