@@ -5,6 +5,32 @@ Integration notes
 timing budgets are given in :doc:`interface` and its function in
 :doc:`plan`. This page collects what the chip needs to place and connect it.
 
+Revisions
+---------
+
+The block comes in two revisions with the same outline, macro places, pins,
+pin order and grid (``make compare-floorplans`` on the placed and
+``make compare-routed`` on the final layouts, run r17). The chip takes one
+of them by its GDS, abstract, netlist and timing views, which have the same
+cell name ``conc_core`` and the same ports, so nothing else in the chip
+changes. The base revision (``VERSION`` ``0x0100``) ships until the
+two-class thresholds are approved, and the two-class revision
+(``VERSION`` ``0x0200``) then replaces it.
+
+=================================  ===================  ==================================
+difference                         base                 two-class
+=================================  ===================  ==================================
+``VERSION``                        ``0x0100``           ``0x0200``
+``CLASS_LOW``, ``CLASS_HIGH``      reserved, read 0     thresholds, reset ``0xFFFF``
+``HIGH_DROPS[c]`` (``0x20+c``)     reserved, read 0     high-class drops of chip *c*
+frame header bit 9                 0                    1 (high-class stubs first)
+window order and truncation        window order         high class first, low class
+                                                        dropped first
+=================================  ===================  ==================================
+
+With the thresholds at their reset value every stub is high class, so the
+two-class revision's uplink equals the base's except for header bit 9.
+
 Clocks and resets
 -----------------
 
@@ -20,8 +46,11 @@ before it or is carried out after it.
 
 The block's port budgets count from the mean arrival of its own clock tree
 at the port registers, so the chip's clock tree must balance to that
-arrival: ``clk_main`` has an insertion delay of at most 3.0 ns inside the
-block.
+arrival. The block's ``clk_main`` tree has an insertion delay of at most
+3.0 ns over all its sinks; the measured figures of each revision, for
+balancing with the receivers and the serializer, are in the README's table
+(``make clock-report``). The timing models carry the insertion delay of
+both clocks at each corner.
 
 Placement and pins
 ------------------
@@ -39,10 +68,13 @@ Power
 
 ``VDD`` and ``VSS`` are the vertical TopMetal1 straps of the block's grid,
 2.2 um wide every 75.6 um. The chip's grid should connect to every strap
-from TopMetal2. The SRAM macros' array and periphery supplies are joined to
-``VDD`` inside the block. The block's static drop limit is 3% of the supply
-per rail, and the chip's own drop down to the TopMetal1 straps comes on top
-of it.
+from TopMetal2, which the block leaves free. The SRAM macros' array and
+periphery supplies are joined to ``VDD`` inside the block. The static drop
+limit of 3% per rail is shared between the block and the chip, because
+their drops add. The block's own drop from its TopMetal1 straps to the cells
+is measured at the workload's power in the sign-off run of each revision
+(README table), which leaves the rest of the 3% to the chip's grid down to
+those straps.
 
 Test
 ----
@@ -54,14 +86,33 @@ With ``scan_mode`` and ``scan_en`` high, ``scan_in[k]`` shifts into chain
 synchronizers, so the resets act directly while it is high. In functional
 use ``scan_en``, ``scan_mode`` and ``scan_in`` must be held low.
 
+Netlists against the RTL
+------------------------
+
+The sign-off's RTL check proves most compare points of the final netlist
+against the RTL and leaves the rest to 20,000 random cycles: 423 of 20,814
+in the base (run r17), all of them registers of the two compaction
+networks (``u_readout.packet_body`` and ``length_held``, 356, and
+``u_stub_window.dense_body`` and ``dense_end``, 67), whose cones of some
+2,600 gates over 450 inputs it cannot decide in its time. The proof is
+closed in two steps instead: the equivalence check proves the synthesized
+netlist equal to the RTL in full (``make equivalence``), and the
+sign-off's netlist check proves the final netlist equal to the synthesized
+one. The equivalence check run on the final netlist directly gives no
+answer, because the clock tree step copies clock gates that have no
+partner in the RTL.
+
 Hand-off views
 --------------
 
-``make views`` writes the views of the final layout into
-``build/views/conc_core/``, and ``make views-check`` reads each one back.
-``make twoclass-views`` writes those of the two-class revision into
-``build/views/conc_core_twoclass/``. Both revisions have the same outline,
-pins and LEF pin shapes, so either can be placed in the same spot.
+``make views`` writes the views of both final layouts into
+``build/views/conc_core/`` and ``build/views/conc_core_twoclass/``, and
+``make views-check`` reads each one back: the GDS, abstract and pin file
+against each other, the abstract placed and routed to in a small chip, and
+each timing model's port slacks against the layout netlist with that
+corner's parasitics. Both revisions have the same outline, pins and LEF pin
+shapes, and their pin files are identical, so either can be placed in the
+same spot. Their abstracts differ only in the antenna areas of the pins.
 
 ============================= =================================================
 file                          contents
@@ -85,8 +136,14 @@ file                          contents
 corner            cells               SRAM macros          capacitance
 ================= =================== ==================== ===============
 slow_1p08V_125C   1.08 V, 125 C       1.08 V, 125 C        extracted x 1.12
+typ_1p20V_25C     1.20 V, 25 C        1.20 V, 25 C         extracted
 fast_1p32V_m40C   1.32 V, -40 C       1.32 V, -55 C        extracted x 0.88
 ================= =================== ==================== ===============
+
+Each corner's model is written in a session of its own, because with
+several corners loaded the fast model takes the slow clock-to-output
+delays. The typical corner is not a sign-off corner, so its model is an
+estimate.
 
 Each timing model holds the insertion delay of both clocks, the setup and
 hold arcs of the inputs and the clock-to-output arcs. ``scan_en`` and

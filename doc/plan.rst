@@ -655,28 +655,30 @@ the mouths take the wires on their own height. With 85% of the tracks as the
 most that a mouth may use, 179 wires need 69 um and 189 wires 73 um. The
 hit channels are 88.38 um and the stub channels 95.94 um.
 
-Measured at global routing, the wires that cross each mouth are, by the
-class of the cell inside the channel that they connect (run r15):
+Measured at global routing, the nets that cross each mouth are, by the
+class of the cell inside the channel that they connect (run r16):
 
 =====================  ======  =========  =======  =======  =====  =====  =====
 mouth                  macro   macro      tree     repair   clock  other  total
                        pins    registers  buffers  buffers  gates  logic
 =====================  ======  =========  =======  =======  =====  =====  =====
-lower hit, base        7       246        7        24       5      11     300
-upper hit, base        9       229        9        16       4      21     288
-lower stub, base       4       229        6        32       3      15     289
-upper stub, base       3       230        6        19       5      18     281
-lower hit, two-class   7       233        7        36       2      55     340
-upper hit, two-class   4       204        11       44       5      25     293
-lower stub, two-class  3       223        3        22       8      37     296
-upper stub, two-class  2       220        8        47       3      80     360
+lower hit, base        7       172        5        26       4      21     235
+upper hit, base        8       174        8        14       5      25     234
+lower stub, base       3       168        6        33       4      12     226
+upper stub, base       4       171        4        25       3      21     228
+lower hit, two-class   6       170        6        22       7      53     264
+upper hit, two-class   2       159        9        24       3      25     222
+lower stub, two-class  4       162        6        24       8      25     229
+upper stub, two-class  2       169        9        43       6      54     283
 =====================  ======  =========  =======  =======  =====  =====  =====
 
-These counts hold every net with one end in the channel and one outside it.
-At global routing the router finds a few gcell edges of each base mouth
-filled to their tracks or one over, and up to 25 such edges at a two-class
-mouth (run r15). Both revisions route with no violation, but the 85% limit
-is not yet met at the mouths.
+These counts hold every net with one end in the channel and one outside it,
+on any layer. On the mouths' gcell edges the router carries 145 to 248
+Metal3 and Metal5 wires on 243 to 287 tracks, 55% to 86% of them. The
+rows in front of the registers are filled to 91% to 100% of their tracks
+in the base and up to 114% in the two-class revision, while the middle rows
+stay near half full, so the 85% limit is not met at every edge (run r16).
+Both revisions route with no violation.
 
 Two further ways to cut the wires were weighed. One address register per
 channel saves registers but no wire, because the 19 address sources already

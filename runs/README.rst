@@ -132,3 +132,11 @@ Area is the standard-cell area.
      - not routed
      - not run
      - not recorded
+   * - :doc:`r15_channel_room`
+     - whole sign-off of the base; two-class revision detailed route and ECO
+     - +0.401 (extracted, base); +0.033 (flow, two-class)
+     - 0
+     - +0.085 (base); +0.086 (flow, two-class)
+     - 3,722 (base), 9,531 (two-class)
+     - 0 router violations, 0 DRC (base)
+     - 638,721 (base)
