@@ -83,10 +83,14 @@ export FLOORPLAN_MOUTH_DENSITY = 30
 # other cells spread.
 export FLOORPLAN_PIN_STRIP ?= 20
 export FLOORPLAN_CHANNEL_DENSITY ?= 10
-# Highest cell density in the north band in percent. The final drop adds its logic there.
+# Highest cell density in the north band in percent, as the floorplan check holds it. The final
+# drop adds its logic there. Placement aims 2 points lower, because the repairs that follow it
+# took one tile of the two-class revision from 50% to 50.7% (run r17).
 export FLOORPLAN_NORTH_DENSITY = 50
+export FLOORPLAN_NORTH_PLACE_DENSITY = 48
 # Depth in um of the band above each derandomizer macro that holds the registers at its pins.
-export FLOORPLAN_DERAND_BAND ?= 30
+# The band is left out of the north band's density limit, so its rows can be filled.
+export FLOORPLAN_DERAND_BAND ?= 19
 
 # floorplan stage
 # Flops are swapped for scan flops before the grid is built, since the swap crashes on a
@@ -160,6 +164,10 @@ export ECO_CUT_OHMS = Via3 20
 export ECO_CAP_SCALE = slow 1.12 fast 0.88
 export ECO_SETUP_MARGIN = 0.1
 export ECO_HOLD_MARGIN = 0.03
+# Useful skew on the routed layout: the buffer that delays a register's clock, and the delay of
+# one such buffer at the slow corner in ns, by which the chain is counted.
+export ECO_SKEW_CELL = sg13g2_buf_1
+export ECO_SKEW_STEP = 0.08
 
 # finishing stage
 # Decap cells break Metal1 spacing on this kit.

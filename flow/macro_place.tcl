@@ -167,7 +167,13 @@ if {$mouth > 0} {
   }
 }
 
-block_region 0 $north_band $core_width $core_height -max_density $::env(FLOORPLAN_NORTH_DENSITY)
+# The north band is held under its density limit while the cells spread, apart from the
+# derandomizer bands in front of the macros' pins, which hold the derandomizer's registers.
+set band_top [snap_up [expr {$half_y + $half_height + $::env(FLOORPLAN_DERAND_BAND)}] $row_height]
+set north_density $::env(FLOORPLAN_NORTH_PLACE_DENSITY)
+block_region 0 $band_top $half_width $core_height -max_density $north_density
+block_region $half_width $north_band $stub_x $core_height -max_density $north_density
+block_region $stub_x $band_top $core_width $core_height -max_density $north_density
 
 # The south band under the hit block carries the clock trunk and the wires to the spine, and
 # its pins are all under the spine, so other logic is kept out of it while the cells spread.
@@ -197,10 +203,8 @@ utl::info FLW 3 [format "Hit rows at y = %s um, stub rows at y = %s um, channels
 # The placer's wire model does not see that the macro rows block the way, and it put the
 # derandomizer's line and capture registers in the upper stub channel and along the north
 # band, hundreds of um from the macro. Their wires then took about 140 tracks in the stub
-# channel's mouth. They are held in a band in front of each derandomizer's pins instead. The
-# region is inclusive, so other cells may still use the band. Holding the block macros'
-# registers in their channels the same way made the placer move whole units across the
-# spine, which then needed 2,400 north-south wires against 990 tracks.
+# channel's mouth. They are held in a band in front of each derandomizer's pins instead, and
+# the placer keeps other cells out of it.
 proc pin_registers {macro} {
   set registers {}
   foreach iterm [$macro getITerms] {
@@ -219,17 +223,17 @@ proc pin_registers {macro} {
   lsort -unique $registers
 }
 
-set band $::env(FLOORPLAN_DERAND_BAND)
 for {set index 0} {$index < 2} {incr index} {
   set macro $half($index)
   set region [odb::dbRegion_create $block derand_band_$index]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region [[$macro getBBox] xMin] [[$macro getBBox] yMax] \
-    [[$macro getBBox] xMax] [expr {[[$macro getBBox] yMax] + round($band * $dbu)}]
+    [[$macro getBBox] xMax] [expr {round(($::core_y + $band_top) * $dbu)}]
   set group [odb::dbGroup_create $region derand_band_$index]
   set registers [pin_registers $macro]
   foreach register $registers {
     $group addInst $register
   }
-  utl::info FLW 4 "[llength $registers] registers of [$macro getName] held within $band um of its pins."
+  utl::info FLW 4 "[llength $registers] registers of [$macro getName] held within\
+    [format %.2f [expr {$band_top - $half_y - $half_height}]] um of its pins."
 }
