@@ -35,6 +35,32 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design_helper
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+
+# useful skew
+# A register that still misses setup, while the paths that leave it have time to spare, gets
+# its clock later through a chain of buffers in front of its clock pin. The hold repair that
+# follows pads its inputs where the later clock needs it.
+set skewed 0
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  set cell [get_cells -of_objects [get_property $path endpoint]]
+  set name [get_full_name $cell]
+  set clock_pin [get_pins -quiet $name/CLK]
+  set late [find_timing_paths -from $cell -path_delay max -group_path_count 1]
+  if {![llength $clock_pin] || ![llength $late]} {
+    continue
+  }
+  set need [expr {$::env(ECO_SETUP_MARGIN) - [get_property $path slack]}]
+  if {[get_property [lindex $late 0] slack] < 2 * $need} {
+    continue
+  }
+  for {set step 0} {$step < ceil($need / $::env(ECO_SKEW_STEP))} {incr step} {
+    insert_buffer -load_pins $clock_pin -buffer_cell $::env(ECO_SKEW_CELL) \
+      -buffer_name skew_${skewed}_$step -net_name skew_${skewed}_$step
+  }
+  utl::info FLW 43 "Clock of $name delayed by $step buffers."
+  incr skewed
+}
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Cells that the repair left alone are locked while the new and resized ones are legalized,
