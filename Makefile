@@ -37,8 +37,13 @@ equivalence-placed: place
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out $(SIGNOFF_OUT)-early
 
+# The north band's 50% holds where the floorplan starts, the base revision, so that the drop's
+# logic fits; the two-class revision's north band takes that logic and is held to its
+# utilization limit.
+NORTH_LIMIT ?= --north-limit 50
+
 check-floorplan: place
-	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF)
+	$(PYTHON) scripts/check_floorplan.py $(NORTH_LIMIT) $(PLACED_DEF)
 
 # insertion delay and skew of clk_main on the clock tree's layout
 clock-report: cts
@@ -68,7 +73,8 @@ TWOCLASS_PLACED_DEF := $(TWOCLASS_WORK)/results/ihp-sg13g2/conc_core/base/placed
 TWOCLASS_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=design_twoclass.json \
   SYNTH_DIR=$(BUILD)/synth_twoclass FLOW_WORK=$(TWOCLASS_WORK) CONFIG=signoff/conc_core_twoclass.toml \
   SIGNOFF_OUT=$(BUILD)/signoff/twoclass VIEWS_NAME=conc_core_twoclass EQ_NAME_PREFIX=twoclass_ \
-  IO_CONSTRAINTS=$(abspath flow/pins_copy.tcl) FLOORPLAN_PIN_DEF=$(BASE_PLACED_DEF)
+  IO_CONSTRAINTS=$(abspath flow/pins_copy.tcl) FLOORPLAN_PIN_DEF=$(BASE_PLACED_DEF) \
+  NORTH_LIMIT="--north-limit 60"
 
 twoclass-%: place
 	$(TWOCLASS_MAKE) $*
@@ -95,7 +101,7 @@ own-checks: final
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory reset-domains RESET_DOMAINS_NETLIST=$(FINAL_NETLIST) || status=1; \
-	$(PYTHON) scripts/check_floorplan.py $(PLACED_DEF) || status=1; \
+	$(PYTHON) scripts/check_floorplan.py $(NORTH_LIMIT) $(PLACED_DEF) || status=1; \
 	exit $$status
 
 signoff-level: final

@@ -375,7 +375,7 @@ def check_cells(design, masters, settings, core, macro_top, check):
                     low = core[0] + tile * width
                     used[tile] += max(0.0, min(box[2], low + width) - max(box[0], low)) * (box[3] - box[1])
         densities = [100.0 * area / (width * height) for area in used]
-        limit = float(settings["FLOORPLAN_NORTH_DENSITY"])
+        limit = float(settings.get("CHECK_NORTH_DENSITY") or settings["FLOORPLAN_NORTH_DENSITY"])
         check.note("north band", "density by tile, west to east: "
                    + " ".join(f"{value:.0f}%" for value in densities) + f" (limit {limit:g}%)")
         if max(densities) > limit:
@@ -602,6 +602,9 @@ def main():
                         help="the flow's settings, NAME=value lines (default: %(default)s)")
     parser.add_argument("--before-stitch", action="store_true",
                         help="pass a DEF whose scan flops are not stitched yet")
+    parser.add_argument("--north-limit", type=float,
+                        help="highest north band density by tile in percent (default: the flow's "
+                        "FLOORPLAN_NORTH_DENSITY)")
     args = parser.parse_args()
 
     check = Check()
@@ -624,6 +627,8 @@ def main():
                 max(row[1] + row[3] * row[5] for row in rows) / scale,
                 max(row[2] for row in rows) / scale + sites[rows[0][0]][1])
         macro_top = check_macros(design, masters, settings, core, check)
+        if args.north_limit is not None:
+            settings["CHECK_NORTH_DENSITY"] = str(args.north_limit)
         check_cells(design, masters, settings, core, macro_top, check)
         check_pins(design, settings, macro_top, check)
         check_layers(design, settings, check)
