@@ -47,10 +47,17 @@ before it or is carried out after it.
 The block's port budgets count from the mean arrival of its own clock tree
 at the port registers, so the chip's clock tree must balance to that
 arrival. The block's ``clk_main`` tree has an insertion delay of at most
-3.0 ns over all its sinks; the measured figures of each revision, for
-balancing with the receivers and the serializer, are in the README's table
-(``make clock-report``). The timing models carry the insertion delay of
-both clocks at each corner.
+3.0 ns over all its sinks. For balancing with the receivers and the
+serializer, the slow corner gives (``make clock-report``, run r17):
+
+==========  =====================  ===========  =====================
+revision    latest sink            skew         macro clock pins
+==========  =====================  ===========  =====================
+base        2.340 ns               0.312 ns     2.052 to 2.240 ns
+two-class   2.682 ns               0.262 ns     2.546 to 2.682 ns
+==========  =====================  ===========  =====================
+
+The timing models carry the insertion delay of both clocks at each corner.
 
 Placement and pins
 ------------------
@@ -72,9 +79,11 @@ from TopMetal2, which the block leaves free. The SRAM macros' array and
 periphery supplies are joined to ``VDD`` inside the block. The static drop
 limit of 3% per rail is shared between the block and the chip, because
 their drops add. The block's own drop from its TopMetal1 straps to the cells
-is measured at the workload's power in the sign-off run of each revision
-(README table), which leaves the rest of the 3% to the chip's grid down to
-those straps.
+is 3.8 mV (0.32%) in the base at 46.4 mW and 2.5 mV (0.21%) in the
+two-class revision at 54.2 mW (run r17), with the TopMetal1 straps held at
+the supply. The block therefore takes about a tenth of the 3% budget, and
+the chip's grid may drop up to 2.6% of the supply (28 mV at 1.08 V) down to
+the straps.
 
 Test
 ----
@@ -90,11 +99,12 @@ Netlists against the RTL
 ------------------------
 
 The sign-off's RTL check proves most compare points of the final netlist
-against the RTL and leaves the rest to 20,000 random cycles: 423 of 20,814
-in the base (run r17), all of them registers of the two compaction
-networks (``u_readout.packet_body`` and ``length_held``, 356, and
-``u_stub_window.dense_body`` and ``dense_end``, 67), whose cones of some
-2,600 gates over 450 inputs it cannot decide in its time. The proof is
+against the RTL and leaves the rest to 20,000 random cycles: 430 of 20,814
+in the base and 451 of 21,531 in the two-class revision (run r17), all of
+them registers of the two compaction networks (``u_readout.packet_body``
+and ``length_held``, and ``u_stub_window.dense_body`` and ``dense_end``),
+whose cones of some 2,600 gates over 450 inputs it cannot decide in its
+time. The proof is
 closed in two steps instead: the equivalence check proves the synthesized
 netlist equal to the RTL in full (``make equivalence``), and the
 sign-off's netlist check proves the final netlist equal to the synthesized

@@ -567,8 +567,8 @@ short of horizontal tracks at global routing (runs r07 and r10). The same
 area as 1984 by 1280 um (1.55:1) routes without shortage, because the wider
 spine gives the channel mouths room, so that is the outline: core 1984 by
 1280 um, die 2004.16 by 1302.68 um (2,610,779 um²). At placement the base
-revision fills 51.9% of its free area (run r12) and the two-class revision
-57.1% (run r13).
+revision fills 50.7% of its free area and the two-class revision 55.6%
+(run r17).
 
 Only Metal5, which runs east to west, crosses the macros, so every
 north-south wire must use the macro-free areas. The floorplan follows the
@@ -691,9 +691,15 @@ within 20 um of the macro's pin edge, each at the pin that it drives or
 reads, together with the registers of the lap that the macro's reads
 expect. They are held there while the other cells spread, with the density
 over the rest of the channel at 10%, and are legalized with the others
-afterwards. The derandomizer's registers are held in a band 30 um deep in
-front of its pins, because without it the placer spreads them into the
-upper stub channel and along the north band (run r10). The scan chains
+afterwards. The derandomizer's registers are held in a band 20.24 um deep
+in front of its pins, because without it the placer spreads them into the
+upper stub channel and along the north band (run r10). While the cells
+spread, the north band outside these bands is held at 48%, two points under
+its 50% limit, because the repairs that follow add cells there (run r17).
+The limit holds the base revision, where the floorplan starts, so that the
+drop's logic fits. The two-class revision adds that logic in the north band,
+which then reaches 51.3% in one tile, and is held to its 60%
+utilization limit instead. The scan chains
 take each channel's registers as one loop, in from the mouth along one pin
 edge and out along the other, so a chain crosses a mouth twice.
 
@@ -715,10 +721,16 @@ copies every tree inverter out to each of its loads, which broke the fanout
 limit and added levels (run r09). The root tree is then built from the end
 of the trunk with the gates as its sinks, at most eight loads per driver.
 The limits are 3.0 ns of insertion delay and 0.6 ns of skew over every
-``clk_main`` sink, macro clock pins included, at the slow corner. The tree
-gives 2.521 ns and 0.244 ns over 6,016 sinks, with the macro clock pins at
-2.277 to 2.461 ns (run r12). ``clk_ctl`` has a tree of its own with two
-levels.
+``clk_main`` sink, macro clock pins included, at the slow corner. In the
+base the tree gives 2.340 ns and 0.312 ns over 5,904 sinks, with the macro
+clock pins at 2.052 to 2.240 ns, and in the two-class revision 2.682 ns and 0.262 ns over 6,143 sinks, with the macro clock pins at 2.546 to 2.682 ns
+(run r17). ``clk_ctl`` has a tree of its own with two levels.
+
+The ECO on the routed layout may delay the clock of a register that still
+misses setup while the paths that leave it have twice the miss to spare,
+by a chain of ``sg13g2_buf_1`` in front of its clock pin. The two-class
+revision has one such register, ``u_readout.length_held[3]``, behind three
+buffers (run r17); the base has none.
 
 The grid has Metal1 followpin rails, vertical TopMetal1 straps (2.2 um
 every 75.6 um) that are the block's supply pins, and horizontal Metal5

@@ -140,3 +140,27 @@ Area is the standard-cell area.
      - 3,722 (base), 9,531 (two-class)
      - 0 router violations, 0 DRC (base)
      - 638,721 (base)
+   * - :doc:`r16_write_parts`
+     - whole sign-off of both revisions
+     - +0.468 (base), +0.116 (two-class)
+     - 0
+     - +0.089 (base), +0.073 (two-class)
+     - 334 (base), 818 (two-class)
+     - 0 router violations, 0 DRC
+     - 628,924 (base), 691,920 (two-class)
+   * - :doc:`r17_signoff`
+     - whole sign-off of both revisions, SIGNOFF PASS on both
+     - +0.713 (base), +0.074 (two-class)
+     - 0
+     - +0.076 (base), +0.060 (two-class)
+     - 203 (base), 994 (two-class)
+     - 0 router violations, 0 DRC
+     - 631,047 (base), 696,359 (two-class)
+   * - :doc:`r18_drop_cost`
+     - comparison of the two revisions of r17
+     - see r17
+     - see r17
+     - see r17
+     - see r17
+     - see r17
+     - see r17

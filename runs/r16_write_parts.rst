@@ -79,6 +79,29 @@ setup WNS at global route (flow)                +0.596 ns     +0.317 ns     +0.1
 At four threads the base placed and globally routed exactly as at six
 (the placed DEFs are identical, overflow 334 and the same mouth figures).
 
+Both revisions were routed (no violation) and repaired in two ECO rounds,
+whose second round on the two-class revision stopped at first on 23 nets
+left without wires; a round now routes such nets too. The whole sign-off
+then passed on both:
+
+==========================================  =================  =================
+figure                                      base               two-class
+==========================================  =================  =================
+verdict                                     SIGNOFF PASS, 29   SIGNOFF PASS, 30
+setup WNS, func, slow corner (extracted)    +0.468 ns          +0.116 ns
+hold WNS, fast corner                       +0.089 ns          +0.073 ns
+power at the workload                       46.2 mW            53.6 mW
+static IR drop, worst rail                  0.154%             0.233%
+cells                                       30,327             35,518
+==========================================  =================  =================
+
+The base's own checks passed (clock report: 2.443 ns insertion delay and
+0.365 ns skew over 5,904 sinks; scan shift through 8 chains; four-state
+reset; reset domains; floorplan). The two-class revision's floorplan check
+failed: after the repairs one tile of the north band held 50.7% of cells
+against the 50% limit, and CI failed on the same check of its placement.
+Run r17 takes that up.
+
 Not met
 -------
 

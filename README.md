@@ -21,49 +21,43 @@ recorded in [runs/](runs/README.rst).
 
 ## Status
 
-Neither revision is **signed off**.
-
-The base revision is routed in the fixed outline, a core of 1984 by 1280 um
-(die 2,610,779 um², 51.9% of the free area at placement), and its whole
-sign-off ran on the layout of run r12: 25 checks passed, DRC and LVS are
-clean, and the clock tree meets its insertion delay and skew limits. One
-setup endpoint misses by 4.5 ps (a macro read into its capture row). In
-that run the gate-level check and two stale pending rows also failed. The
-bench fault behind the gate-level failures is fixed, and the check then
-passes all 24 items on the same layout. What is still open stands in
-[signoff/pending](signoff/pending) with its figure.
-
-The two-class revision passes its testbench, coverage and mutants. Its two
-surviving mutants hold the list clock of the stub window open in cycles in
-which the list already holds its next value, so no port or register can
-show them (run r14). It places in the base floorplan with the same
-outline, rows, macros, pins and grid (`make compare-floorplans`). Its
-global routing does not finish: the lower stub channel's mouth and the
-spine beside it are short of tracks (run r13). It has no routed layout, so
-its sign-off has not run.
+Both revisions are signed off on the layouts of run r17, at commit
+`04502dd`: the whole sign-off run of each gave `SIGNOFF PASS`, and the
+project's own checks (clock report, scan shift, four-state reset, reset
+domains, floorplan) pass on both. They share the outline, macro places,
+pins, pin order and grid exactly (`make compare-floorplans` on the placed
+and `make compare-routed` on the final layouts, run r18). One target of the
+floorplan work is missed and stands open in
+[signoff/pending](signoff/pending): at global routing the worst gcell edge
+of each channel mouth is above 85% of the router's tracks (runs r16 and
+r17), while the mouths average 60% to 95% and both revisions route with no
+violation. What the drop cost is in run r18. The two-class revision's
+layout is [doc/layout_twoclass.png](doc/layout_twoclass.png).
 
 | target | limit | base | two-class | run |
 |---|---|---|---|---|
-| `bench_accept_khz` (full occupancy, random accepts with bursts) | at least 750 | 771.8 | 771.8 | r12; revision r13 |
-| `bench_lost_packets` | 0 | 0 | 0 | r12; revision r13 |
-| `bench_max_header_latency` (cycles) | at most 9 | 6 | 6 | r12; revision r13 |
-| accept to complete packet (cycles) | at most 14 | 12, held by an assertion | 12, held by an assertion | r12; revision r13 |
-| RTL line and branch coverage | 90% | 100%, 99.6% | 100%, 100% | r12; revision r13 |
-| mutants caught (general, control) | 26 of 30, 14 of 20 | 30, 20 | 29, 19 | r12, r14; revision r13, r14 |
-| setup slack, both modes, all corners, extracted | not negative | -0.0045 ns (func, slow corner, 1 endpoint) | not routed | r12 |
-| hold slack, both modes, all corners, extracted | not negative | +0.074 ns | not routed | r12 |
-| `clk_main` insertion delay, all sinks and macro clock pins | at most 3.0 ns | 2.521 ns | not routed | r12, `make clock-report` |
-| `clk_main` skew, same sinks | at most 0.6 ns | 0.244 ns | not routed | r12, `make clock-report` |
-| slew, capacitance, fanout | Liberty's limits, fanout 8 | met | not routed | r12 |
-| static IR drop per rail at the workload's power | 3% | 0.11% (47.5 mW) | not routed | r12 |
-| router violations, DRC with the extra rules, LVS | none, clean, clean | none, clean, clean | not routed | r12 |
-| final netlist equal to the synthesized netlist and to the RTL | proved | proved against the synthesized netlist; against the RTL 196 of 21,150 points rest on 20,000 random cycles | placed netlist proved | r12, CI |
-| reset cones within their own domain | passes | passes | passes | `make reset-domains`, CI |
-| scan shift through all eight chains | passes | passes (7 chains of 857 or 858, one of 48) | not routed | r12, `make scan-shift` |
-| no unknown control output after reset, four states | passes | passes | not run | r12, `make reset-x` |
-| standard-cell utilization of the free core area at placement | 51%, about 55% for the drop | 51.9% | 57.1% | r12, r13 |
-| north band density at placement | at most 50% | 37% to 39% | 42% to 45% | r12, r13 |
-| outline, macros, pins and grid of the two revisions | identical | identical | identical | `make compare-floorplans` |
+| `bench_accept_khz` (full occupancy, random accepts with bursts) | at least 750 | 771.8 | 771.8 | r17 |
+| `bench_lost_packets` | 0 | 0 | 0 | r17 |
+| `bench_max_header_latency` (cycles) | at most 9 | 6 | 6 | r17 |
+| accept to complete packet (cycles) | at most 14 | 12, held by an assertion | 12, held by an assertion | r17 |
+| RTL line and branch coverage | 90% | 100%, 99.6% | 100%, 100% | r17 |
+| mutants caught (general, control) | 85%, 70% | 30 of 30, 20 of 20 | 29 of 30, 19 of 20 (two unobservable, r14) | r17 |
+| setup slack, both modes, all corners, extracted | not negative | +0.713 ns (func, slow) | +0.074 ns (func, slow; one register on useful skew) | r17 |
+| hold slack, both modes, all corners, extracted | not negative | +0.076 ns (func, fast) | +0.060 ns (func, fast) | r17 |
+| `clk_main` insertion delay, all sinks and macro clock pins | at most 3.0 ns | 2.340 ns | 2.682 ns | r17, `make clock-report` |
+| `clk_main` skew, same sinks | at most 0.6 ns | 0.312 ns | 0.262 ns | r17, `make clock-report` |
+| slew, capacitance, fanout | Liberty's limits, fanout 8 | met | met | r17 |
+| static IR drop, worst rail, at the workload's power | 3% | 0.32% (3.8 mV, 46.4 mW) | 0.21% (2.5 mV, 54.2 mW) | r17 |
+| router violations, DRC with the extra rules, LVS | none, clean, clean | none, clean, clean | none, clean, clean | r17 |
+| final netlist equal to the RTL | proved | synthesized netlist proved equal to the RTL, final netlist proved equal to the synthesized one | same | r17, `make equivalence` |
+| reset cones within their own domain | passes | passes | passes | r17, `make reset-domains` |
+| scan shift through all eight chains | passes | passes (7 chains of 841 or 842, one of 48) | passes (7 chains of 875 or 876, one of 48) | r17, `make scan-shift` |
+| no unknown control output after reset, four states | passes | passes | passes | r17, `make reset-x` |
+| standard-cell utilization of the free core area at placement | 51%, about 55% for the drop | 50.7% | 55.6% | r17 |
+| north band density at placement | at most 50% | 40% to 44% | 47% to 51% (held to 60%, the drop's limit) | r17 |
+| die area, aspect | at most 2,611,000 um², 1.4 to 1.6 | 2,610,779 um², 1.538 | same | r17 |
+| channel mouth, worst gcell edge at global routing | at most 85% | 91% to 100% (not met) | 91% to 109% (not met) | r17 |
+| outline, macros, pins, pin order and grid of the two revisions | identical | identical | identical | r18 |
 
 ## Building
 
@@ -76,15 +70,16 @@ place-and-route, simulation and equivalence tools described in
 
 | command | result |
 |---|---|
-| `make ci` | the test command: for both revisions sign-off's lock, design, bench, coverage, mutants and goals checks on the RTL, synthesis, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, the floorplan check and the reset-domain check, then the comparison of the two floorplans and the Python tests |
+| `make ci` | the test command: for both revisions sign-off's lock, design, bench, coverage and mutants checks on the RTL with the placement check and the goals on the placed DEF (which measures the die), synthesis, the flow through placement, equivalence of the placed netlist with the RTL, the early sign-off run on the placed DEF, the floorplan check and the reset-domain check, then the comparison of the two floorplans and the Python tests |
 | `make synth` | `build/synth/conc_core.v` and its cell counts |
 | `make place` | the floorplan and placed database, with a DEF and netlist of each stage |
 | `make final` | the flow on to the routed database, the ECO rounds on it (`make eco`) and the GDS |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlists, SPEF, SDC, pin order) in `build/views/conc_core/` |
+| `make views`, `make views-check` | the hand-off views of both revisions (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC, pin order) in `build/views/`, and their check against each layout |
 | `make clock-report`, `make scan-shift`, `make reset-x`, `make reset-domains` | the project's own checks of the clock tree, the scan chains, the reset and the reset domains |
-| `make compare-floorplans` | outline, rows, macros, pins and grid of the two placed revisions compared |
+| `make compare-floorplans`, `make compare-routed` | outline, rows, macros, pins and grid of the two revisions compared, placed and routed |
 | `make twoclass-TARGET` | any of these targets for the two-class revision, in `build/flow_twoclass` |
-| `make signoff` | the whole sign-off run and the project's own checks for both revisions, and the floorplan comparison |
+| `make signoff` | the whole sign-off run and the project's own checks for both revisions, and both comparisons (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `python3 scripts/mouth_budget.py DEF --lef ...` | the nets across each channel mouth by class, and with `--guides` and `--congestion` the router's use of each mouth edge |
 | `python3 -m pytest -q tests` | the reference model's tests and the tests of the project's scripts |
 
 `build/` may be a link to a cache folder. Every stage is redone when the
