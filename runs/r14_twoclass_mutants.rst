@@ -80,3 +80,21 @@ The twelve runs also pass in the simulator for both revisions, in 16 s
 (two-class) and 15 s (base) run one after another. The proof covers the
 stub window alone, and it holds for every sequence that the rest of the
 design can present to it. Gate-level simulation was not run.
+
+Weaknesses of the testbench
+---------------------------
+
+Found while the survivors were worked through, and not mended in this run:
+
+* A failing run printed only ``BENCH FAIL``, so the simulator's exit
+  status stayed 0. It now also raises an error.
+* The RTL bench has no make target for the simulator, only for the
+  sign-off command's build.
+* Every run uses seed 1, so repeating a run adds no new stimulus.
+* Only the ``classes`` run produces low-class stubs, so it alone catches
+  faults in the low-class append.
+* An idle readout word is accepted up to 12 cycles after the expected
+  commit, and the occupancy check allows 32 words past the reserve, so
+  small timing faults there can pass.
+* Extra stub words are caught only indirectly, because the parser takes
+  them for readout words.

@@ -26,6 +26,14 @@ crossing's packet against its frame. That check fails with 271 errors on
 the base and 227 on the two-class revision when the delay is taken in each
 part's own cycle.
 
+The check's weaknesses: the edge at which a write lands comes from the
+drift of ``clk_ctl`` against ``clk_main`` rather than a sweep that the
+testbench controls (seed 1 gives at least 16 writes at each edge, and the
+run fails below 3); after a packet of the wrong length the parser reads the
+following words out of step, so most of the 271 errors are follow-on
+errors; and the section assumes no crossing reset and a frame that arrives
+before its packet (latency 20).
+
 The testbench passes its 12 runs on both revisions. A copy with parts 0
 and 1 swapped in the hit word fails 11 of the 16 bench items (``packet of
 crossing 505 word 4 is b03a, expected b0a6``).
