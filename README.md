@@ -59,6 +59,27 @@ layout is [doc/layout_twoclass.png](doc/layout_twoclass.png).
 | channel mouth, worst gcell edge at global routing | at most 85% | 91% to 100% (not met) | 91% to 109% (not met) | r17 |
 | outline, macros, pins, pin order and grid of the two revisions | identical | identical | identical | r18 |
 
+## Release 1.0
+
+Release 1.0 is commit `f465072` (tag `v1.0`), whose figures are those of
+runs r17 and r18 as recorded in [runs/signoff.csv](runs/signoff.csv). It
+delivers both revisions, built by `make` from that commit: the RTL and its
+testbench, the constraints of both modes, the flow and ECO scripts, and
+the hand-off views of each revision (`make views`, read back by `make
+views-check`): GDS, LEF abstract, Liberty at the slow, typical and fast
+corners (the typical one is an estimate), the netlist with and without
+supplies, SPEF at each corner, the SDC of each mode and the pin order,
+which is the same for both.
+
+| revision | sign-off run (r17) | release run (`signoff run --release`) | own checks |
+|---|---|---|---|
+| `conc_core` | `SIGNOFF PASS`, 29 checks passed | `SIGNOFF PASS`, 30 checks passed | pass |
+| `conc_core_twoclass` | `SIGNOFF PASS`, 30 checks passed | `SIGNOFF PASS`, 31 checks passed | pass |
+
+Listed miss: the channel mouths' margin at global routing (`mouth_margin`
+in [signoff/pending](signoff/pending)), with its figures and the attempts
+that did not close it in runs r15 to r17.
+
 ## Building
 
 The project needs the IHP SG13G2 PDK (`PDK_ROOT`), OpenROAD-flow-scripts
