@@ -9,8 +9,9 @@ Runs are named as the testbench's plusargs (``+test=NAME``). DR-13 to
 DR-16 come from a second reading of the specification at RTL freeze,
 DR-17 to DR-20 from a reading of the two-class revision's specification
 before its layout, DR-21 to DR-24 from a reading of the floorplan that
-gives the channels room for both revisions (run r15), and DR-25 and DR-26
-from a reading of the write words in three parts (run r16).
+gives the channels room for both revisions (run r15), DR-25 and DR-26
+from a reading of the write words in three parts (run r16), and DR-27 to
+DR-31 from a reading of the front-end mask of release 1.1 before its ECO.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +268,50 @@ from a reading of the write words in three parts (run r16).
      - The tables give the rows of the flow, and the mouths are measured
        again on the netlists with the write parts.
      - Run r16.
+   * - DR-27
+     - After a ``clk_main`` reset the phase counter runs free until the
+       first strobe. With the port masks loaded at every phase-2 count, a
+       strobe that restarts the counter in its phase 2 loads them at edge
+       *s*\ :sub:`0` itself, and a mask write in the three cycles before it
+       gives the first crossing the record ``{word0, FFFF, FFFF}``, whose
+       stub 1 is a stub that the chip never sent.
+     - serious
+     - The port masks load only once the first strobe has been seen, so
+       crossings 0 to *d* of a port with delay *d* are taken unmasked, and
+       the interface states it.
+     - ``+test=main_reset``: a mask written before a late first strobe
+       leaves the first crossing unmasked and masks the second.
+   * - DR-28
+     - In the two-class revision a high-class stub of another chip can push
+       an entry that a port delivered before its mask out of a full
+       window, and ``TRUNC_COUNT`` of the masked chip then counts it, while
+       the interface said that a masked chip's counters do not count.
+     - serious
+     - The interface says that the stubs of a masked crossing are never
+       counted, and that an earlier entry of the chip can still be pushed
+       out and counted.
+     - The model test that a masked chip gives the frames and counters of a
+       chip that sends all-ones words (two-class). The testbench does not
+       build the push-out case itself (``runs/r19``).
+   * - DR-29
+     - The interface tied a packet's masking to the crossing's write time
+       and the write-during-a-window row to the crossing's own slot, while
+       the mask acts at the delivery slot, 3\ *d* cycles earlier. With
+       delay 3 five or six crossings after a write were described wrongly.
+     - minor
+     - Both rows speak of the delivery slot and of a masked crossing as the
+       edge rule defines it.
+     - ``+test=align``: delays of 0 to 3 and 19 mask changes within and
+       across windows, with the packets of the crossings around each.
+   * - DR-30
+     - The two-class section of the plan still gave ``VERSION`` as
+       ``0x0200``.
+     - minor
+     - The plan gives both releases' values.
+     - ``+test=registers``.
+   * - DR-31
+     - The front-end input path was said to have 5.0 ns after its budget,
+       without the 0.25 ns setup uncertainty.
+     - minor
+     - The plan gives 8.316 - 3.3 - 0.25 = 4.77 ns.
+     - Setup slack of the ECO sign-off runs.

@@ -97,9 +97,10 @@ writes and still acknowledge.
 ==========  ====================  =======  ========================  ==================================================================
 address     name                  type     reset                     contents
 ==========  ====================  =======  ========================  ==================================================================
-``0x00``    ``VERSION``           RO       ``0x0100``, ``0x0200``    design revision
+``0x00``    ``VERSION``           RO       ``0x0101``, ``0x0201``    design revision
 ``0x01``    ``LATENCY``           RW       500                       [8:0] trigger latency *L* in crossings (1 to 500)
 ``0x02``    ``FE_DELAY``          RW       0                         [2p+1:2p] delay of port *p* in crossings
+``0x03``    ``FE_MASK``           RW       0                         [c] 1 masks front-end port *c* (``fe_data``\ *c*)
 ``0x04``    ``DERAND_FILL``       RO       0                         [11:0] committed derandomizer words not yet fetched by the arbiter
 ``0x05``    ``CROSSING``          RO       0                         [11:0] crossing number of the current crossing
 ``0x08``    ``CLASS_LOW``         --, RW   0, ``0xFFFF``             [4i+3:4i] class threshold of chip *i*, for *i* from 0 to 3
@@ -115,7 +116,9 @@ address     name                  type     reset                     contents
 ==========  ====================  =======  ========================  ==================================================================
 
 Where a row gives two types or resets, the first is that of the base
-revision and the second that of the two-class revision. Counters (CNT) are
+revision and the second that of the two-class revision. The map is that of
+release 1.1. Release 1.0 has no ``FE_MASK`` (address ``0x03`` reads as 0)
+and its ``VERSION`` reads ``0x0100`` and ``0x0200``. Counters (CNT) are
 16 bits and count up. An increment that would pass ``0xFFFF`` leaves
 ``0xFFFF``. A write of any value clears a counter. Reserved registers (--) read as 0 and ignore writes.
 
@@ -125,6 +128,26 @@ class, so the window contents and ``TRUNC_COUNT`` equal those of the base
 revision until software writes a threshold. The classes, the window order,
 the drops and the edges at which the counters show them are specified in
 the two-class revision section of :doc:`plan`.
+
+A masked port is taken as if its chip had sent three all-ones words in
+every crossing slot, so each of its four slots is empty. None of the stubs
+of a masked crossing enters a window or counts in ``TRUNC_COUNT`` or
+``HIGH_DROPS``, and the latency store keeps an empty crossing for it, so the
+packet of a masked crossing holds no slot of that chip. In the two-class
+revision a high-class stub of another chip can still push an entry that the
+port delivered before the mask out of a full window, and the masked chip's
+``TRUNC_COUNT`` then counts it. The mask is applied to the words as the port register takes them, before the port's
+delay. The words that port *p* delivers in crossing slot *Y* (cycles
+*s*\ :sub:`Y` to *s*\ :sub:`Y` + 2) are masked when bit *p* of
+``FE_MASK`` is 1 in cycle *s*\ :sub:`Y` - 1, that is, after a write that
+took effect at edge *s*\ :sub:`Y` - 2 or earlier. The record of crossing
+*X* holds the words that port *p* delivered in slot *X* - *d*, where *d* is
+the port's delay, so the crossing is masked when the bit is 1 in cycle
+*s*\ :sub:`X` - 3\ *d* - 1. After a ``clk_main`` reset the port masks are
+first loaded at edge *s*\ :sub:`0` + 2 of the first crossing, so crossings 0
+to *d* of a port are taken unmasked whatever ``FE_MASK`` holds. Alignment,
+fast commands, the crossing count and the other ports do not depend on the
+mask.
 
 ``LATENCY`` is used by an accept at its decode edge. Crossing *X* takes
 ``FE_DELAY`` as it stands at edge *s*\ :sub:`X` + 1, for the stub window
@@ -153,4 +176,9 @@ high-class stub kept while the window is full  the last low-class entry is dropp
 several drops of one chip in one cycle         the counter adds all of them in that cycle, at most 16 for ``TRUNC_COUNT`` and 2 for ``HIGH_DROPS``
 dropped high-class stub                        ``HIGH_DROPS`` and ``TRUNC_COUNT`` of its chip count it in the same cycle
 resync discarding a window with drops          drops counted before the resync stay counted, and the drops of the crossing before the resync are counted in full
+``FE_MASK`` write during a window              each crossing of the window is taken with the mask of its own delivery slot, so a window may hold a port's stubs from crossings before the change and none after it, or the reverse. The edge of the write is not visible at the ports, so either outcome is correct for a crossing whose delivery slot (3\ *d* cycles before its own slot) falls between the ``clk_ctl`` edge that samples ``ctl_req`` and ``ctl_ack`` rising
+``FE_MASK`` and ``FE_DELAY`` writes            the control port carries one transfer at a time, and a transfer takes at least five ``clk_ctl`` cycles (five crossings), so two writes never fall in one cycle or one crossing. The mask acts at delivery and the delay after it, so when a port's delay grows after its mask was set, the next records may still hold words that the port delivered before the mask took effect
+readout of a crossing stored before a change   the packet holds what was stored when the crossing was written. A mask change never alters a stored crossing, in either direction
+``FE_MASK`` and a ``clk_main`` reset           ``FE_MASK`` and every port's mask return to 0, and crossings 0 to *d* of a port with delay *d* are taken unmasked. A read carried out in the first cycle after the reset returns 0, and a write there masks from the slot that the edge rule gives, but never before crossing *d* + 1 of a port
+``FE_MASK`` and a ``clk_ctl`` reset            ``FE_MASK`` keeps its value and masking goes on unchanged. A mask write that meets the reset leaves the old or the new value, whole, and the first transfer after the reset reads the value that masking uses
 =============================================  =====================================================
