@@ -128,6 +128,22 @@ Crossing *X* takes ``FE_DELAY`` as it stands at edge *s*\ :sub:`X` + 1
 for its record and for all three parts, so the stored crossing is always
 the one that the stub window gets.
 
+From release 1.1 a port can be masked (``FE_MASK``, :doc:`interface`). The
+mask acts where a word enters the port register, so a masked port looks
+exactly like a chip that sends three all-ones words, and the delay, the
+record, the write parts, the classes and the counters need no change. Each
+port takes its bit of ``FE_MASK`` into a port mask register at the last edge
+of every crossing slot (edge *s* + 2), and the three words of the next slot
+pass an OR gate with it, so a crossing is masked whole or not at all. The
+``FE_MASK`` register sits with the control registers in the south band and
+the port mask registers beside the port registers under the north pins. The
+path between them has a whole cycle (8.316 ns) for about 1.3 mm along the
+spine and the north band. The OR gate adds about 0.2 ns to the port's input
+path, which has 8.316 - 3.3 - 0.25 = 4.77 ns after the budget and the setup
+uncertainty, less the register's setup time and the derate. The port masks
+wait for the first strobe after a ``clk_main`` reset, because until then the
+phase counter runs free and a load could fall inside a slot.
+
 An accept in crossing *A* requests crossing *A* - *L*, where *L* is the
 ``LATENCY`` register. Its write count is the write count of *A* minus *L*,
 modulo 2\ :sup:`17`. The read returns the tags of all twelve macros, and a
@@ -420,7 +436,7 @@ Both registers reset to ``0xFFFF``. Every stub is then high class, and the
 window entries, their order, the truncation flag and ``TRUNC_COUNT`` are
 those of the base revision. Until software writes a threshold, the uplink
 differs from the base revision only in header bit 9. Of the registers,
-``VERSION`` reads ``0x0200``, ``CLASS_LOW`` and ``CLASS_HIGH`` read
+``VERSION`` reads ``0x0200`` (``0x0201`` from release 1.1), ``CLASS_LOW`` and ``CLASS_HIGH`` read
 ``0xFFFF``, and ``HIGH_DROPS[c]`` counts the same stubs as
 ``TRUNC_COUNT[c]``.
 
@@ -748,6 +764,63 @@ the TopMetal1 pins along their length, and 19 mV (1.8%) when they are fed
 from their south ends only, within the 32 mV (3%) limit at 1.08 V. These are
 estimates from an assumed power, and the sign-off's drop on the routed
 layout at the workload's power is still to be run.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the front-end mask (``FE_MASK``) to both revisions as an
+ECO on their routed release 1.0 layouts. The released RTL and scripts stay
+as they are, so ``make final`` and ``make twoclass-final`` still rebuild
+release 1.0. The change to the RTL, the reference model and the testbench
+is a patch in ``eco/fe_mask``, which make applies to a copy of the sources
+and synthesizes as the release was synthesized. The patched netlist names
+the new registers and is the reference of the equivalence check.
+
+The ECO is a script on each revision's final database. It adds:
+
+=======================================  =====  ===================================================
+logic                                    cells  place
+=======================================  =====  ===================================================
+``FE_MASK`` register with its enable     16     beside ``FE_DELAY``, or the nearest free sites
+address decode, write and read strobes   9      beside the control port's registers
+read path: mask and ``VERSION`` bit 0    9      at the read data register's inputs
+port mask load enable                    2      beside the phase counter
+wires up the spine (nine of them)        18     a driver at the source, a receiver at the spine's north end
+port mask registers with their enable    16     among each port's input buffers
+OR gates on the front-end inputs         128    behind each port's input buffer
+=======================================  =====  ===================================================
+
+The read data register takes the old read multiplexer's value ORed with the
+mask at address 0x03, where the old multiplexer reads 0, and with bit 0 of
+``VERSION`` at address 0x00, so the released multiplexer stays. A port must
+reach logic through a buffer, so each OR gate takes the output of its port's
+input buffer and drives what the buffer drove. Each new
+register is a scan flip-flop and joins the chain in front of the nearest
+released register of the ungated main clock, with that register's reset and
+scan enable, and takes the nearest leaf of the main clock tree. Every
+released net that a new cell joins keeps fewer than eight sinks, so that no
+released net needs a repair. New cells go to the nearest free sites outside
+the channels and their mouths (``FLOORPLAN_MOUTH_DEPTH`` into the spine), by
+the ECO's own legalizer, because the flow's takes no blockage. Every released
+cell is locked and marked ``dont_touch``, only the changed nets are routed
+again, and global routing keeps its overflow rather than move released
+wires. The release's extraction and two repair rounds follow, each with the
+release's useful-skew step, then fill and the GDS.
+
+The budgets are set from the patch's synthesized difference. In the input
+cones of the registers that the patch touches (the 16 new registers, the 16
+read data registers and the 128 port registers) synthesis of the patched RTL
+has 228 cells more than the release in the base revision and 239 more in
+the two-class revision (``eco/fe_mask/cone_difference.py``). The ECO may add
+half as much again for the buffers of the long wires and the hold repair:
+
+=================  =========  =========  ========================================
+figure             base       two-class  derivation
+=================  =========  =========  ========================================
+``cells_added``    342        359        1.5 times the synthesized difference
+``cells_moved``    0          0          no released cell moves
+``nets_rerouted``  770        808        2.25 nets for each cell of the budget
+=================  =========  =========  ========================================
 
 Test
 ----
