@@ -11,13 +11,14 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/sim.mk
 include scripts/views.mk
+include eco/fe_mask/eco.mk
 
 PLACED_NETLIST = $(FLOW_RESULTS)/placed.v
 
 .PHONY: all ci bench function equivalence-placed early check-floorplan clock-report own-checks pytest \
   signoff signoff-level compare-floorplans compare-routed reset-domains views views-check clean
 
-all: final twoclass-final
+all: final twoclass-final fe-mask-layout
 
 # testbench, mutants and coverage on the RTL
 bench:
@@ -82,7 +83,7 @@ twoclass-%: place
 # hand-off views of both revisions, and their check against the layouts
 views: revision-views twoclass-revision-views
 
-views-check: revision-views-check twoclass-revision-views-check
+views-check: revision-views-check twoclass-revision-views-check fe-mask-views
 
 # outline, rows, macros, pins and grid of the two revisions, placed and routed
 compare-floorplans: place twoclass-place
@@ -110,13 +111,15 @@ signoff-level: final
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# both revisions, then the comparison of their floorplans
+# both revisions of release 1.0 and their comparison, then the ECO of release 1.1 on each
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory signoff-level || status=1; \
 	$(MAKE) --no-print-directory twoclass-signoff-level || status=1; \
 	$(MAKE) --no-print-directory compare-floorplans || status=1; \
 	$(MAKE) --no-print-directory compare-routed || status=1; \
+	$(MAKE) --no-print-directory fe-mask-signoff-base || status=1; \
+	$(MAKE) --no-print-directory fe-mask-signoff-twoclass || status=1; \
 	exit $$status
 
 clean:

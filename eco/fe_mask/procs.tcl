@@ -1,0 +1,180 @@
+proc pin_state {block} {
+  set state {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    dict set state [$net getName] [lsort [lmap iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation]
+    }]]
+  }
+  return $state
+}
+
+# channels and mouths
+# The gaps between paired macro rows are the channels. They and their mouths, FLOORPLAN_MOUTH_DEPTH
+# into the spine, are kept free of new cells, because the mouths have no wire to spare. The
+# legalizer takes no placement blockage, so their free sites are filled while new cells move.
+proc channel_boxes {block} {
+  set dbu [$block getDbUnitsPerMicron]
+  set mouth [expr {int($::env(FLOORPLAN_MOUTH_DEPTH) * $dbu)}]
+  set channels {}
+  foreach {pattern side} {u_lat_store.g_hit* east u_lat_store.g_stub* west} {
+    set boxes {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set left [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+    set right [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+    if {$side eq "east"} {
+      set right [expr {$right + $mouth}]
+    } else {
+      set left [expr {$left - $mouth}]
+    }
+    set rows [lsort -integer -unique [lmap box $boxes {lindex $box 1}]]
+    foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
+      set top [tcl::mathfunc::max {*}[lmap box $boxes {expr {[lindex $box 1] == $lower ? [lindex $box 3] : 0}}]]
+      if {$upper - $top > 10 * $dbu} {
+        lappend channels [list $left $top $right $upper $side]
+      }
+    }
+  }
+  return $channels
+}
+
+proc in_channel {channels x y} {
+  foreach box $channels {
+    lassign $box left bottom right top
+    if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+      return $box
+    }
+  }
+  return ""
+}
+
+# Only the given cells move, each to the nearest free sites outside the channels, with the
+# flow's padding on both sides. The legalizer is the project's own because the flow's takes no
+# blockage and treats fill as free space.
+proc legalize {block movable} {
+  set channels [channel_boxes $block]
+  set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set rows {}
+  foreach row [$block getRows] {
+    set site [[$row getSite] getWidth]
+    lassign [$row getOrigin] x0 y0
+    dict set rows $y0 [list $x0 $site [$row getSiteCount] [$row getOrient] {}]
+  }
+  set heights [lsort -integer [dict keys $rows]]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+  # occupied sites
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $movable [$inst getName]] || [$inst getPlacementStatus] eq "UNPLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach y $heights {
+      if {$y + $row_height <= [$box yMin] || $y >= [$box yMax]} {
+        continue
+      }
+      lassign [dict get $rows $y] x0 site
+      set first [expr {([$box xMin] - $x0) / $site}]
+      set last [expr {([$box xMax] - $x0 + $site - 1) / $site}]
+      dict lappend taken $y [list $first $last]
+    }
+  }
+  foreach y $heights {
+    lassign [dict get $rows $y] x0 site count
+    set spans [lsort -integer -index 0 [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]]
+    foreach box $channels {
+      lassign $box left bottom right top
+      if {$y + $row_height > $bottom && $y < $top} {
+        lappend spans [list [expr {($left - $x0) / $site}] [expr {($right - $x0 + $site - 1) / $site}]]
+      }
+    }
+    dict set taken $y [lsort -integer -index 0 $spans]
+  }
+
+  foreach name [dict keys $movable] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] eq "UNPLACED"} {
+      continue
+    }
+    lassign [$inst getLocation] want_x want_y
+    set width [expr {[[$inst getMaster] getWidth]}]
+    set best ""
+    foreach y [lsort -command [list apply {{target a b} {
+        expr {abs($a - $target) < abs($b - $target) ? -1 : abs($a - $target) > abs($b - $target) ? 1 : 0}}} $want_y] $heights] {
+      if {$best ne "" && abs($y - $want_y) >= $best_cost} {
+        break
+      }
+      lassign [dict get $rows $y] x0 site count
+      set need [expr {($width + $site - 1) / $site + 2 * $pad}]
+      set free_start 0
+      foreach span [concat [dict get $taken $y] [list [list $count $count]]] {
+        lassign $span first last
+        set free_end [expr {min($first, $count)}]
+        if {$free_end - $free_start >= $need} {
+          set lo [expr {$free_start + $pad}]
+          set hi [expr {$free_end - $need + $pad}]
+          set at [expr {min(max(($want_x - $x0) / $site, $lo), $hi)}]
+          set cost [expr {abs($x0 + $at * $site - $want_x) + abs($y - $want_y)}]
+          if {$best eq "" || $cost < $best_cost} {
+            set best [list $y $at $need]
+            set best_cost $cost
+          }
+        }
+        set free_start [expr {max($free_start, $last)}]
+      }
+    }
+    if {$best eq ""} {
+      error "no free sites for $name"
+    }
+    lassign $best y at need
+    lassign [dict get $rows $y] x0 site count orient
+    $inst setOrient $orient
+    $inst setLocation [expr {$x0 + $at * $site}] $y
+    $inst setPlacementStatus PLACED
+    dict set taken $y [lsort -integer -index 0 [concat [dict get $taken $y] \
+      [list [list [expr {$at - $pad}] [expr {$at + $need - $pad}]]]]]
+  }
+  check_placement
+}
+
+# The wires of every net whose pins changed or moved are removed, and global routing gives those
+# nets new guides.
+proc reroute_changed {block before} {
+  set changed 0
+  dict for {name pins} [pin_state $block] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+      continue
+    }
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+  global_route -end_incremental -congestion_iterations 0 -allow_congestion
+  return $changed
+}
+
+proc route_and_fill {report} {
+  detailed_route -output_drc $::env(REPORTS_DIR)/$report.rpt -verbose 1
+  if {[repair_antennas]} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/$report.rpt -verbose 1
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/${report}_antennas.log
+  if {![design_is_routed]} {
+    error "$report left nets unrouted."
+  }
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  report_design_area
+}

@@ -1,0 +1,82 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_IN) 5_1_grt.sdc
+remove_fillers
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] procs.tcl]
+foreach {corner scale} $::env(ECO_CAP_SCALE) {
+  read_spef -corner $corner [file rootname $::env(ECO_SPEF)]_$corner.spef
+}
+
+set block [ord::get_db_block]
+set before [pin_state $block]
+set existing {}
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] [[$inst getMaster] getName]
+}
+
+# repair
+# The released cells carry dont_touch from the patch, so only the ECO's cells are sized and
+# only nets are buffered. Global routing keeps its overflow rather than move released wires,
+# and the detailed router clears it.
+global_route -start_incremental -allow_congestion
+repair_design_helper
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+
+# useful skew
+# A register of the clock that misses setup, while the paths that leave it have time to spare,
+# gets its clock later through buffers in front of its clock pin, as in the release. A released
+# register is freed from dont_touch only for that insertion, which moves none of its cells.
+set skewed 0
+foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
+  if {[get_property $path startpoint_clock] ne [get_property $path endpoint_clock]} {
+    continue
+  }
+  set cell [get_cells -of_objects [get_property $path endpoint]]
+  set name [get_full_name $cell]
+  set clock_pin [get_pins -quiet $name/CLK]
+  set late [find_timing_paths -from $cell -path_delay max -group_path_count 1]
+  if {![llength $clock_pin] || ![llength $late]} {
+    continue
+  }
+  set need [expr {$::env(ECO_SETUP_MARGIN) - [get_property $path slack]}]
+  if {[get_property [lindex $late 0] slack] < 2 * $need} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    continue
+  }
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  for {set step 0} {$step < ceil($need / $::env(ECO_SKEW_STEP))} {incr step} {
+    insert_buffer -load_pins $clock_pin -buffer_cell $::env(ECO_SKEW_CELL) \
+      -buffer_name eco_skew_${skewed}_$step -net_name eco_skew_${skewed}_$step
+  }
+  $inst setDoNotTouch $held
+  utl::info FLW 53 "Clock of $name delayed by $step buffers."
+  incr skewed
+}
+
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Only the cells that this round added or sized move.
+set movable {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $existing $name] || [dict get $existing $name] ne [[$inst getMaster] getName]} {
+    dict set movable $name 1
+  }
+}
+legalize $block $movable
+
+set changed [reroute_changed $block $before]
+utl::info FLW 52 "The repair round changed $changed nets."
+if {$changed || ![design_is_routed]} {
+  route_and_fill 5_4_eco_repair_drc
+} else {
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+}
+orfs_write_db $::env(ECO_OUT)
