@@ -61,10 +61,6 @@ reset-domains: $$(RESET_DOMAINS_NETLIST)
 	$(PYTHON) scripts/reset_domains.py --domain clk_main=rst_main_n --domain clk_ctl=rst_ctl_n \
 	  $(RESET_DOMAINS_NETLIST)
 
-ci: function place equivalence-placed early check-floorplan reset-domains pytest \
-  twoclass-function twoclass-place twoclass-equivalence-placed twoclass-early twoclass-check-floorplan \
-  twoclass-reset-domains compare-floorplans
-
 # second revision
 # The two-class drop is built from the same sources with its own design file, and laid out
 # by the same scripts in the base's floorplan, with every pin where the base put it.
@@ -91,6 +87,25 @@ compare-floorplans: place twoclass-place
 
 compare-routed: final twoclass-final
 	$(PYTHON) scripts/compare_layouts.py $(abspath $(FLOW_WORK))/results/final.def $(TWOCLASS_WORK)/results/final.def
+
+# continuous integration, for both revisions and the patched RTL of release 1.1
+# The two-class checks are made by one make of their own, so that its layout is written once
+# and never while a check reads it.
+CI_CHECKS = function place equivalence-placed early check-floorplan reset-domains
+
+# The flow's makefile writes some files as a side effect of others, so make -j breaks it. The
+# layout stages that CI makes run it one job at a time.
+place cts: MAKE := $(MAKE) -j1
+
+.PHONY: ci-twoclass ci-compare-floorplans
+
+ci: ci-twoclass $(CI_CHECKS) pytest ci-compare-floorplans fe-mask-bench
+
+ci-twoclass: place
+	$(TWOCLASS_MAKE) $(CI_CHECKS)
+
+ci-compare-floorplans: place ci-twoclass
+	$(PYTHON) scripts/compare_layouts.py $(BASE_PLACED_DEF) $(TWOCLASS_PLACED_DEF)
 
 # the whole sign-off, then the project's own checks of the routed layout
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
