@@ -111,9 +111,13 @@ ci-compare-floorplans: place ci-twoclass
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 FINAL_NETLIST = $(FLOW_RESULTS)/final.v
 
+# The clock report runs on the clock tree's layout and again on the final one, whose ECO may
+# have delayed a register's clock for useful skew.
 own-checks: final
 	status=0; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	CLOCK_DEF=$(FLOW_WORK)/results/final.def CLOCK_SETTINGS=$(FLOW_WORK)/settings.txt \
+	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl || status=1; \
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory reset-x RESET_X_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory reset-domains RESET_DOMAINS_NETLIST=$(FINAL_NETLIST) || status=1; \
