@@ -351,15 +351,23 @@ proc sinks {net} {
   return $count
 }
 
+# A tree net that drives buffers or clock gates as well as registers is no leaf, since its
+# registers are clocked early.
 set leaves {}
 foreach net [$block getNets] {
-  if {[string match clknet_leaf_*_clk_main_root [$net getName]]} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
+  if {![string match clknet_leaf_*_clk_main_root [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set registers_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {![string match *dfrbp* [[[$iterm getInst] getMaster] getName]]} {
+      set registers_only 0
     }
+  }
+  if {$registers_only} {
     dict set leaves [$net getName] [list $net $driver [sinks $net]]
   }
 }
@@ -507,6 +515,7 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+set released_places [released_places $block]
 # The repair sees only the new and changed nets, because the placement estimate would find
 # misses on released nets that their routes do not have.
 set held_nets {}
@@ -523,6 +532,7 @@ repair_design_helper
 foreach net $held_nets {
   $net setDoNotTouch 0
 }
+restore_places $block $released_places
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $released_set [$inst getName]]} {
     dict set movable [$inst getName] 1

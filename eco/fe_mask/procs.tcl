@@ -56,6 +56,32 @@ proc in_channel {channels x y} {
   return ""
 }
 
+# The resizer shifts neighbours to make room for its buffers. Released cells that it shifted go
+# back to their places, and the buffers are legalized instead.
+proc released_places {block} {
+  set places {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+      dict set places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+    }
+  }
+  return $places
+}
+
+proc restore_places {block places} {
+  set restored 0
+  dict for {name place} $places {
+    set inst [$block findInst $name]
+    lassign $place location orient
+    if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      incr restored
+    }
+  }
+  utl::info FLW 54 "$restored released cells shifted by the repair went back to their places."
+}
+
 # Only the given cells move, each to the nearest free sites outside the channels, with the
 # flow's padding on both sides. The legalizer is the project's own because the flow's takes no
 # blockage and treats fill as free space.

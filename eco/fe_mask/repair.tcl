@@ -20,6 +20,8 @@ foreach inst [$block getInsts] {
 # The released cells carry dont_touch from the patch, so only the ECO's cells are sized and
 # only nets are buffered. Global routing keeps its overflow rather than move released wires,
 # and the detailed router clears it.
+set released_places [released_places $block]
+
 global_route -start_incremental -allow_congestion
 repair_design_helper
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
@@ -27,7 +29,8 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ver
 # useful skew
 # A register of the clock that misses setup, while the paths that leave it have time to spare,
 # gets its clock later through buffers in front of its clock pin, as in the release. A released
-# register is freed from dont_touch only for that insertion, which moves none of its cells.
+# register is freed from dont_touch only for that insertion, which moves none of its cells. A
+# register in a channel is left alone, since its buffers would have to stand outside.
 set skewed 0
 foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 100 -endpoint_path_count 1] {
   if {[get_property $path startpoint_clock] ne [get_property $path endpoint_clock]} {
@@ -45,7 +48,7 @@ foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1
     continue
   }
   set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
+  if {$inst eq "NULL" || [in_channel [channel_boxes $block] {*}[$inst getLocation]] ne ""} {
     continue
   }
   set held [$inst isDoNotTouch]
@@ -69,6 +72,7 @@ foreach inst [$block getInsts] {
     dict set movable $name 1
   }
 }
+restore_places $block $released_places
 legalize $block $movable
 
 set changed [reroute_changed $block $before]
