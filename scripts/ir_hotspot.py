@@ -56,6 +56,8 @@ def main():
     parser.add_argument("--net", default="VDD")
     parser.add_argument("--volts", type=float, default=1.2)
     parser.add_argument("--radius", type=float, default=40.0, help="um around the worst node")
+    parser.add_argument("--rail", type=float, action="append", default=[],
+                        help="also give the via stacks on the rail at this height in um")
     args = parser.parse_args()
 
     power = read_power(f"{args.ir_folder}/{args.net}.tcl")
@@ -78,6 +80,12 @@ def main():
         raise SystemExit(f"no via stack to TopMetal1 on the rail at y = {y:.2f} um")
     print("  via stacks to TopMetal1 on its rail: " + ", ".join(
         f"x = {stack_x:.2f} um {current * 1e6:.1f} uA" for stack_x, current in stacks[:3]))
+    for height in args.rail:
+        stacks = rail_stacks(f"{args.ir_folder}/{args.net}.current.csv", height, x)
+        if not stacks:
+            raise SystemExit(f"no via stack to TopMetal1 on the rail at y = {height:.2f} um")
+        print(f"  via stacks on the rail at y = {height:.2f} um: " + ", ".join(
+            f"x = {stack_x:.2f} um {current * 1e6:.1f} uA" for stack_x, current in stacks[:3]))
     return 0
 
 
