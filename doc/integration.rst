@@ -31,6 +31,16 @@ window order and truncation        window order         high class first, low cl
 With the thresholds at their reset value every stub is high class, so the
 two-class revision's uplink equals the base's except for header bit 9.
 
+Release 1.1 adds the front-end mask (``FE_MASK`` at ``0x03``) to both
+revisions as an ECO on their release 1.0 layouts, and ``VERSION`` reads
+``0x0101`` and ``0x0201``. Software that never writes ``FE_MASK`` sees the
+release 1.0 behaviour apart from these two registers. The views of release
+1.1 (``make fe-mask-views``, in ``build/views/conc_core_fe_mask`` and
+``build/views/conc_core_twoclass_fe_mask``) keep the release's abstract and
+pin order. Only the antenna figures of the few pins whose nets were routed
+again differ in the LEF, so a chip built on release 1.0 takes release 1.1
+by its GDS, netlist and timing views alone.
+
 Clocks and resets
 -----------------
 
@@ -46,16 +56,23 @@ before it or is carried out after it.
 
 The block's port budgets count from the mean arrival of its own clock tree
 at the port registers, so the chip's clock tree must balance to that
-arrival. The block's ``clk_main`` tree has an insertion delay of at most
-3.0 ns over all its sinks. For balancing with the receivers and the
-serializer, the slow corner gives (``make clock-report``, run r17):
+arrival. For balancing with the receivers and the serializer, the slow
+corner gives on the final layouts (``scripts/clock_report.tcl``, run r20):
 
-==========  =====================  ===========  =====================
-revision    latest sink            skew         macro clock pins
-==========  =====================  ===========  =====================
-base        2.340 ns               0.312 ns     2.052 to 2.240 ns
-two-class   2.682 ns               0.262 ns     2.546 to 2.682 ns
-==========  =====================  ===========  =====================
+==================  =====================  ===========  ===========  =====================
+revision            latest sink            earliest     skew         macro clock pins
+==================  =====================  ===========  ===========  =====================
+base, 1.0           2.340 ns               2.028 ns     0.312 ns     2.052 to 2.240 ns
+base, 1.1           2.378 ns               2.028 ns     0.350 ns     2.052 to 2.240 ns
+two-class, 1.0      3.056 ns               2.411 ns     0.645 ns     2.543 to 2.674 ns
+two-class, 1.1      3.056 ns               2.411 ns     0.645 ns     2.543 to 2.674 ns
+==================  =====================  ===========  ===========  =====================
+
+The two-class revision's latest sink is ``u_readout.length_held[3]``,
+whose clock its ECO delays by three buffers for useful skew, and it misses
+the specification's 3.0 ns and 0.6 ns there (``twoclass_final_clock`` in
+``signoff/pending``). On the clock tree's layout, before that ECO, the
+revision measured 2.682 ns and 0.262 ns.
 
 The timing models carry the insertion delay of both clocks at each corner.
 

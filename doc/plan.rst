@@ -834,5 +834,8 @@ climbs the west half of its strip of the core in bands of four rows and
 comes back down the east half. The flip-flops of each channel form one loop
 within the chain whose strip holds the channel's mouth (chain 2 for the hit
 channels and chain 4 for the stub channels), so a chain enters and leaves a
-channel once. No chain ends on the first stage of a synchronizer. ``scan_en`` drives the clock gates' test enables and a buffer
+channel once. No chain ends on the first stage of a synchronizer. The 16 registers of
+release 1.1 join the chains in front of their nearest released registers,
+which gives chains of 841 to 849 flip-flops in the base and 875 to 886 in
+the two-class revision (run r20). ``scan_en`` drives the clock gates' test enables and a buffer
 tree to the scan enables. ``scan_mode`` bypasses both reset synchronizers.

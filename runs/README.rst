@@ -164,3 +164,19 @@ Area is the standard-cell area.
      - see r17
      - see r17
      - see r17
+   * - :doc:`r19_release_rebuild`
+     - release 1.0 rebuilt from a clean clone, both revisions
+     - same as r17
+     - same as r17
+     - same as r17
+     - same as r17
+     - same as r17
+     - same as r17 (final DEF, netlist and database identical)
+   * - :doc:`r20_fe_mask_eco`
+     - ECO of release 1.1 on both revisions, whole sign-off of all four configurations
+     - +0.707 (base), +0.089 (two-class)
+     - 0
+     - +0.094 (base), +0.064 (two-class)
+     - not rerouted globally (incremental)
+     - 0 router violations, 0 DRC
+     - 634,189 (base), 699,526 (two-class)
