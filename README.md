@@ -71,7 +71,7 @@ layout). The ECO layouts are
 
 ## Release 1.1
 
-Release 1.1 is the commit that carries this README with run r20. It adds
+Release 1.1 is commit `03ae9b5`, with the figures of run r20. It adds
 the front-end mask of [doc/interface.rst](doc/interface.rst) to both
 revisions: a masked port is taken as if its chip sent all-ones words, and
 `VERSION` reads `0x0101` and `0x0201`. The released RTL and scripts are
