@@ -103,7 +103,11 @@ the goals of the ECO's own budgets, base then two-class::
 The two-class ECO misses its own budget of rerouted nets. The detailed
 router rerouted released neighbours of the changed nets in a spine that is
 95% to 106% full, where the base's stays within its budget. The miss stands
-in ``signoff/pending``, so that configuration's verdict is OPEN, not PASS.
+in ``signoff/pending``. With it every failed item is listed, which the
+sign-off reports as OPEN, not PASS. The whole run was not repeated with the
+row in place; a run of the frozen and goals checks alone shows the row
+taken (``[open: ...]``) beside the goals that need the other checks'
+figures.
 No second attempt was run. The ECO's setup margin in the shift mode at the
 slow corner fell from +2.225 to +0.623 ns in the two-class revision and from
 +4.657 to +4.117 ns in the base. It is met, and its path was not analysed

@@ -29,18 +29,19 @@ the front-end mask ECO on each (run r20). The whole sign-off run gave
 two-class ECO passes every check but one of its own ECO budgets: the router
 rerouted 1,378 nets against 808
 (`conc_core_twoclass_fe_mask:goals:nets_rerouted` in
-[signoff/pending](signoff/pending)), so its verdict is `SIGNOFF OPEN`, and
-release 1.1 of the two-class revision is not signed off. The project's own
-checks pass on all four, except the clock report on the two-class revision's
-final layout, of release 1.0 and of its ECO alike, which misses the
-`clk_main` insertion delay and skew targets at one register whose clock
-release 1.0 delayed for useful skew (`twoclass_final_clock` in
-[signoff/pending](signoff/pending)). Release 1.0's own check had measured
-the clock tree's layout, before that delay. The mouth margin at global
-routing stays open as in release 1.0 (`mouth_margin`). All four keep the
-release's outline, macros, pins, pin order and grid (`make compare-
-floorplans`, `make compare-routed`, `scripts/compare_layouts.py` on each ECO
-layout). The ECO layouts are
+[signoff/pending](signoff/pending)). With that row every failed item is
+listed, which the sign-off reports as `SIGNOFF OPEN` (the whole run was not
+repeated with the row in place), and release 1.1 of the two-class revision
+is not signed off. The project's own checks pass on all four, except the
+clock report on the two-class revision's final layout, of release 1.0 and of
+its ECO alike, which misses the `clk_main` insertion delay and skew targets
+at one register whose clock release 1.0 delayed for useful skew
+(`twoclass_final_clock` in [signoff/pending](signoff/pending)). Release
+1.0's own check had measured the clock tree's layout, before that delay. The
+mouth margin at global routing stays open as in release 1.0
+(`mouth_margin`). All four keep the release's outline, macros, pins, pin
+order and grid (`make compare- floorplans`, `make compare-routed`,
+`scripts/compare_layouts.py` on each ECO layout). The ECO layouts are
 [doc/layout_fe_mask.png](doc/layout_fe_mask.png) and
 [doc/layout_twoclass_fe_mask.png](doc/layout_twoclass_fe_mask.png).
 
