@@ -182,6 +182,32 @@ there, and its heaviest segments carry less current, although the revision
 draws more in all. After the ECO the base's worst node is on the same rail,
 98.0 uA and 3.85 mV (0.32%). The two-class revision's worst node is the same VSS node, 84.6 uA and 2.51 mV (0.21%).
 
+Testbench
+---------
+
+The patch adds the mask to the reference model and to the existing
+testbench runs, because the sign-off takes twelve runs at most and all
+twelve were in use. The registers, align, main_reset, ctl_reset and
+workload runs now write and read ``FE_MASK``. The workload runs twice, with
+the mask at 0 and with one chip masked that fills every slot, and prints the
+worse figures. The new checks fail on the release 1.0 RTL, on a mask applied
+after the delay, on a mask taken one phase early and on a bench edge four
+slots late. The 33 mutants placed by hand in the new RTL lines are caught
+in both revisions. Known weaknesses of these checks:
+
+* A slot whose mask edge falls between the request's sample and the
+  acknowledge may take either value, so an RTL edge off by about one slot
+  in that window passes.
+* Windows that contain such a slot hold at most two stubs a crossing, so
+  ``TRUNC_COUNT`` and ``HIGH_DROPS`` are checked with a mask only where its
+  edge is settled. The push-out case of DR-28 is covered by a model test
+  only.
+* Not exercised: a mask write that meets a ``clk_main`` reset, scan mode, a
+  mask change and a threshold write in one window, and more than one
+  masked chip at the full workload rate.
+* The mask checks have no run of their own and depend on the state that
+  the runs around them leave.
+
 What was run and what was not
 -----------------------------
 
