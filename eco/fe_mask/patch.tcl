@@ -21,6 +21,7 @@ foreach inst [$block getInsts] {
 close $released
 
 set before [pin_state $block]
+set wires [released_wires $block]
 
 # Global routing keeps its overflow rather than move released wires, and the detailed router
 # clears it.
@@ -544,5 +545,5 @@ global_connect
 # routing of the changed nets
 set changed [reroute_changed $block $before]
 utl::info FLW 51 "The patch changed $changed nets."
-route_and_fill 5_4_eco_patch_drc
+route_and_fill 5_4_eco_patch_drc $block $before $wires
 orfs_write_db $::env(ECO_OUT)

@@ -190,8 +190,197 @@ proc reroute_changed {block before} {
   return $changed
 }
 
-proc route_and_fill {report} {
-  detailed_route -output_drc $::env(REPORTS_DIR)/$report.rpt -verbose 1
+# released wires
+# The detailed router moves released wires aside to make way for the changed nets, and keeps
+# many moves that the final routes do not need. After each route every released net whose pins
+# the edit left alone gets its released wire back. Changed nets that then meet a violation are
+# routed again round those wires, up to ECO_ROUTE_ROUNDS routes in all, and after the last route
+# a released wire that still meets a violation takes the router's wire instead.
+proc wire_data {wire} {
+  set data {}
+  for {set index 0} {$index < [$wire count]} {incr index} {
+    lappend data [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $data
+}
+
+# A wire is kept as the steps that build it again, since a copy of a wire cannot be held aside
+# in the database.
+proc wire_steps {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set steps {}
+  while {1} {
+    switch -- [set code [$decoder next]] {
+      0 { lappend steps [list path [$decoder getLayer] [$decoder getWireType]] }
+      1 { lappend steps [list junction [$decoder getJunctionValue] [$decoder getWireType]] }
+      2 { lappend steps [list short [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+      3 { lappend steps [list vwire [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
+      4 { lappend steps [list point [$decoder getJunctionId] [$decoder getPoint]] }
+      5 { lappend steps [list point [$decoder getJunctionId] [$decoder getPoint_ext]] }
+      6 { lappend steps [list via [$decoder getJunctionId] [$decoder getVia]] }
+      7 { lappend steps [list tech_via [$decoder getJunctionId] [$decoder getTechVia]] }
+      8 { lappend steps [list rect [$decoder getRect]] }
+      9 { lappend steps [list iterm [$decoder getITerm]] }
+      10 { lappend steps [list bterm [$decoder getBTerm]] }
+      11 { lappend steps [list rule [$decoder getRule]] }
+      12 { return $steps }
+      default { error "unknown wire step $code" }
+    }
+  }
+}
+
+# A path's rule follows it as a step of its own.
+proc build_wire {net steps} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {![llength $steps]} {
+    return
+  }
+  set encoder [odb::dbWireEncoder]
+  $encoder begin [odb::dbWire_create $net]
+  set ids {}
+  foreach step $steps next [lrange $steps 1 end] {
+    set rule [expr {[lindex $next 0] eq "rule" ? [list [lindex $next 1]] : {}}]
+    switch -- [lindex $step 0] {
+      path {
+        lassign $step - layer type
+        $encoder newPath $layer $type {*}$rule
+      }
+      junction {
+        lassign $step - junction type
+        $encoder newPath [dict get $ids $junction] $type {*}$rule
+      }
+      short {
+        lassign $step - junction layer type
+        $encoder newPathShort [dict get $ids $junction] $layer $type {*}$rule
+      }
+      vwire {
+        lassign $step - junction layer type
+        $encoder newPathVirtualWire [dict get $ids $junction] $layer $type {*}$rule
+      }
+      point {
+        lassign $step - id coordinates
+        dict set ids $id [$encoder addPoint {*}$coordinates]
+      }
+      via {
+        lassign $step - id via
+        dict set ids $id [$encoder addVia $via]
+      }
+      tech_via {
+        lassign $step - id via
+        dict set ids $id [$encoder addTechVia $via]
+      }
+      rect {
+        $encoder addRect {*}[lindex $step 1]
+      }
+      iterm {
+        $encoder addITerm [lindex $step 1]
+      }
+      bterm {
+        $encoder addBTerm [lindex $step 1]
+      }
+    }
+  }
+  $encoder end
+}
+
+# The wires are taken before the edit, because the incremental global route may take off parts
+# of released wires.
+proc released_wires {block} {
+  set released {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set released [$net getName] [list [wire_data $wire] [wire_steps $wire]]
+    }
+  }
+  return $released
+}
+
+proc violation_nets {report} {
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach source [regexp -all -inline {\S+} $sources] {
+        if {[string match net:* $source]} {
+          dict set nets [string range $source 4 end] 1
+        }
+      }
+    }
+  }
+  close $file
+  return $nets
+}
+
+proc route_changed {block before wires report} {
+  set released {}
+  dict for {name pins} [pin_state $block] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $pins && [dict exists $wires $name]} {
+      dict set released $name [dict get $wires $name]
+    }
+  }
+  set check $::env(REPORTS_DIR)/${report}_restored.rpt
+  for {set round 1} {1} {incr round} {
+    detailed_route -output_drc $::env(REPORTS_DIR)/$report.rpt -verbose 1
+
+    # released wires back
+    set routed {}
+    dict for {name entry} $released {
+      lassign $entry data steps
+      set net [$block findNet $name]
+      set wire [$net getWire]
+      if {$wire ne "NULL" && [wire_data $wire] eq $data} {
+        continue
+      }
+      dict set routed $name [expr {$wire eq "NULL" ? {} : [wire_steps $wire]}]
+      build_wire $net $steps
+      if {[wire_data [$net getWire]] ne $data} {
+        error "the released wire of $name was not built again exactly"
+      }
+    }
+    drt::check_drc -output_file $check
+    set violations [violation_nets $check]
+    set changed [lmap name [dict keys $violations] {
+      expr {[dict exists $released $name] ? [continue] : $name}
+    }]
+    if {$round < $::env(ECO_ROUTE_ROUNDS) && [llength $changed]} {
+      foreach name $changed {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+      utl::info FLW 57 "Route $round: [dict size $routed] released wires back, [llength $changed] changed nets meet them and are routed again."
+      continue
+    }
+
+    # router's wires where the released ones meet a violation
+    set moved [dict size $routed]
+    while {[dict size $violations]} {
+      set undone 0
+      foreach name [dict keys $violations] {
+        if {[dict exists $routed $name]} {
+          build_wire [$block findNet $name] [dict get $routed $name]
+          dict unset routed $name
+          incr undone
+        }
+      }
+      if {!$undone} {
+        error "[dict size $violations] nets meet violations that no released wire causes; see $check"
+      }
+      drt::check_drc -output_file $check
+      set violations [violation_nets $check]
+    }
+    utl::info FLW 56 "Route $round: [dict size $routed] of $moved released wires that the router moved are back."
+    return
+  }
+}
+
+proc route_and_fill {report block before wires} {
+  route_changed $block $before $wires $report
   if {[repair_antennas]} {
     detailed_route -output_drc $::env(REPORTS_DIR)/$report.rpt -verbose 1
   }

@@ -11,6 +11,7 @@ foreach {corner scale} $::env(ECO_CAP_SCALE) {
 
 set block [ord::get_db_block]
 set before [pin_state $block]
+set wires [released_wires $block]
 set existing {}
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] [[$inst getMaster] getName]
@@ -78,7 +79,7 @@ legalize $block $movable
 set changed [reroute_changed $block $before]
 utl::info FLW 52 "The repair round changed $changed nets."
 if {$changed || ![design_is_routed]} {
-  route_and_fill 5_4_eco_repair_drc
+  route_and_fill 5_4_eco_repair_drc $block $before $wires
 } else {
   filler_placement $::env(FILL_CELLS)
   global_connect
