@@ -46,7 +46,7 @@ fe-mask-bench: fe-mask-src
 # The ECO starts from each revision's released routed database, patches it, repairs the new
 # nets in the release's ECO rounds, then fills and streams out as the release did.
 # routes of the changed nets round the released wires
-export ECO_ROUTE_ROUNDS := 1
+export ECO_ROUTE_ROUNDS := 3
 
 FE_MASK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$(abspath $(FE_MASK_WORK))/flow_$(1) \

@@ -260,10 +260,14 @@ foreach port {0 1 2 3 4 5 6 7} {
 }
 
 # placement targets
-# Cells without a target of their own go to the middle of the cells that they connect to,
-# the mask registers beside FE_DELAY's.
+# Cells without a target of their own go to the middle of the cells that they connect to. The
+# mask registers go beside FE_DELAY's, each with its hold multiplexer, so that the write data
+# and the mask bits are the only new wires along the spine and few new cells crowd the read
+# multiplexer.
 foreach bit {0 1 2 3 4 5 6 7} {
-  dict set places [[lindex $mask_registers $bit] getName] [center [register "u_ctl_regs.cfg_fe_delay\[$bit\]"]]
+  set place [center [register "u_ctl_regs.cfg_fe_delay\[$bit\]"]]
+  dict set places [[lindex $mask_registers $bit] getName] $place
+  dict set places eco_fe_mask_hold_$bit $place
 }
 proc driver_place {net} {
   foreach iterm [$net getITerms] {
