@@ -82,9 +82,52 @@ proc restore_places {block places} {
   utl::info FLW 54 "$restored released cells shifted by the repair went back to their places."
 }
 
-# Only the given cells move, each to the nearest free sites outside the channels, with the
-# flow's padding on both sides. The legalizer is the project's own because the flow's takes no
-# blockage and treats fill as free space.
+# A cell whose pins all lie in one channel, such as a hold buffer between a channel register and
+# a macro pin, adds no wire across the mouth, so it may stand in that channel outside its mouth.
+proc home_channel {block channels inst} {
+  set dbu [$block getDbUnitsPerMicron]
+  set mouth [expr {int($::env(FLOORPLAN_MOUTH_DEPTH) * $dbu)}]
+  set slack [expr {2 * $dbu}]
+  set home ""
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq $inst} {
+        continue
+      }
+      set box [$other getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set found ""
+      foreach channel $channels {
+        lassign $channel left bottom right top side
+        if {$side eq "east"} {
+          set right [expr {$right - $mouth}]
+        } else {
+          set left [expr {$left + $mouth}]
+        }
+        if {$x >= $left && $x < $right && $y >= $bottom - $slack && $y < $top + $slack} {
+          set found $channel
+        }
+      }
+      if {$found eq "" || ($home ne "" && $found ne $home)} {
+        return ""
+      }
+      set home $found
+    }
+    if {[llength [$net getBTerms]]} {
+      return ""
+    }
+  }
+  return $home
+}
+
+# Only the given cells move, each to the nearest free sites outside the channels, or in its home
+# channel, with the flow's padding on both sides. The legalizer is the project's own because the
+# flow's takes no blockage and treats fill as free space.
 proc legalize {block movable} {
   set channels [channel_boxes $block]
   set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -115,16 +158,11 @@ proc legalize {block movable} {
     }
   }
   foreach y $heights {
-    lassign [dict get $rows $y] x0 site count
-    set spans [lsort -integer -index 0 [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]]
-    foreach box $channels {
-      lassign $box left bottom right top
-      if {$y + $row_height > $bottom && $y < $top} {
-        lappend spans [list [expr {($left - $x0) / $site}] [expr {($right - $x0 + $site - 1) / $site}]]
-      }
+    if {![dict exists $taken $y]} {
+      dict set taken $y {}
     }
-    dict set taken $y [lsort -integer -index 0 $spans]
   }
+  set mouth [expr {int($::env(FLOORPLAN_MOUTH_DEPTH) * [$block getDbUnitsPerMicron])}]
 
   foreach name [dict keys $movable] {
     set inst [$block findInst $name]
@@ -133,6 +171,7 @@ proc legalize {block movable} {
     }
     lassign [$inst getLocation] want_x want_y
     set width [expr {[[$inst getMaster] getWidth]}]
+    set home [home_channel $block $channels $inst]
     set best ""
     foreach y [lsort -command [list apply {{target a b} {
         expr {abs($a - $target) < abs($b - $target) ? -1 : abs($a - $target) > abs($b - $target) ? 1 : 0}}} $want_y] $heights] {
@@ -141,8 +180,23 @@ proc legalize {block movable} {
       }
       lassign [dict get $rows $y] x0 site count
       set need [expr {($width + $site - 1) / $site + 2 * $pad}]
+      set spans [dict get $taken $y]
+      foreach box $channels {
+        lassign $box left bottom right top side
+        if {$y + $row_height <= $bottom || $y >= $top} {
+          continue
+        }
+        if {$box eq $home} {
+          if {$side eq "east"} {
+            set left [expr {$right - $mouth}]
+          } else {
+            set right [expr {$left + $mouth}]
+          }
+        }
+        lappend spans [list [expr {($left - $x0) / $site}] [expr {($right - $x0 + $site - 1) / $site}]]
+      }
       set free_start 0
-      foreach span [concat [dict get $taken $y] [list [list $count $count]]] {
+      foreach span [concat [lsort -integer -index 0 $spans] [list [list $count $count]]] {
         lassign $span first last
         set free_end [expr {min($first, $count)}]
         if {$free_end - $free_start >= $need} {
