@@ -57,7 +57,7 @@ before it or is carried out after it.
 The block's port budgets count from the mean arrival of its own clock tree
 at the port registers, so the chip's clock tree must balance to that
 arrival. For balancing with the receivers and the serializer, the slow
-corner gives on the final layouts (``scripts/clock_report.tcl``, run r20):
+corner gives on the final layouts (``scripts/clock_report.tcl``, runs r20 and r21):
 
 ==================  =====================  ===========  ===========  =====================
 revision            latest sink            earliest     skew         macro clock pins

@@ -801,11 +801,20 @@ scan enable, and takes the nearest leaf of the main clock tree. Every
 released net that a new cell joins keeps fewer than eight sinks, so that no
 released net needs a repair. New cells go to the nearest free sites outside
 the channels and their mouths (``FLOORPLAN_MOUTH_DEPTH`` into the spine), by
-the ECO's own legalizer, because the flow's takes no blockage. Every released
+the ECO's own legalizer, because the flow's takes no blockage. A cell whose
+pins all lie in one channel, such as a hold buffer between a channel register
+and a macro pin, may stand in that channel outside its mouth, because it
+adds no wire across the mouth. Every released
 cell is locked and marked ``dont_touch``, only the changed nets are routed
 again, and global routing keeps its overflow rather than move released
-wires. The release's extraction and two repair rounds follow, each with the
-release's useful-skew step, then fill and the GDS.
+wires. The detailed router still moves released wires aside to make way, so
+after each route every released net whose pins the ECO left alone is built
+again from its wire as it was before the edit. Changed nets that then meet a
+violation are routed again round those wires, up to three routes
+(``ECO_ROUTE_ROUNDS``), and a released wire that still meets a violation
+after the last route keeps the router's wire. The release's extraction and
+two repair rounds follow, each with the release's useful-skew step, then
+fill and the GDS.
 
 The budgets are set from the patch's synthesized difference. In the input
 cones of the registers that the patch touches (the 16 new registers, the 16

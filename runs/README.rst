@@ -180,3 +180,11 @@ Area is the standard-cell area.
      - not rerouted globally (incremental)
      - 0 router violations, 0 DRC
      - 634,189 (base), 699,526 (two-class)
+   * - :doc:`r21_eco_rerouted_nets`
+     - ECO of release 1.1 again on both revisions (rerouted nets), whole sign-off of all four configurations from a clean checkout
+     - +0.707 (base), +0.022 (two-class)
+     - 0
+     - +0.095 (base), +0.064 (two-class)
+     - not rerouted globally (incremental)
+     - 0 router violations, 0 DRC
+     - 634,189 (base), 699,540 (two-class)
