@@ -1,5 +1,5 @@
 r21: rerouted nets of the release 1.1 ECO, and ``make signoff`` from a clean checkout
-====================================================================================
+=====================================================================================
 
 Run r20 left the two-class ECO over its own budget of rerouted nets: 1,378
 against 808 (``conc_core_twoclass_fe_mask:goals:nets_rerouted``). This run
@@ -139,7 +139,11 @@ passes (chains of 841 to 849 and 48 flip-flops in the base, 875 to 886 and
 48 in the two-class revision), the reset and reset-domain checks pass, and
 ``scripts/compare_layouts.py`` finds the outline, rows, macros, pins and grid
 of each ECO layout identical to its release's. The clock report passes in
-the base and fails in the two-class revision as before.
+the base and fails in the two-class revision as before. ``make
+fe-mask-views`` built the hand-off views of both final layouts and checked
+them against each layout. Their LEF equals the release's apart from the
+antenna figures of 5 pins in the base and 9 in the two-class revision, whose
+nets were routed again, and the pin order is identical.
 
 A hold buffer outside its channel
 ---------------------------------
@@ -161,6 +165,33 @@ small changes of the routes. A cell whose pins all lie in one channel now
 may take free sites in that channel outside its mouth (``5715b4b``). The
 buffer now stands within 25 um of the release's, the slew check passes, and the
 lower stub channel's mouth carries 237 nets as in release 1.0.
+
+``make signoff`` from a clean checkout
+--------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` ran as one command on a fresh clone of
+the project, with ``build/`` a link to an empty folder, from 23:42 to 04:09 on the
+machine's clock (4 h 27 min, beside other runs). The clone was made at ``1cc2df4`` and moved to ``5715b4b``
+while release 1.0's sign-off was running, before make reached the ECO
+stages. The two commits differ only in ``eco/fe_mask/procs.tcl``, which no
+release 1.0 stage reads. The run rebuilt synthesis, both release 1.0
+layouts, the patched RTL's synthesis and both ECO layouts. Both ECO layouts'
+final DEFs equal those of the working build above, and so do the inputs
+hashes of their stages. The command exits with status 2, because the
+two-class revision's clock report fails.
+
+================================  ==============================================================  =============================================================================================
+configuration                     sign-off                                                        project's own checks
+================================  ==============================================================  =============================================================================================
+``conc_core``                     SIGNOFF PASS, 29 passed, ``record`` not applicable              clock report on the tree's and the final layout, scan shift, reset x and reset domains pass
+``conc_core_twoclass``            SIGNOFF PASS, 30 passed, ``record`` not applicable              pass, except the clock report on the final layout (``twoclass_final_clock``)
+both revisions                    ``make compare-floorplans`` and ``make compare-routed`` pass
+``conc_core_fe_mask``             SIGNOFF PASS, 30 passed, ``record`` not applicable              pass, and the comparison with the release passes
+``conc_core_twoclass_fe_mask``    SIGNOFF OPEN, 29 passed, open: goals (1,194 nets)               pass, except the clock report (``twoclass_final_clock``)
+================================  ==============================================================  =============================================================================================
+
+``--record`` renewed ``runs/signoff.csv`` from these runs. Its rows of both
+release 1.0 revisions came out unchanged.
 
 Clock of the two-class revision
 -------------------------------

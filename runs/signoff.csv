@@ -33,14 +33,14 @@ conc_core_fe_mask,die_area_um2,2.61078e+06
 conc_core_fe_mask,die_aspect,1.53849
 conc_core_fe_mask,excepted_endpoints,13502
 conc_core_fe_mask,exceptions,24
-conc_core_fe_mask,hold_slack_ns,0.094402
+conc_core_fe_mask,hold_slack_ns,0.094534
 conc_core_fe_mask,max_delays_ns,28.316
 conc_core_fe_mask,period_ns,8.316
 conc_core_fe_mask,power_mw,46.6193
-conc_core_fe_mask,setup_slack_ns,0.707438
+conc_core_fe_mask,setup_slack_ns,0.707407
 conc_core_fe_mask,synth_cells,22031
 conc_core_fe_mask,timed_endpoints,37959
-conc_core_fe_mask,wire_length_um,2.62846e+06
+conc_core_fe_mask,wire_length_um,2.62917e+06
 conc_core_twoclass,bench_accept_khz,771.8
 conc_core_twoclass,bench_accepts,760
 conc_core_twoclass,bench_cycles,121029
@@ -69,17 +69,17 @@ conc_core_twoclass_fe_mask,bench_header_latency,6
 conc_core_twoclass_fe_mask,bench_lost_packets,0
 conc_core_twoclass_fe_mask,bench_workload_end_ns,997388
 conc_core_twoclass_fe_mask,bench_workload_start_ns,12740.1
-conc_core_twoclass_fe_mask,cell_area_um2,699526
+conc_core_twoclass_fe_mask,cell_area_um2,699540
 conc_core_twoclass_fe_mask,core_area_um2,2.53463e+06
 conc_core_twoclass_fe_mask,die_area_um2,2.61078e+06
 conc_core_twoclass_fe_mask,die_aspect,1.53849
 conc_core_twoclass_fe_mask,excepted_endpoints,14640
 conc_core_twoclass_fe_mask,exceptions,24
-conc_core_twoclass_fe_mask,hold_slack_ns,0.064128
+conc_core_twoclass_fe_mask,hold_slack_ns,0.063917
 conc_core_twoclass_fe_mask,max_delays_ns,28.316
 conc_core_twoclass_fe_mask,period_ns,8.316
-conc_core_twoclass_fe_mask,power_mw,54.6314
-conc_core_twoclass_fe_mask,setup_slack_ns,0.088515
+conc_core_twoclass_fe_mask,power_mw,54.6328
+conc_core_twoclass_fe_mask,setup_slack_ns,0.022333
 conc_core_twoclass_fe_mask,synth_cells,26370
 conc_core_twoclass_fe_mask,timed_endpoints,39421
-conc_core_twoclass_fe_mask,wire_length_um,3.17905e+06
+conc_core_twoclass_fe_mask,wire_length_um,3.17849e+06

@@ -26,7 +26,7 @@ recorded in [runs/](runs/README.rst).
 Release 1.1 delivers four configurations: both revisions of release 1.0 and
 the front-end mask ECO on each (runs r20 and r21). `make signoff` from a
 clean checkout (run r21) gave `SIGNOFF PASS` for both revisions of release
-1.0 and for the base ECO. The two-class ECO passes every check but one of
+1.0 and for the base ECO, and `SIGNOFF OPEN` for the two-class ECO. The two-class ECO passes every check but one of
 its own ECO budgets: after three attempts the router still reroutes 1,194
 nets against 808, because the only free sites for the mask's control logic
 lie among the readout engine's registers, where the released wires fill 80%
