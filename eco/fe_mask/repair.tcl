@@ -17,6 +17,55 @@ foreach inst [$block getInsts] {
   dict set existing [$inst getName] [[$inst getMaster] getName]
 }
 
+# release skew chains
+# The release's useful-skew buffers (skew_*) delay their register's clock by more than its setup
+# needs, and took one clock past the insertion limit. Each round removes the first stage of a
+# chain if setup into its register keeps the margin without that stage's delay.
+set first_stages {}
+foreach buffer [get_cells -quiet skew_*] {
+  set input [get_pins -of_objects $buffer -filter "direction == input"]
+  set driver [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]
+  if {![string match skew_* [get_full_name [get_cells -of_objects $driver]]]} {
+    lappend first_stages $buffer
+  }
+}
+foreach buffer $first_stages {
+  set input [get_pins -of_objects $buffer -filter "direction == input"]
+  set register $buffer
+  while {[string match skew_* [get_full_name $register]]} {
+    set output [get_pins -of_objects $register -filter "direction == output"]
+    set register [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $output] \
+      -filter "direction == input"]]
+  }
+  set slack [tcl::mathfunc::min {*}[lmap pin [get_pins -of_objects $register -filter "direction == input"] {
+    set value [get_property $pin slack_max]
+    expr {[get_property $pin is_register_clock] || ![string is double -strict $value] ? [continue] : $value}
+  }]]
+  set output [get_pins -of_objects $buffer -filter "direction == output"]
+  set delay [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+  set name [get_full_name $buffer]
+  if {$slack - $delay < $::env(ECO_SETUP_MARGIN)} {
+    utl::info FLW 58 "Skew buffer $name stays: setup slack [format %.3f $slack] ns, its delay [format %.3f $delay] ns."
+    continue
+  }
+
+  # The buffer and its load are released cells, so dont_touch is lifted for the removal.
+  set loads [lmap pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    $block findInst [get_full_name [get_cells -of_objects $pin]]
+  }]
+  foreach inst [concat [list [$block findInst $name]] $loads] {
+    $inst setDoNotTouch 0
+  }
+  remove_buffers $buffer
+  if {[llength [get_cells -quiet $name]]} {
+    error "skew buffer $name was not removed"
+  }
+  foreach inst $loads {
+    $inst setDoNotTouch 1
+  }
+  utl::info FLW 59 "Skew buffer $name removed: setup slack [format %.3f $slack] ns, its delay [format %.3f $delay] ns."
+}
+
 # repair
 # The released cells carry dont_touch from the patch, so only the ECO's cells are sized and
 # only nets are buffered. Global routing keeps its overflow rather than move released wires,
