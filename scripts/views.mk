@@ -52,11 +52,11 @@ views-files: $(VIEWS_FILES)
 	@ls -l $(VIEWS_FILES)
 
 # libraries and extraction rules of the flow
-$(VIEWS_WORK)/settings.txt: flow/config.mk
+$(VIEWS_WORK)/settings.txt: flow/config.mk scripts/views.mk
 	mkdir -p $(VIEWS_WORK)
 	$(FLOW_MAKE) --eval='setting-%: ; @echo "$$*=$$($$*)"' \
 	  setting-SLOW_LIB_FILES setting-TYP_LIB_FILES setting-FAST_LIB_FILES setting-RCX_RULES setting-TECH_LEF \
-	  setting-SC_LEF > $@.tmp
+	  setting-SC_LEF setting-ADDITIONAL_LEFS setting-ECO_CUT_OHMS > $@.tmp
 	mv $@.tmp $@
 
 # layout
@@ -74,8 +74,15 @@ $(VIEWS_PREFIX)_pins.csv: $(VIEWS_FLOW)/results/final.def scripts/pin_order.py
 	$(PYTHON) scripts/pin_order.py $< $@
 
 # parasitics
-$(VIEWS_WORK)/nominal.spef: $(VIEWS_ODB) $(VIEWS_WORK)/settings.txt scripts/views_extract.tcl
-	$(call views_run,$(views_env) VIEWS_RCX_RULES=$(call views_setting,RCX_RULES) VIEWS_SPEF=$@,views_extract,extract)
+# OpenROAD extracts from the final DEF with the cut resistance that sign-off counts, as the ECO
+# stage does, because the place-and-route program's own extraction left the worst path of the
+# two-class ECO 37 ps short of sign-off's figure (run r22).
+$(VIEWS_WORK)/nominal.spef: $(VIEWS_FLOW)/results/final.def $(VIEWS_WORK)/settings.txt scripts/views_extract.tcl
+	mkdir -p $(VIEWS_WORK)
+	VIEWS_DEF=$< VIEWS_LEFS="$(call views_setting,TECH_LEF) $(call views_setting,SC_LEF) $(call views_setting,ADDITIONAL_LEFS)" \
+	  VIEWS_CUT_OHMS="$(call views_setting,ECO_CUT_OHMS)" VIEWS_RCX_RULES=$(call views_setting,RCX_RULES) VIEWS_SPEF=$@ \
+	  $(OPENROAD) -no_init -threads $(VIEWS_THREADS) -exit scripts/views_extract.tcl > $(VIEWS_WORK)/extract.log 2>&1 \
+	  || { tail -20 $(VIEWS_WORK)/extract.log; exit 1; }
 
 $(VIEWS_PREFIX)_$(VIEWS_SLOW).spef: $(VIEWS_WORK)/nominal.spef
 	mkdir -p $(VIEWS_DIR)
