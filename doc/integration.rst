@@ -57,7 +57,7 @@ before it or is carried out after it.
 The block's port budgets count from the mean arrival of its own clock tree
 at the port registers, so the chip's clock tree must balance to that
 arrival. For balancing with the receivers and the serializer, the slow
-corner gives on the final layouts (``scripts/clock_report.tcl``, runs r20 and r21):
+corner gives on the final layouts (``scripts/clock_report.tcl``, runs r20, r21 and r22):
 
 ==================  =====================  ===========  ===========  =====================
 revision            latest sink            earliest     skew         macro clock pins
@@ -65,14 +65,15 @@ revision            latest sink            earliest     skew         macro clock
 base, 1.0           2.340 ns               2.028 ns     0.312 ns     2.052 to 2.240 ns
 base, 1.1           2.378 ns               2.028 ns     0.350 ns     2.052 to 2.240 ns
 two-class, 1.0      3.056 ns               2.411 ns     0.645 ns     2.543 to 2.674 ns
-two-class, 1.1      3.056 ns               2.411 ns     0.645 ns     2.543 to 2.674 ns
+two-class, 1.1      2.945 ns               2.411 ns     0.534 ns     2.543 to 2.674 ns
 ==================  =====================  ===========  ===========  =====================
 
 The two-class revision's latest sink is ``u_readout.length_held[3]``,
-whose clock its ECO delays by three buffers for useful skew, and it misses
-the specification's 3.0 ns and 0.6 ns there (``twoclass_final_clock`` in
-``signoff/pending``). On the clock tree's layout, before that ECO, the
-revision measured 2.682 ns and 0.262 ns.
+whose clock release 1.0's ECO delays by three buffers for useful skew. In
+release 1.0 it misses the specification's 3.0 ns and 0.6 ns there
+(``twoclass_final_clock`` in ``signoff/pending``). Release 1.1 removes the
+first of the three buffers and meets both (run r22). On the clock tree's
+layout, before any ECO, the revision measured 2.682 ns and 0.262 ns.
 
 The timing models carry the insertion delay of both clocks at each corner.
 
@@ -180,7 +181,11 @@ apply its own derate to them.
 
 The parasitics are extracted once, because the kit's extraction rules hold
 one corner. Each file scales all capacitance through its ``*C_UNIT`` line,
-which the reader must honour, and resistance is nominal.
+which the reader must honour, and resistance is nominal. They are extracted
+as sign-off extracts them, with 20 ohm for each Via3 cut, which the
+technology LEF leaves at zero. The hand-off netlist, parasitics and
+constraints therefore give sign-off's worst setup and hold slacks of both
+modes at the slow and fast corners, to within 1 ps (run r22).
 
 The constraint files keep the sign-off's input driver, load and 5% derates.
 Port budgets refer to a register clock pin at the mean clock arrival, so

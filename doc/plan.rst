@@ -746,7 +746,12 @@ The ECO on the routed layout may delay the clock of a register that still
 misses setup while the paths that leave it have twice the miss to spare,
 by a chain of ``sg13g2_buf_1`` in front of its clock pin. The two-class
 revision has one such register, ``u_readout.length_held[3]``, behind three
-buffers (run r17); the base has none.
+buffers (run r17); the base has none. Those three buffers put that clock at
+3.056 ns on the final layout, past the insertion limit (run r20). The ECO of
+release 1.1 therefore removes the first stage of such a chain in each repair
+round when the register's setup slack less that stage's delay stays above
+the ECO's setup margin of 0.1 ns. In the two-class revision it removes one
+buffer and keeps two, which gives 2.945 ns and 0.534 ns (run r22).
 
 The grid has Metal1 followpin rails, vertical TopMetal1 straps (2.2 um
 every 75.6 um) that are the block's supply pins, and horizontal Metal5
@@ -814,7 +819,10 @@ violation are routed again round those wires, up to three routes
 (``ECO_ROUTE_ROUNDS``), and a released wire that still meets a violation
 after the last route keeps the router's wire. The release's extraction and
 two repair rounds follow, each with the release's useful-skew step, then
-fill and the GDS.
+fill and the GDS. Each round first shortens release 1.0's useful-skew chains
+as described under clocks. The only released cell that the ECO removes is
+the first buffer of the two-class revision's chain, and its sign-off
+configuration names it as the one exception to the frozen placement.
 
 The budgets are set from the patch's synthesized difference. In the input
 cones of the registers that the patch touches (the 16 new registers, the 16

@@ -188,3 +188,11 @@ Area is the standard-cell area.
      - not rerouted globally (incremental)
      - 0 router violations, 0 DRC
      - 634,189 (base), 699,540 (two-class)
+   * - :doc:`r22_twoclass_clock`
+     - ECO of release 1.1 with the two-class clock within its limits, whole sign-off of all four configurations from a clean checkout
+     - +0.707 (base), +0.017 (two-class)
+     - 0
+     - +0.095 (base), +0.064 (two-class)
+     - not rerouted globally (incremental)
+     - 0 router violations, 0 DRC
+     - 634,189 (base), 699,489 (two-class)
