@@ -45,8 +45,13 @@ fe-mask-bench: fe-mask-src
 # layout
 # The ECO starts from each revision's released routed database, patches it, repairs the new
 # nets in the release's ECO rounds, then fills and streams out as the release did.
-# routes of the changed nets round the released wires
-export ECO_ROUTE_ROUNDS := 3
+# routes of the changed nets round the held released wires, in a second session of the
+# place-and-route program; a window frees the held wires within this margin (um) of a closed
+# pin or a violation
+export ECO_HELD_EXE := $(PNR_EXE)
+export ECO_HELD_ATTEMPTS := 30
+export ECO_HELD_WINDOW_MARGIN := 0.5
+export ECO_ROUTE_THREADS := $(FLOW_CORES)
 
 FE_MASK_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$(abspath $(FE_MASK_WORK))/flow_$(1) \
@@ -58,7 +63,8 @@ FE_MASK_SCRIPT = $(call FE_MASK_FLOW,$(1)) \
 FE_MASK_RESULTS = $(abspath $(FE_MASK_WORK))/flow_$(1)/results/ihp-sg13g2/conc_core/base
 FE_MASK_LOGS = $(abspath $(FE_MASK_WORK))/flow_$(1)/logs/ihp-sg13g2/conc_core/base
 FE_MASK_REPORTS = $(abspath $(FE_MASK_WORK))/flow_$(1)/reports/ihp-sg13g2/conc_core/base
-FE_MASK_STAGE_INPUTS = eco/fe_mask/eco.mk eco/fe_mask/patch.tcl eco/fe_mask/repair.tcl eco/fe_mask/procs.tcl flow/eco_extract.tcl flow/write_def.tcl flow/config.mk \
+FE_MASK_STAGE_INPUTS = eco/fe_mask/eco.mk eco/fe_mask/patch.tcl eco/fe_mask/repair.tcl eco/fe_mask/procs.tcl \
+  eco/fe_mask/wires.tcl eco/fe_mask/held_route.tcl tools/router_hooks.tcl flow/eco_extract.tcl flow/write_def.tcl flow/config.mk \
   flow/fastroute.tcl
 
 define fe_mask_def

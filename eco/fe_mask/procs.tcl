@@ -1,3 +1,7 @@
+source [file join [file dirname [info script]] wires.tcl]
+set ::eco_scripts [file dirname [file normalize [info script]]]
+source [file join $::eco_scripts .. .. tools router_hooks.tcl]
+
 proc pin_state {block} {
   set state {}
   foreach net [$block getNets] {
@@ -226,8 +230,8 @@ proc legalize {block movable} {
   check_placement
 }
 
-# The wires of every net whose pins changed or moved are removed, and global routing gives those
-# nets new guides.
+# The wires of every net whose pins changed or moved are removed, and the incremental global
+# route ends.
 proc reroute_changed {block before} {
   set changed 0
   dict for {name pins} [pin_state $block] {
@@ -245,101 +249,6 @@ proc reroute_changed {block before} {
 }
 
 # released wires
-# The detailed router moves released wires aside to make way for the changed nets, and keeps
-# many moves that the final routes do not need. After each route every released net whose pins
-# the edit left alone gets its released wire back. Changed nets that then meet a violation are
-# routed again round those wires, up to ECO_ROUTE_ROUNDS routes in all, and after the last route
-# a released wire that still meets a violation takes the router's wire instead.
-proc wire_data {wire} {
-  set data {}
-  for {set index 0} {$index < [$wire count]} {incr index} {
-    lappend data [$wire getOpcode $index] [$wire getData $index]
-  }
-  return $data
-}
-
-# A wire is kept as the steps that build it again, since a copy of a wire cannot be held aside
-# in the database.
-proc wire_steps {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  set steps {}
-  while {1} {
-    switch -- [set code [$decoder next]] {
-      0 { lappend steps [list path [$decoder getLayer] [$decoder getWireType]] }
-      1 { lappend steps [list junction [$decoder getJunctionValue] [$decoder getWireType]] }
-      2 { lappend steps [list short [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
-      3 { lappend steps [list vwire [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] }
-      4 { lappend steps [list point [$decoder getJunctionId] [$decoder getPoint]] }
-      5 { lappend steps [list point [$decoder getJunctionId] [$decoder getPoint_ext]] }
-      6 { lappend steps [list via [$decoder getJunctionId] [$decoder getVia]] }
-      7 { lappend steps [list tech_via [$decoder getJunctionId] [$decoder getTechVia]] }
-      8 { lappend steps [list rect [$decoder getRect]] }
-      9 { lappend steps [list iterm [$decoder getITerm]] }
-      10 { lappend steps [list bterm [$decoder getBTerm]] }
-      11 { lappend steps [list rule [$decoder getRule]] }
-      12 { return $steps }
-      default { error "unknown wire step $code" }
-    }
-  }
-}
-
-# A path's rule follows it as a step of its own.
-proc build_wire {net steps} {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  if {![llength $steps]} {
-    return
-  }
-  set encoder [odb::dbWireEncoder]
-  $encoder begin [odb::dbWire_create $net]
-  set ids {}
-  foreach step $steps next [lrange $steps 1 end] {
-    set rule [expr {[lindex $next 0] eq "rule" ? [list [lindex $next 1]] : {}}]
-    switch -- [lindex $step 0] {
-      path {
-        lassign $step - layer type
-        $encoder newPath $layer $type {*}$rule
-      }
-      junction {
-        lassign $step - junction type
-        $encoder newPath [dict get $ids $junction] $type {*}$rule
-      }
-      short {
-        lassign $step - junction layer type
-        $encoder newPathShort [dict get $ids $junction] $layer $type {*}$rule
-      }
-      vwire {
-        lassign $step - junction layer type
-        $encoder newPathVirtualWire [dict get $ids $junction] $layer $type {*}$rule
-      }
-      point {
-        lassign $step - id coordinates
-        dict set ids $id [$encoder addPoint {*}$coordinates]
-      }
-      via {
-        lassign $step - id via
-        dict set ids $id [$encoder addVia $via]
-      }
-      tech_via {
-        lassign $step - id via
-        dict set ids $id [$encoder addTechVia $via]
-      }
-      rect {
-        $encoder addRect {*}[lindex $step 1]
-      }
-      iterm {
-        $encoder addITerm [lindex $step 1]
-      }
-      bterm {
-        $encoder addBTerm [lindex $step 1]
-      }
-    }
-  }
-  $encoder end
-}
-
 # The wires are taken before the edit, because the incremental global route may take off parts
 # of released wires.
 proc released_wires {block} {
@@ -353,92 +262,228 @@ proc released_wires {block} {
   return $released
 }
 
-proc violation_nets {report} {
-  set nets {}
-  set file [open $report]
-  foreach line [split [read $file] "\n"] {
-    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-      foreach source [regexp -all -inline {\S+} $sources] {
-        if {[string match net:* $source]} {
-          dict set nets [string range $source 4 end] 1
-        }
-      }
-    }
-  }
-  close $file
-  return $nets
-}
-
-proc route_changed {block before wires report} {
+proc released_unchanged {block before wires} {
   set released {}
   dict for {name pins} [pin_state $block] {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins && [dict exists $wires $name]} {
       dict set released $name [dict get $wires $name]
     }
   }
-  set check $::env(REPORTS_DIR)/${report}_restored.rpt
-  for {set round 1} {1} {incr round} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/$report.rpt -verbose 1
+  return $released
+}
 
-    # released wires back
-    set routed {}
-    dict for {name entry} $released {
-      lassign $entry data steps
-      set net [$block findNet $name]
-      set wire [$net getWire]
-      if {$wire ne "NULL" && [wire_data $wire] eq $data} {
-        continue
-      }
-      dict set routed $name [expr {$wire eq "NULL" ? {} : [wire_steps $wire]}]
+# held routes
+# The router moves released wires aside for the changed nets, whatever their wire type or
+# dont_touch. So the changed nets are routed in a second session opened from the DEF, in which
+# every other routed net is a special net whose shapes are its wire. Where a new pin has no
+# access point, or a route cannot clear a held wire, a window frees the held nets on those
+# layers there, and the session runs again. The routes then come back into this database by name.
+proc route_held {block before wires report {open {}}} {
+  set released [released_unchanged $block $before $wires]
+  dict for {name entry} $released {
+    lassign $entry data steps
+    set net [$block findNet $name]
+    if {[$net getWire] eq "NULL" || [wire_data [$net getWire]] ne $data} {
       build_wire $net $steps
-      if {[wire_data [$net getWire]] ne $data} {
-        error "the released wire of $name was not built again exactly"
-      }
     }
-    drt::check_drc -output_file $check
-    set violations [violation_nets $check]
-    set changed [lmap name [dict keys $violations] {
-      expr {[dict exists $released $name] ? [continue] : $name}
-    }]
-    if {$round < $::env(ECO_ROUTE_ROUNDS) && [llength $changed]} {
-      foreach name $changed {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-      }
-      utl::info FLW 57 "Route $round: [dict size $routed] released wires back, [llength $changed] changed nets meet them and are routed again."
-      continue
+  }
+  set prefix $::env(RESULTS_DIR)/${report}_held
+  write_def $prefix.def
+  set check $::env(REPORTS_DIR)/${report}.rpt
+
+  set windows [pin_windows $block $open]
+  set routed {}
+  file delete -force $prefix.free
+  for {set attempt 1} {1} {incr attempt} {
+    set file [open $prefix.windows w]
+    foreach window $windows {
+      puts $file $window
+    }
+    close $file
+    set ::env(ECO_HELD_DEF) $prefix.def
+    set ::env(ECO_HELD_WINDOWS) $prefix.windows
+    set ::env(ECO_HELD_ROUTES) $prefix.routes
+    set ::env(ECO_HELD_REPORT) $::env(REPORTS_DIR)/${report}_held.rpt
+    set ::env(ECO_HELD_FREE) $prefix.free
+    set log $::env(LOG_DIR)/${report}_held_$attempt.log
+    file delete -force $prefix.routes $prefix.routes.free $prefix.routes.unrouted $::env(ECO_HELD_REPORT)
+    set failed [catch {exec $::env(ECO_HELD_EXE) -no_init -exit [file join $::eco_scripts held_route.tcl] \
+      >& $log}]
+    set added [blocked_windows $block $log $prefix.routes.free $::env(ECO_HELD_REPORT) [llength $windows]]
+    if {![llength $added] && $failed} {
+      error "the held route failed with no window to open; see $log"
     }
 
-    # router's wires where the released ones meet a violation
-    set moved [dict size $routed]
-    while {[dict size $violations]} {
-      set undone 0
-      foreach name [dict keys $violations] {
-        if {[dict exists $routed $name]} {
-          build_wire [$block findNet $name] [dict get $routed $name]
-          dict unset routed $name
-          incr undone
-        }
+    # routes back
+    # The second session checks spacing to special wires more loosely than to wires, so the
+    # routes are checked again here. A violation frees the held nets that it names, and the
+    # next session starts from these routes, so that it mends only the violations.
+    if {![llength $added]} {
+      set file [open $prefix.routes]
+      while {[gets $file line] >= 0} {
+        lassign $line name steps
+        build_wire [found [$block findNet $name] net $name] [object_steps $block $steps]
+        dict set routed $name 1
       }
-      if {!$undone} {
-        error "[dict size $violations] nets meet violations that no released wire causes; see $check"
-      }
+      close $file
       drt::check_drc -output_file $check
-      set violations [violation_nets $check]
+      set added [checked_windows $block $check [dict keys $routed] [expr {[llength $windows] + 1}]]
+      if {![llength $added]} {
+        break
+      }
+      set file [open $prefix.free w]
+      puts $file [join [dict keys $routed] "\n"]
+      close $file
+      write_def $prefix.def
     }
-    utl::info FLW 56 "Route $round: [dict size $routed] of $moved released wires that the router moved are back."
-    return
+    if {$attempt == $::env(ECO_HELD_ATTEMPTS)} {
+      error "held route $attempt still meets closed pins or violations; see $log and $check"
+    }
+    utl::info FLW 63 "Held route $attempt: [llength $added] windows opened."
+    set windows [concat $windows $added]
+  }
+
+  set moved 0
+  dict for {name entry} $released {
+    if {[wire_data [[$block findNet $name] getWire]] ne [lindex $entry 0]} {
+      incr moved
+    }
+  }
+  utl::info FLW 64 "[dict size $routed] nets routed round the held wires, of which $moved are released nets in [llength $windows] windows."
+  foreach window $windows {
+    utl::info FLW 65 "Window $window"
   }
 }
 
-proc route_and_fill {report block before wires} {
-  route_changed $block $before $wires $report
-  if {[repair_antennas]} {
-    detailed_route -output_drc $::env(REPORTS_DIR)/$report.rpt -verbose 1
+# Pins of the named cells get their windows at the start, for an edit that adds many cells
+# under released wires, since the router names only twenty closed pins a run.
+proc pin_windows {block cells} {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {int($::env(ECO_HELD_WINDOW_MARGIN) * $dbu)}]
+  set windows {}
+  foreach inst [$block getInsts] {
+    if {![llength [lmap pattern $cells {expr {[string match $pattern [$inst getName]] ? 1 : [continue]}}]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set box [$iterm getBBox]
+      lappend windows [list window_[expr {[llength $windows] + 1}] {Metal1 Metal2} \
+        [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+        [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] {}]
+    }
   }
-  check_antennas -report_file $::env(REPORTS_DIR)/${report}_antennas.log
+  return $windows
+}
+
+# A violation that the check finds here frees every net that it names but those just routed.
+proc checked_windows {block report routed count} {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {int($::env(ECO_HELD_WINDOW_MARGIN) * $dbu)}]
+  set routed_nets [dict create {*}[concat {*}[lmap name $routed {list $name 1}]]]
+  set windows {}
+  set file [open $report]
+  set sources {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    if {![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      continue
+    }
+    set held [lmap source [regexp -all -inline {\S+} $sources] {
+      expr {[string match net:* $source] && ![dict exists $routed_nets [string range $source 4 end]]
+        ? [string range $source 4 end] : [continue]}
+    }]
+    if {![llength $held]} {
+      error "violation at $x1 $y1 on $layer between routed nets only; see $report"
+    }
+    lappend windows [list window_[expr {$count + [llength $windows]}] [list $layer] \
+      [expr {int($x1 * $dbu) - $margin}] [expr {int($y1 * $dbu) - $margin}] \
+      [expr {int($x2 * $dbu) + $margin}] [expr {int($y2 * $dbu) + $margin}] $held]
+  }
+  close $file
+  return $windows
+}
+
+# Each pin without an access point gets a window of its pin box on the first two metals, and
+# each walled-in pin and each pin of an unrouted net one on the first three. A violation between
+# a routed net and held ones frees those held nets, and one among routed nets alone opens its box
+# on its metals. All boxes get a margin.
+proc blocked_windows {block log free report count} {
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {int($::env(ECO_HELD_WINDOW_MARGIN) * $dbu)}]
+  set windows {}
+  set file [open $log]
+  set text [read $file]
+  close $file
+  set closed [closed_pins $text]
+  set unrouted [file rootname $free].unrouted
+  if {[file exists $unrouted]} {
+    set file [open $unrouted]
+    foreach name [split [string trim [read $file]] "\n"] {
+      foreach iterm [[found [$block findNet $name] net $name] getITerms] {
+        dict set closed [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {Metal1 Metal2 Metal3}
+      }
+    }
+    close $file
+  }
+  dict for {name layers} $closed {
+    set slash [string last / $name]
+    if {$slash < 0} {
+      continue
+    }
+    set inst [string range $name 0 [expr {$slash - 1}]]
+    set pin [string range $name [expr {$slash + 1}] end]
+    set box [[found [[found [$block findInst $inst] instance $inst] findITerm $pin] pin $name] getBBox]
+    lappend windows [list window_[expr {$count + [llength $windows] + 1}] $layers \
+      [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] {}]
+  }
+  if {![file exists $free] || ![file exists $report]} {
+    return $windows
+  }
+  set file [open $free]
+  set free_nets [split [string trim [read $file]] "\n"]
+  close $file
+  set free_nets [dict create {*}[concat {*}[lmap name $free_nets {list $name 1}]]]
+  set file [open $report]
+  set sources {}
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    if {![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      continue
+    }
+    set nets [lmap source [regexp -all -inline {\S+} $sources] {
+      expr {[string match net:* $source] ? [string range $source 4 end] : [continue]}
+    }]
+    set routed [lmap name $nets {expr {[dict exists $free_nets $name] ? $name : [continue]}}]
+    set held [lmap name $nets {expr {[dict exists $free_nets $name] ? [continue] : $name}}]
+    if {![llength $routed]} {
+      continue
+    }
+    if {[regexp {^Via(\d)$} $layer -> number]} {
+      set layers [list Metal$number Metal[expr {$number + 1}]]
+    } else {
+      set layers [list $layer]
+    }
+    lappend windows [list window_[expr {$count + [llength $windows] + 1}] $layers \
+      [expr {int($x1 * $dbu) - $margin}] [expr {int($y1 * $dbu) - $margin}] \
+      [expr {int($x2 * $dbu) + $margin}] [expr {int($y2 * $dbu) + $margin}] $held]
+  }
+  close $file
+  return $windows
+}
+
+proc route_and_fill {report block before wires {open {}}} {
+  route_held $block $before $wires $report $open
+  if {[check_antennas -report_file $::env(REPORTS_DIR)/${report}_antennas.log]} {
+    error "the held route left antenna violations; see $::env(REPORTS_DIR)/${report}_antennas.log"
+  }
   if {![design_is_routed]} {
     error "$report left nets unrouted."
   }
