@@ -12,13 +12,14 @@ include flow/flow.mk
 include tools/sim.mk
 include scripts/views.mk
 include eco/fe_mask/eco.mk
+include eco/spare/spare.mk
 
 PLACED_NETLIST = $(FLOW_RESULTS)/placed.v
 
 .PHONY: all ci bench function equivalence-placed early check-floorplan clock-report own-checks pytest \
   signoff signoff-level compare-floorplans compare-routed reset-domains views views-check clean
 
-all: final twoclass-final fe-mask-layout
+all: final twoclass-final fe-mask-layout spare-layout
 
 # testbench, mutants and coverage on the RTL
 bench:
@@ -77,9 +78,9 @@ twoclass-%: place
 	$(TWOCLASS_MAKE) $*
 
 # hand-off views of both revisions, and their check against the layouts
-views: revision-views twoclass-revision-views
+views: revision-views twoclass-revision-views spare-views
 
-views-check: revision-views-check twoclass-revision-views-check fe-mask-views
+views-check: revision-views-check twoclass-revision-views-check fe-mask-views spare-views
 
 # outline, rows, macros, pins and grid of the two revisions, placed and routed
 compare-floorplans: place twoclass-place
@@ -130,15 +131,59 @@ signoff-level: final
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# both revisions of release 1.0 and their comparison, then the ECO of release 1.1 on each
+# both revisions of release 1.0 and their comparison, then the mask ECO and the spare stage of
+# each revision
+# The layouts are made one after another, since the flow's makefile writes shared files as a side
+# effect. The sign-off runs then go side by side, while no layout is written, and the project's
+# own checks follow.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_RUNS = release_base release_twoclass fe_mask_base fe_mask_twoclass spare_base spare_twoclass
+SIGNOFF_CONFIG_release_base = $(CONFIG)
+SIGNOFF_CONFIG_release_twoclass = signoff/conc_core_twoclass.toml
+SIGNOFF_CONFIG_fe_mask_base = $(FE_MASK_CONFIG_base)
+SIGNOFF_CONFIG_fe_mask_twoclass = $(FE_MASK_CONFIG_twoclass)
+SIGNOFF_CONFIG_spare_base = $(SPARE_CONFIG_base)
+SIGNOFF_CONFIG_spare_twoclass = $(SPARE_CONFIG_twoclass)
+SIGNOFF_OUT_release_base = $(SIGNOFF_OUT)
+SIGNOFF_OUT_release_twoclass = $(BUILD)/signoff/twoclass
+SIGNOFF_OUT_fe_mask_base = $(BUILD)/signoff/base_fe_mask
+SIGNOFF_OUT_fe_mask_twoclass = $(BUILD)/signoff/twoclass_fe_mask
+SIGNOFF_OUT_spare_base = $(BUILD)/signoff/base_spare
+SIGNOFF_OUT_spare_twoclass = $(BUILD)/signoff/twoclass_spare
+
+.PHONY: signoff-layouts signoff-runs $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+
+signoff-layouts:
+	$(MAKE) --no-print-directory final
+	$(MAKE) --no-print-directory twoclass-final
+	$(MAKE) --no-print-directory fe-mask-layout-base
+	$(MAKE) --no-print-directory fe-mask-layout-twoclass
+	$(MAKE) --no-print-directory spare-layout-base
+	$(MAKE) --no-print-directory spare-layout-twoclass
+
+signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_RUNS))
+
+$(addprefix signoff-run-,$(SIGNOFF_RUNS)): signoff-run-%:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_$*) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT_$*) > $(BUILD)/signoff/$*.log 2>&1 \
+	  || { tail -5 $(BUILD)/signoff/$*.log; exit 1; }
+	tail -1 $(BUILD)/signoff/$*.log
+
 signoff:
-	status=0; \
-	$(MAKE) --no-print-directory signoff-level || status=1; \
-	$(MAKE) --no-print-directory twoclass-signoff-level || status=1; \
-	$(MAKE) --no-print-directory compare-floorplans || status=1; \
-	$(MAKE) --no-print-directory compare-routed || status=1; \
-	$(MAKE) --no-print-directory fe-mask-signoff-base || status=1; \
-	$(MAKE) --no-print-directory fe-mask-signoff-twoclass || status=1; \
+	start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory signoff-layouts || status=1; \
+	if [ $$status = 0 ]; then \
+	  mkdir -p $(BUILD)/signoff; \
+	  $(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-runs || status=1; \
+	  $(MAKE) --no-print-directory own-checks || status=1; \
+	  $(MAKE) --no-print-directory twoclass-own-checks || status=1; \
+	  $(MAKE) --no-print-directory compare-floorplans || status=1; \
+	  $(MAKE) --no-print-directory compare-routed || status=1; \
+	  $(MAKE) --no-print-directory fe-mask-own-checks-base || status=1; \
+	  $(MAKE) --no-print-directory fe-mask-own-checks-twoclass || status=1; \
+	  $(MAKE) --no-print-directory spare-own-checks-base || status=1; \
+	  $(MAKE) --no-print-directory spare-own-checks-twoclass || status=1; \
+	fi; \
+	echo "make signoff: status $$status after $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	exit $$status
 
 clean:

@@ -10,8 +10,10 @@ DR-16 come from a second reading of the specification at RTL freeze,
 DR-17 to DR-20 from a reading of the two-class revision's specification
 before its layout, DR-21 to DR-24 from a reading of the floorplan that
 gives the channels room for both revisions (run r15), DR-25 and DR-26
-from a reading of the write words in three parts (run r16), and DR-27 to
-DR-31 from a reading of the front-end mask of release 1.1 before its ECO.
+from a reading of the write words in three parts (run r16), DR-27 to DR-31
+from a reading of the front-end mask of release 1.1 before its ECO, and
+DR-32 to DR-37 from a reading of the spare-cell plan of release 1.2 before
+its insertion.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +317,111 @@ DR-31 from a reading of the front-end mask of release 1.1 before its ECO.
      - minor
      - The plan gives 8.316 - 3.3 - 0.25 = 4.77 ns.
      - Setup slack of the ECO sign-off runs.
+   * - DR-32
+     - The squares of the control clusters hold twice a cluster's area in
+       free sites but no free run as long as a flip-flop (16.8 um). Cluster
+       40's square has 579 um² free and no run longer than 11.5 um, and 13
+       of the base's 51 squares and 21 of the two-class revision's 56 hold
+       fewer than two such runs. The ECO's legalizer, replayed on the DEFs
+       of run r22, then places their flip-flops up to 406 um (base) and
+       731 um (two-class) from the sites, those of the control clusters in
+       the south band under the hit block. ``spare_list.py`` on the layout
+       so placed finds 194 base registers, 138 of them in ``u_ctl_regs``,
+       without two spare flip-flops within 250 um, the worst at 351 um
+       (``u_fc_decode.command[2]``).
+     - serious
+     - The flip-flops get their own reach, set from the placed spares:
+       360 um in the base and 400 um in the two-class revision. The gates
+       keep 250 um and 400 um (187.5 um and 337.1 um measured). Sites
+       chosen for two flip-flop runs per square were tried and left 339
+       base registers short, so the cover stays.
+     - ``spare_list.py`` with a reach for each kind on the spare layouts
+       (run r24), and the case of ``tests/test_spare_list.py`` that fails a
+       register on the flip-flops' reach alone.
+   * - DR-33
+     - In the two-class revision 13 root leaves that drive registers alone
+       have room for two more sinks, enough for 15 of the 56 clusters, so
+       ``eco/spare/insert.tcl`` stops at cluster 15 with no leaf, after it
+       has hung clusters 12 and 13 on leaves 1,721 um and 1,680 um away.
+       Over every root leaf, as the plan words it, the farthest leaf is
+       727 um away, not 255 um, because each cluster uses up the room that
+       it takes. In the base the script's farthest leaf is 314 um away, not
+       198 um. The reason given for the clock does not hold, because
+       sign-off's ``constrained`` check skips a register clock pin that the
+       timer holds constant, such as one on a tie cell.
+     - serious
+     - ``CLK`` of a spare flip-flop is tied low with its other inputs. Each
+       flip-flop has a tie cell beside it for its five inputs and three tie
+       cells take the 24 gate inputs, so a cluster has 19 cells and the
+       budgets become 969 and 1,064 cells and 255 and 280 new nets. A
+       change that uses a flip-flop connects ``CLK`` to a leaf of the clock
+       that it needs with fewer than 8 sinks, and leaves with room lie
+       within 35 um of the frame arbiter's spares in both revisions.
+       ``scripts/reset_domains.py`` passes a flip-flop whose clock is tied,
+       where it now stops with an error.
+     - ``make spare-layout-twoclass``, sign-off's ``constrained`` check on
+       both spare layouts and ``make reset-domains`` on their final
+       netlists (run r24), and the two tied-clock cases of
+       ``tests/test_reset_domains.py``.
+   * - DR-34
+     - The ``nets_rerouted`` bound leaves 54 nets in the base and 56 in the
+       two-class revision for released wires that the spare routes move,
+       once the 252 and up to 280 tie and leaf nets are counted. On the
+       same revisions the mask ECO changed 454 and 450 nets and ended with
+       560 and 1,209 rerouted (run r22). With the flip-flops placed as in
+       DR-32, the tie net of the flip-flops runs more than 100 um, up to
+       396 um in the base and 787 um in the two-class revision, in 12 and
+       21 clusters.
+     - serious
+     - The bound takes the ratio of rerouted to changed nets that the mask
+       ECO measured on each revision (1.23 and 2.69), about 315 and 750
+       nets with the tie nets of DR-33, whose flip-flop tie cells stand
+       beside the flip-flops.
+     - Sign-off's ``goals`` check on both spare layouts (run r24).
+   * - DR-35
+     - A 20-gate fix in ``u_stub_window``, an XOR for each of four bits and
+       16 gates into one of its registers, needs four XORs. A cluster holds
+       one ``sg13g2_xor2_1`` and can make a second from its
+       ``sg13g2_mux2_1`` and an inverter, while the rule promises one
+       cluster. At 37 of the base's 878 stub window registers fewer than
+       four XORs and 16 more gates lie within 250 um. At
+       ``u_stub_window.list[3][17]`` only cluster 14 lies within reach, and
+       the fourth ``sg13g2_xor2_1`` is 332 um away. The plan's counter fix
+       takes an XOR for each bit in the same way.
+     - minor
+     - The plan states that the rule promises one cluster, and that a fix
+       that needs more of a kind takes the next clusters' spares or builds
+       an XOR from NAND gates, planned from the hand-off list.
+     - None, because the rule counts spares of every kind together. The
+       count of XORs within reach of each register is not measured.
+   * - DR-36
+     - Near the open end of the base's upper hit channel, at the 17
+       registers within 30 um of it (``u_lat_store.g_hit[5].capture[28]``
+       among them), the two nearest spare flip-flops (51 to 149 um) and the
+       twelve nearest gates (78 to 160 um) all stand in the spine. A fix
+       with them adds wires across a mouth whose front rows use 91% to 100%
+       of their tracks, and the rule counts them, because the plan keeps
+       cells but not wires out of the mouths. The two-class revision's
+       lower hit channel has 16 such registers. In the base, cluster 37 in
+       the upper stub channel takes ``clknet_leaf_215_clk_main_root``,
+       whose driver and five sinks stand in that channel's mouth, so the
+       spare stage itself adds a net across it.
+     - minor
+     - The plan has a fix next to a mouth take the spares inside its own
+       channel, which lie within 236 um of those registers in the base and
+       273 um in the two-class revision. With ``CLK`` tied (DR-33) the spare
+       stage adds no clock net across a mouth.
+     - None yet. ``spare_list.py`` still counts spine spares for a register
+       in a channel, and no check holds a metal-only change off the
+       mouths.
+   * - DR-37
+     - The cluster table gives the spares 64.32 um of width, while the 14
+       cells add up to 65.76 um, the width that their 248.57 um² and the
+       cluster's 73.44 um agree with. The final DEFs of run r22 hold 30,777
+       and 36,290 placed cells with 0.634 mm² and 0.699 mm² of cell area
+       (fill and macros aside), not 30,558 and 36,075 cells with 0.632 mm²
+       and 0.697 mm².
+     - minor
+     - The tables give 65.76 um and the figures of the DEFs. The shares
+       stay as given.
+     - None, because these figures feed no budget or check.

@@ -817,7 +817,9 @@ after each route every released net whose pins the ECO left alone is built
 again from its wire as it was before the edit. Changed nets that then meet a
 violation are routed again round those wires, up to three routes
 (``ECO_ROUTE_ROUNDS``), and a released wire that still meets a violation
-after the last route keeps the router's wire. The release's extraction and
+after the last route keeps the router's wire. From release 1.2 the changed
+nets are routed round held released wires instead, as described there. The
+release's extraction and
 two repair rounds follow, each with the release's useful-skew step, then
 fill and the GDS. Each round first shortens release 1.0's useful-skew chains
 as described under clocks. The only released cell that the ECO removes is
@@ -838,6 +840,296 @@ figure             base       two-class  derivation
 ``cells_moved``    0          0          no released cell moves
 ``nets_rerouted``  770        808        2.25 nets for each cell of the budget
 =================  =========  =========  ========================================
+
+Release 1.2
+-----------
+
+Release 1.2 holds the tapeout databases of both revisions. Each is the
+front-end mask of release 1.1, added to release 1.0's routed layout by the
+same patch, with the released wires held, and then spare cells in free
+sites for metal-only changes. The function, the patch and the testbench are
+those of release 1.1, and ``make final`` and ``make twoclass-final`` still
+rebuild release 1.0.
+
+Mask ECO with held wires
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router of the place-and-route program moves released wires aside to make
+room for new pins, whatever their wire type or ``dont_touch``. In release
+1.1 the two-class revision's ECO moved about 700 released wires that way in
+the crowded south end of the spine. From release 1.2 the changed nets are
+routed in a second session of the program, opened from a DEF of the patched
+layout, in which every other routed net is a special net whose shapes are its
+released wire. Neither router can move a special net, and both see its shapes
+as obstructions. The routes of the changed nets are then copied back into the
+ECO's database by name (``eco/fe_mask/held_route.tcl``,
+``eco/fe_mask/wires.tcl``).
+
+A released net keeps its wire exactly unless a window frees it. Windows are
+opened where the held wires leave a new route no way through:
+
+=========================================  ============================================
+found                                      window
+=========================================  ============================================
+pin with no access point                   the pin's box on Metal1 and Metal2
+pin walled in, or pin of an unrouted net   the pin's box on Metal1 to Metal3
+violation of a routed net with held nets   those held nets
+violation among routed nets only           the violation's box on its metals
+=========================================  ============================================
+
+Every box gets a margin of 0.5 um (``ECO_HELD_WINDOW_MARGIN``). The second
+session checks spacing to special wires more loosely than to ordinary wires,
+so the ECO's database checks the routes again once they are copied back, and
+each violation that it finds frees the held nets that it names. The next
+session then starts from those routes and mends only the violations. A freed
+net that the router moved goes back to its released wire unless that meets a
+violation with a routed net. The session runs up to 30 times
+(``ECO_HELD_ATTEMPTS``), and the ECO logs every window with its box, its
+layers and the nets that it freed (``FLW-0065``), and the count of released
+nets that got a new wire (``FLW-0064``). The repair rounds route the same way.
+The budgets of release 1.1 stand unchanged.
+
+Spare cells
+~~~~~~~~~~~
+
+The release after 1.2 is planned as a metal-only change. Without spare cells
+any change to the logic after tapeout needs new base layers, so each
+revision's mask ECO layout receives clusters of unused cells in its free
+sites before tapeout. A later fix connects them with new wires and vias only.
+
+The kinds follow from the cells that the mask patch of release 1.1 used
+(both revisions, repairs included) and from what a small fix to a counter, a
+decode or a multiplexer takes:
+
+======================  ========  ===============================================
+cell                    in patch  use in the patch
+======================  ========  ===============================================
+``sg13g2_or2_1``        129       mask bit ORed into a port input, version bit
+``sg13g2_buf_1``        31 to 33  repair of fanout, slew and load, and hold
+``sg13g2_mux2_1``       16        hold multiplexer of a register with an enable
+``sg13g2_sdfrbpq_1``    16        new registers
+``sg13g2_buf_2``        9 to 10   receivers of the wires up the spine, repair
+``sg13g2_buf_4``        9         drivers of the wires up the spine
+``sg13g2_a21o_1``       8         read data term
+``sg13g2_nor2_1``       3         address decode, port mask load enable
+``sg13g2_and3_1``       2         address decode, port mask load enable
+``sg13g2_and2_1``       2         read strobes
+``sg13g2_nor2b_1``      1         access strobe
+``sg13g2_and4_1``       1         address decode
+``sg13g2_nor4_1``       1         address decode
+``sg13g2_and3_2``       1         write strobe, sized up by the repair
+======================  ========  ===============================================
+
+The 128 OR gates of the port masks are one function repeated per bit, which
+no spare stock can serve, and the rest is a register with its load enable, a
+decode and an AND-OR term with some buffers. A counter bit takes an
+exclusive OR and a carry gate in front of a flip-flop, a decode takes NAND
+and NOR gates with inverters, and a multiplexer takes a ``sg13g2_mux2_1`` or
+an AND-OR-invert with an inverter. A cluster therefore contains 14 spares and
+5 tie cells, all 3.78 um tall:
+
+======================  =====  ==========  ==========  ==============
+cell                    count  width (um)  area (um²)  tied inputs
+======================  =====  ==========  ==========  ==============
+``sg13g2_sdfrbpq_1``    2      16.80       127.01      10
+``sg13g2_inv_2``        2      1.92        14.52       2
+``sg13g2_nand2_1``      2      1.92        14.52       4
+``sg13g2_nor2_1``       2      1.92        14.52       4
+``sg13g2_a21oi_1``      1      2.40        9.07        3
+``sg13g2_a21o_1``       1      3.36        12.70       3
+``sg13g2_mux2_1``       1      4.80        18.14       3
+``sg13g2_xor2_1``       1      3.84        14.52       2
+``sg13g2_or2_1``        1      2.40        9.07        2
+``sg13g2_buf_4``        1      3.84        14.52       1
+spares                  14     65.76       248.57      34
+``sg13g2_tielo``        5      9.60        36.29
+cluster                 19     75.36       284.86
+======================  =====  ==========  ==========  ==============
+
+Every input is tied, which makes 34 inputs. Each flip-flop has a tie cell of
+its own for its 5 inputs, and three tie cells take the 24 inputs of the gates,
+8 each, the library's fanout limit. The spares are a small share of the
+function of release 1.1 (30,777 placed cells in the base and 36,290 in the
+two-class revision, fill aside):
+
+=======================================  ===============  ===============
+figure                                   base             two-class
+=======================================  ===============  ===============
+clusters                                 51               56
+spares                                   714              784
+cells with the tie cells                 969              1,064
+share of the function's cells            2.3%, 3.1%       2.2%, 2.9%
+area of the spares                       12,677 um²       13,920 um²
+area with the tie cells                  14,528 um²       15,952 um²
+function's cell area                     0.634 mm²        0.699 mm²
+share of the function's cell area        2.0%, 2.3%       2.0%, 2.3%
+=======================================  ===============  ===============
+
+The shares are given for the spares and then for the spares with their tie
+cells.
+
+Inputs
+^^^^^^
+
+Every input is tied low through the cluster's own tie cells. A spare
+flip-flop has ``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` tied low, so it
+is held in reset, its output stays 0 and its clock pin never switches. Its tie
+cell stands beside it. The flip-flops are not clocked, because the two-class
+revision has no clock leaf with room for them: 323 of its 410 leaf nets
+already have 8 sinks, and only 13 leaves that drive registers alone could
+take two more, enough for 15 of its 56 clusters. Timing holds a tied clock pin
+at a constant, so a spare flip-flop is neither an unclocked register nor an
+endpoint, and the sign-off run of each spare layout shows whether its checks
+agree. ``scripts/reset_domains.py`` puts a flip-flop with a tied clock in no
+domain when it is a spare (``spare_*``), and fails on any other.
+
+The spares join no scan chain. Joining one would reroute released chain
+nets, and a register held in reset cannot shift. The scan shift check covers
+the chains as the scan report lists them, and the spare stage leaves that
+list unchanged. A metal-only change that uses a spare flip-flop must connect
+it as follows:
+
+===========  =======================  ===================================================
+pin          as placed                in use
+===========  =======================  ===================================================
+``RESET_B``  tied low                 off the tie net and on the reset net of its domain
+``D``        tied low                 the new next-state net
+``SCE``      tied low                 tied low for a register off the chains, the chain's
+                                      scan enable for a register on it
+``SCD``      tied low                 tied low off the chains, the previous register's
+                                      ``Q`` on them
+``CLK``      tied low                 off the tie net and on a leaf net of its clock with
+                                      fewer than 8 sinks
+``Q``        open                     the new loads
+===========  =======================  ===================================================
+
+The clock wire of such a change runs from the nearest leaf with a free sink,
+and its length counts into the new register's clock arrival, which the change's
+own sign-off run measures. A register that stays off the chains is not tested
+by scan, and the change must list it. A register that joins a chain does so in front of the nearest
+released register of its clock, as the registers of release 1.1 did, and the
+change then reroutes that chain net, lists the chain anew and runs the scan
+shift check on it.
+
+Placement
+^^^^^^^^^
+
+The cluster sites are chosen by ``scripts/spare_sites.py`` on each
+revision's final layout after the front-end mask ECO. A candidate site is a
+point of a 10 um grid from the core origin whose 70 um square lies outside
+every macro and every channel mouth and holds free sites (fill counts as
+free) for twice a cluster's area, 555.2 um². The channels are found as the
+ECO finds them, and a mouth is the channel's open end and
+``FLOORPLAN_MOUTH_DEPTH`` (20 um) of the spine in front of it. A channel away
+from its mouth may hold a cluster. The square is that large because the
+south end of the spine has only about 10% of its sites free. A 20 um square
+holds 400 um², less than twice a cluster's area even when empty. With a 60 um
+square the base's control registers at the south end lie up to 212 um from
+the nearest site, and with 70 um every base register has a site within
+147 um.
+
+The sites are taken by a greedy cover. Each step takes the site that brings
+the most registers not yet covered within the cover radius of 180 um
+(Manhattan, from a register's centre), the lowest and then the westernmost
+on a tie, until every register is covered. The registers are the
+``sg13g2_sdfrbpq_*`` and ``*dfrbp*`` instances whose names do not start with
+``spare_``. A register with no site within the radius takes the smallest
+multiple of the grid that reaches a site from every such register. The base
+has none. The two-class revision's spine has 94 um² of free sites (0.07%)
+beside rows 1 and 2 of the hit block, so 814 of its registers have no site
+within 180 um and are covered within 330 um.
+
+Each cluster's cells go to the nearest free sites to its site, where fill
+was, outside the channel mouths, and no cell is moved. The cells are named
+``spare_<cluster>_<index>`` and the tie cells ``spare_<cluster>_tie_<index>``,
+with the cluster in two digits. ``scripts/spare_list.py`` lists them with
+their masters, places and input nets in a CSV file, the hand-off of a
+metal-only change, and measures the distance rule below.
+
+The clusters are counted by the unit that most of a cluster's newly covered
+registers belong to. The figures of this section come from the final DEF of
+each revision's release 1.1 mask ECO as signed off in run r22:
+
+=================================  ========  =========  ========  =========  ==================================
+region                             base                 two-class            units
+---------------------------------  -------------------  -------------------  ----------------------------------
+\                                  clusters  registers  clusters  registers
+=================================  ========  =========  ========  =========  ==================================
+control registers                  3         121        3         21         ``u_ctl_regs``, ``u_ctl_port``,
+                                                                             ``u_fc_decode``
+front-end input and alignment      10        2,055      14        2,362      ``u_fe_input``, in the north band
+                                                                             and the spine
+stub window                        6         965        8         957        ``u_stub_window``
+readout engine                     5         1,081      12        1,405      ``u_readout``
+frame arbiter and uplink           2         318        3         449        ``u_frame_arb``
+derandomizer bands                 6         97         2         2          ``u_derand``
+latency store channels             19        1,317      14        997        ``u_lat_store``
+total                              51        5,954      56        6,193
+=================================  ========  =========  ========  =========  ==================================
+
+Most of the two-class revision's control registers stand among the readout
+engine's in the spine and are counted with the clusters that cover them
+there.
+
+Distance rule
+^^^^^^^^^^^^^
+
+Every register must have at least *F* spare flip-flops within *D*\ :sub:`F`
+and *G* spare gates (every spare that is neither a tie cell nor a flip-flop)
+within *D*\ :sub:`G`, Manhattan between cell centres. *F* and *G* are one
+cluster's flip-flops and gates, so a register's own cluster meets them. A
+cluster's gates stay in its 70 um square, which holds twice their area, so a
+gate's centre lies at most 70 um from the site, and *D*\ :sub:`G` is the cover
+radius plus 70 um. A flip-flop needs a run of free sites 16.8 um long, which
+13 of the 51 base squares and 21 of the 56 two-class squares lack, so the
+flip-flops of such a cluster stand up to 406 um (base) and 731 um (two-class)
+from its site (DR-32). Their reach is therefore set from the flip-flops as the
+ECO's legalizer places them, and the rule is measured on the placed spares.
+
+=================  ======  ==========  ============================================
+figure             base    two-class   derivation
+=================  ======  ==========  ============================================
+*F*                2       2           flip-flops of one cluster
+*G*                12      12          gates, inverters and buffers of one cluster
+*D*\ :sub:`G`      250 um  400 um      180 um (two-class 330 um) cover radius plus
+                                       70 um of cluster spread
+*D*\ :sub:`F`      360 um  400 um      the placed flip-flops (DR-32)
+=================  ======  ==========  ============================================
+
+Note that the rule promises one cluster. A fix that needs more of a kind than
+a cluster holds, such as four exclusive ORs, takes them from the next
+clusters or builds them from NAND gates (DR-35). A fix next to a channel
+mouth takes the spares inside the same channel, which lie 185 to 236 um from
+the registers at the base's upper hit mouth, rather than spine spares that
+would add wires across the mouth (DR-36).
+
+Layers
+^^^^^^
+
+A metal-only change may use Metal1 to Metal5 and Via1 to Via4. The base
+layers up to and including Cont stay as they are. TopMetal1 and TopMetal2,
+with TopVia1 and TopVia2, carry the grid and the chip's wiring and are not
+touched.
+
+Spare stage budgets
+^^^^^^^^^^^^^^^^^^^
+
+The spare stage is measured against its own budgets. The cell counts follow
+from the clusters. The new nets are the tie nets, five a cluster. A released
+wire that a spare route moves counts as well, and the budget allows as many
+of them for each new net as the mask ECO of release 1.1 moved on the same
+revision (560 nets rerouted for 454 changed in the base and 1,209 for 450 in
+the two-class revision, run r22), because the spares stand in the same free
+sites (DR-34):
+
+=================  ===========  ===========  ==============================================
+figure             base         two-class    derivation
+=================  ===========  ===========  ==============================================
+``cells_added``    969          1,064        19 cells for each cluster
+``cells_moved``    0            0            spares stand in free sites only
+``nets_rerouted``  315          753          5 tie nets for each cluster, times 1.23
+                                             (base) and 2.69 (two-class)
+=================  ===========  ===========  ==============================================
 
 Test
 ----

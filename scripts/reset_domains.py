@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -410,11 +411,21 @@ class Design:
         self.clock_memo[bit] = port
         return port
 
+    def tied(self, bit):
+        # a constant, or the output of a cell without inputs such as a tie cell
+        if bit.startswith("1'b"):
+            return True
+        source = self.driver.get(bit)
+        return source is not None and source[0] == "cell" and not self.cell(source[1]).inputs
+
     def domain(self, instance):
         cell = self.cell(instance)
         pins = sorted(cell.gate_clock_pin and {cell.gate_clock_pin} or cell.clock_pins)
         if not pins:
             raise TraceError(f"{instance} ({cell.name}) has no clock pin")
+        bits = [bit for pin in pins for bit in self.pin_bits(instance, pin)]
+        if bits and all(self.tied(bit) for bit in bits):
+            return None
         ports = {self.clock_port(bit) for pin in pins for bit in self.pin_bits(instance, pin)}
         if len(ports) != 1:
             raise TraceError(f"{instance} ({cell.name}) is clocked from {', '.join(sorted(ports)) or 'no net'}")
@@ -455,7 +466,7 @@ class Design:
         return result
 
 
-def check(design, domains, allowed):
+def check(design, domains, allowed, spares):
     clock_of = {}
     reset_of = {}
     for clock, reset in domains:
@@ -469,6 +480,11 @@ def check(design, domains, allowed):
         if not cell.flop:
             continue
         domain = design.domain(instance)
+        if domain is None:
+            if not any(fnmatch.fnmatchcase(instance, pattern) for pattern in spares):
+                raise TraceError(f"{instance} ({cell.name}) has its clock tied and is no spare cell")
+            flops[None] += 1
+            continue
         if domain not in reset_of:
             raise TraceError(f"{instance} is clocked from {domain}, which no --domain names")
         flops[domain] += 1
@@ -484,6 +500,9 @@ def check(design, domains, allowed):
                     what = f"port {name}" + (f" (reset of {owner})" if owner else "")
                 else:
                     source_domain = design.domain(name)
+                    if source_domain is None:
+                        violations.append(f"{instance} [{domain}] pin {pin}: spare {name} with a tied clock")
+                        continue
                     if source_domain == domain:
                         continue
                     what = f"{name} ({design.cell(name).name}, clocked by {source_domain})"
@@ -510,6 +529,8 @@ def main(argv=None):
                         help="clock port and reset port of a domain, once for each domain")
     parser.add_argument("--allow", action="append", default=None, metavar="PORT",
                         help="port allowed in every reset cone (default: scan_mode)")
+    parser.add_argument("--spare", action="append", default=None, metavar="PATTERN",
+                        help="instances whose clock may be tied, as spare cells (default: spare_*)")
     parser.add_argument("--liberty", action="append", default=[], metavar="FILE",
                         help="Liberty file (default: the kit's typical standard cells and the macros used)")
     args = parser.parse_args(argv)
@@ -533,7 +554,8 @@ def main(argv=None):
                 raise TraceError(f"no Liberty file {path}")
             cells.update(read_cells(path))
         design = Design(netlist, cells)
-        flops, resets, violations = check(design, domains, allowed)
+        spares = args.spare if args.spare is not None else ["spare_*"]
+        flops, resets, violations = check(design, domains, allowed, spares)
     except TraceError as error:
         print(f"reset_domains: cannot check {args.netlist}: {error}", file=sys.stderr)
         return 2
@@ -541,7 +563,9 @@ def main(argv=None):
     for clock, reset in domains:
         print(f"{clock}: {flops[clock]} flip-flops, {resets[clock]} with a driven reset or set pin, allowed: "
               f"{', '.join([reset] + sorted(allowed))} and {clock} flip-flops")
-    if not sum(flops.values()):
+    if flops[None]:
+        print(f"{flops[None]} spare flip-flops with a tied clock, in no domain")
+    if not sum(count for domain, count in flops.items() if domain is not None):
         print("reset_domains: no flip-flop found", file=sys.stderr)
         return 2
     if violations:

@@ -75,3 +75,22 @@ def test_unknown_domain_port_fails():
     code, output = run(CASES / "reset_domains_good.v", *DOMAINS, "--domain", "clk_fast=rst_fast_n")
     assert code == 2
     assert "clk_fast is not an input" in output
+
+
+SPARE = """  sg13g2_tielo {tie} (.L_LO(low));
+  sg13g2_sdfrbpq_1 {flop} (.CLK(low), .D(low), .SCD(low), .SCE(low), .RESET_B(low), .Q(spare_q));
+endmodule"""
+
+
+def test_spare_with_a_tied_clock_is_in_no_domain(tmp_path):
+    netlist = edited(tmp_path, "endmodule", SPARE.format(tie="spare_00_tie_0", flop="spare_00_0"))
+    code, output = run(netlist, *DOMAINS)
+    assert code == 0, output
+    assert "1 spare flip-flops with a tied clock, in no domain" in output
+
+
+def test_tied_clock_outside_the_spares_fails(tmp_path):
+    netlist = edited(tmp_path, "endmodule", SPARE.format(tie="u_tie", flop="u_stuck"))
+    code, output = run(netlist, *DOMAINS)
+    assert code == 2, output
+    assert "u_stuck (sg13g2_sdfrbpq_1) has its clock tied and is no spare cell" in output
