@@ -66,7 +66,7 @@ foreach cluster $clusters {
     dict set movable [$inst getName] 1
     set pins {}
     foreach mterm [[$inst getMaster] getMTerms] {
-      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] in {SIGNAL CLOCK}} {
         lappend pins [$inst findITerm [$mterm getName]]
       }
     }
