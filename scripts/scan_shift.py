@@ -2,6 +2,7 @@
 """Trace the scan chains of a conc_core layout netlist and shift a pattern through each in the simulator."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from collections import defaultdict
@@ -20,6 +21,7 @@ INVERTER = re.compile(r"^sg13g2_inv_\d+$")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_\d+$")
 FLOP = re.compile(r"^sg13g2_s?df\w*$")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf\w*$")
+TIE = re.compile(r"^sg13g2_tie(lo|hi)$")
 
 TOKEN = re.compile(r"""
     (?P<space>\s+|//[^\n]*|/\*.*?\*/)
@@ -260,11 +262,13 @@ def cell_outputs(paths):
 
 
 class Tracer:
-    def __init__(self, netlist, scan_in, scan_out, scan_enable):
+    def __init__(self, netlist, scan_in, scan_out, scan_enable, spares=()):
         self.netlist = netlist
         self.scan_in = scan_in
         self.scan_out = scan_out
         self.scan_enable = scan_enable
+        self.spares = spares
+        self.spare_count = 0
         self.scan_flops = {name for name, cell in netlist.cells.items() if SCAN_FLOP.match(cell)}
         self.flops = {name for name, cell in netlist.cells.items() if FLOP.match(cell)}
         self.sources = {}
@@ -388,12 +392,23 @@ class Tracer:
                            "first": order[0], "last": order[-1]})
             stitched.update(order)
         left_out = sorted(self.scan_flops - stitched)
+        tied = self.tied_nets()
+        spare = [flop for flop in left_out if any(fnmatch.fnmatchcase(flop, pattern) for pattern in self.spares)
+                 and self.netlist.pins[flop].get("SCE") in tied]
+        self.spare_count = len(spare)
+        left_out = [flop for flop in left_out if flop not in spare]
         if left_out:
             raise CheckError(f"{len(left_out)} scan flip-flops are on no chain, {left_out[0]} among them")
         plain = sorted(self.flops - self.scan_flops)
         if plain:
             raise CheckError(f"{len(plain)} flip-flops have no scan input, {plain[0]} among them")
         return chains
+
+
+    def tied_nets(self):
+        # nets driven by a tie cell, on which a spare flip-flop's scan enable stays off
+        return {net for inst, cell in self.netlist.cells.items() if TIE.match(cell)
+                for pin, net in self.netlist.pins[inst].items()}
 
 
 def read_report(path):
@@ -463,6 +478,9 @@ def main():
     parser.add_argument("--scan-in", default="scan_in")
     parser.add_argument("--scan-out", default="scan_out")
     parser.add_argument("--scan-enable", default="scan_en")
+    parser.add_argument("--spare", action="append", default=None, metavar="PATTERN",
+                        help="scan flip-flops that may stay off the chains with a tied scan enable, "
+                             "as spare cells (default: spare_*)")
     args = parser.parse_args()
 
     build = Path(args.build)
@@ -477,7 +495,8 @@ def main():
             raise ParseError("--lengths report needs --report")
         netlist = Netlist(text)
         netlist.connect(cell_outputs(gate_sim.cell_models() + gate_sim.macro_models(text)))
-        tracer = Tracer(netlist, args.scan_in, args.scan_out, args.scan_enable)
+        spares = args.spare if args.spare is not None else ["spare_*"]
+        tracer = Tracer(netlist, args.scan_in, args.scan_out, args.scan_enable, spares)
         try:
             chains = tracer.run()
         except CheckError as error:
@@ -511,6 +530,8 @@ def main():
         for problem in problems:
             print(f"scan shift: FAIL, {problem}")
         return 1
+    if tracer.spare_count:
+        print(f"{tracer.spare_count} spare scan flip-flops off the chains, with the scan enable tied")
     print(f"scan shift: PASS, {len(chains)} chains of {', '.join(str(info['length']) for info in chains)} flip-flops")
     return 0
 

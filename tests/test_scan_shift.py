@@ -105,3 +105,25 @@ def test_missing_netlist_fails(layout, tmp_path):
     code, output = run(tmp_path / "build", tmp_path / "none.v", report)
     assert code == 2, output
     assert "no netlist at" in output
+
+
+def with_spare(tmp_path, netlist, name, enable):
+    spare = (f"  wire spare_low;\n  wire spare_q;\n  sg13g2_tielo {name}_tie (.L_LO(spare_low));\n"
+             f"  sg13g2_sdfrbpq_1 {name} (.CLK(spare_low), .D(spare_low), .RESET_B(spare_low), "
+             f".SCD(spare_low), .SCE({enable}), .Q(spare_q));\nendmodule")
+    return edited(tmp_path, netlist, r"endmodule", spare)
+
+
+def test_spare_off_the_chains_passes(layout, tmp_path):
+    netlist, report = layout
+    code, output = run(tmp_path / "build", with_spare(tmp_path, netlist, "spare_00_0", "spare_low"), report)
+    assert code == 0, output
+    assert "1 spare scan flip-flops off the chains, with the scan enable tied" in output
+
+
+@pytest.mark.parametrize("name, enable", [("u_stray", "spare_low"), ("spare_00_0", "scan_en")])
+def test_flop_off_the_chains_fails_unless_a_tied_spare(layout, tmp_path, name, enable):
+    netlist, report = layout
+    code, output = run(tmp_path / "build", with_spare(tmp_path, netlist, name, enable), report)
+    assert code == 1, output
+    assert f"1 scan flip-flops are on no chain, {name} among them" in output
