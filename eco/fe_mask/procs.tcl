@@ -309,7 +309,7 @@ proc route_held {block before wires report {open {}}} {
     file delete -force $prefix.routes $prefix.routes.free $prefix.routes.unrouted $::env(ECO_HELD_REPORT)
     set failed [catch {exec $::env(ECO_HELD_EXE) -no_init -exit [file join $::eco_scripts held_route.tcl] \
       >& $log}]
-    set added [blocked_windows $block $log $prefix.routes.free $::env(ECO_HELD_REPORT) [llength $windows]]
+    set added [blocked_windows $block $log $prefix.routes.free $::env(ECO_HELD_REPORT) $windows]
     if {![llength $added] && $failed} {
       error "the held route failed with no window to open; see $log"
     }
@@ -327,9 +327,18 @@ proc route_held {block before wires report {open {}}} {
       }
       close $file
       drt::check_drc -output_file $check
-      set added [checked_windows $block $check [dict keys $routed] [expr {[llength $windows] + 1}]]
+      lassign [checked_windows $block $check [dict keys $routed] [expr {[llength $windows] + 1}]] added touched
       if {![llength $added]} {
         break
+      }
+
+      # A routed net that meets a violation is routed anew, since the second session may not
+      # see that violation again.
+      foreach name $touched {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
       }
       set file [open $prefix.free w]
       puts $file [join [dict keys $routed] "\n"]
@@ -378,12 +387,14 @@ proc pin_windows {block cells} {
   return $windows
 }
 
-# A violation that the check finds here frees every net that it names but those just routed.
+# A violation that the check finds here frees every net that it names but those just routed,
+# and the routed nets that it names are returned too.
 proc checked_windows {block report routed count} {
   set dbu [$block getDbUnitsPerMicron]
   set margin [expr {int($::env(ECO_HELD_WINDOW_MARGIN) * $dbu)}]
   set routed_nets [dict create {*}[concat {*}[lmap name $routed {list $name 1}]]]
   set windows {}
+  set touched {}
   set file [open $report]
   set sources {}
   foreach line [split [read $file] "\n"] {
@@ -393,28 +404,33 @@ proc checked_windows {block report routed count} {
     if {![regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
       continue
     }
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[string match net:* $source] && [dict exists $routed_nets [string range $source 4 end]]} {
+        dict set touched [string range $source 4 end] 1
+      }
+    }
     set held [lmap source [regexp -all -inline {\S+} $sources] {
       expr {[string match net:* $source] && ![dict exists $routed_nets [string range $source 4 end]]
         ? [string range $source 4 end] : [continue]}
     }]
-    if {![llength $held]} {
-      error "violation at $x1 $y1 on $layer between routed nets only; see $report"
-    }
-    lappend windows [list window_[expr {$count + [llength $windows]}] [list $layer] \
+    set layers [expr {[regexp {^Via(\d)$} $layer -> number] ? [list Metal$number Metal[expr {$number + 1}]] : [list $layer]}]
+    lappend windows [list window_[expr {$count + [llength $windows]}] $layers \
       [expr {int($x1 * $dbu) - $margin}] [expr {int($y1 * $dbu) - $margin}] \
       [expr {int($x2 * $dbu) + $margin}] [expr {int($y2 * $dbu) + $margin}] $held]
   }
   close $file
-  return $windows
+  return [list $windows [dict keys $touched]]
 }
 
 # Each pin without an access point gets a window of its pin box on the first two metals, and
 # each walled-in pin and each pin of an unrouted net one on the first three. A violation between
 # a routed net and held ones frees those held nets, and one among routed nets alone opens its box
 # on its metals. All boxes get a margin.
-proc blocked_windows {block log free report count} {
+proc blocked_windows {block log free report opened} {
   set dbu [$block getDbUnitsPerMicron]
   set margin [expr {int($::env(ECO_HELD_WINDOW_MARGIN) * $dbu)}]
+  set count [llength $opened]
+  set existing [lmap window $opened {lrange $window 1 end}]
   set windows {}
   set file [open $log]
   set text [read $file]
@@ -424,8 +440,24 @@ proc blocked_windows {block log free report count} {
   if {[file exists $unrouted]} {
     set file [open $unrouted]
     foreach name [split [string trim [read $file]] "\n"] {
-      foreach iterm [[found [$block findNet $name] net $name] getITerms] {
-        dict set closed [[$iterm getInst] getName]/[[$iterm getMTerm] getName] {Metal1 Metal2 Metal3}
+      set boxes [lmap iterm [[found [$block findNet $name] net $name] getITerms] {$iterm getBBox}]
+      set again 1
+      foreach box $boxes {
+        set window [list {Metal1 Metal2 Metal3} [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] {}]
+        if {$window ni $existing} {
+          lappend windows [concat window_[expr {$count + [llength $windows] + 1}] $window]
+          set again 0
+        }
+      }
+
+      # A net that stays unrouted with its pins open gets the box of all its pins on every
+      # routing layer, with four times the margin.
+      if {$again} {
+        set wide [expr {4 * $margin}]
+        lappend windows [list window_[expr {$count + [llength $windows] + 1}] {Metal1 Metal2 Metal3 Metal4 Metal5} \
+          [expr {min({*}[lmap box $boxes {$box xMin}]) - $wide}] [expr {min({*}[lmap box $boxes {$box yMin}]) - $wide}] \
+          [expr {max({*}[lmap box $boxes {$box xMax}]) + $wide}] [expr {max({*}[lmap box $boxes {$box yMax}]) + $wide}] {}]
       }
     }
     close $file
