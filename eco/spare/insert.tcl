@@ -96,14 +96,111 @@ foreach cluster $clusters {
     dict lappend spares $number $cell
   }
 }
-legalize $block $movable
 
-# A flip-flop, clock included, has a tie cell of its own, which then moves beside it, because a
-# flip-flop may find room only some way from its cluster's site.
-set movable {}
+# clear sites
+# A spare under a released Metal1 or Metal2 wire has no access point, and the held route then
+# frees that wire, so each spare takes the nearest free sites that no such wire crosses. The
+# legalizer then finds them free and keeps them.
+set site_rows {}
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x0 y0
+  dict set site_rows $y0 [list $x0 [[$row getSite] getWidth] [$row getSiteCount]]
+}
+set row_ys [lsort -integer [dict keys $site_rows]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pad $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set closed {}
+foreach y $row_ys {
+  dict set closed $y {}
+}
+
+proc close_box {x1 y1 x2 y2} {
+  global closed site_rows row_ys row_height
+  set base [lindex $row_ys 0]
+  set first [expr {max(0, ($y1 - $base) / $row_height)}]
+  set last [expr {($y2 - $base + $row_height - 1) / $row_height - 1}]
+  for {set index $first} {$index <= $last} {incr index} {
+    set y [expr {$base + $index * $row_height}]
+    if {![dict exists $site_rows $y]} {
+      continue
+    }
+    lassign [dict get $site_rows $y] x0 site
+    dict lappend closed $y [list [expr {($x1 - $x0) / $site}] [expr {($x2 - $x0 + $site - 1) / $site}]]
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[dict exists $movable [$inst getName]] || [$inst getPlacementStatus] eq "UNPLACED"} {
+    continue
+  }
+  set box [$inst getBBox]
+  close_box [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+foreach box [channel_boxes $block] {
+  close_box {*}[lrange $box 0 3]
+}
+foreach net [$block getNets] {
+  if {[$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach shape [wire_shapes [$net getWire]] {
+    lassign $shape - - layers x1 y1 x2 y2
+    if {[llength [lmap layer $layers {expr {$layer in {Metal1 Metal2} ? 1 : [continue]}}]]} {
+      close_box $x1 $y1 $x2 $y2
+    }
+  }
+}
+foreach y $row_ys {
+  dict set closed $y [lsort -integer -index 0 [dict get $closed $y]]
+}
+
+proc clear_spot {inst want_x want_y} {
+  global closed site_rows row_ys pad
+  set width [[$inst getMaster] getWidth]
+  set best ""
+  foreach y [lsort -command [list apply {{target a b} {
+      expr {abs($a - $target) < abs($b - $target) ? -1 : abs($a - $target) > abs($b - $target) ? 1 : 0}}} $want_y] $row_ys] {
+    if {$best ne "" && abs($y - $want_y) >= $best_cost} {
+      break
+    }
+    lassign [dict get $site_rows $y] x0 site count
+    set need [expr {($width + $site - 1) / $site + 2 * $pad}]
+    set free_start 0
+    foreach span [concat [dict get $closed $y] [list [list $count $count]]] {
+      lassign $span first last
+      set free_end [expr {min($first, $count)}]
+      if {$free_end - $free_start >= $need} {
+        set at [expr {min(max(($want_x - $x0) / $site, $free_start + $pad), $free_end - $need + $pad)}]
+        set cost [expr {abs($x0 + $at * $site - $want_x) + abs($y - $want_y)}]
+        if {$best eq "" || $cost < $best_cost} {
+          set best [list $y $at $need]
+          set best_cost $cost
+        }
+      }
+      set free_start [expr {max($free_start, $last)}]
+    }
+  }
+  if {$best eq ""} {
+    error "no clear sites for [$inst getName]"
+  }
+  lassign $best y at need
+  lassign [dict get $site_rows $y] x0 site
+  dict set closed $y [lsort -integer -index 0 [concat [dict get $closed $y] \
+    [list [list [expr {$at - $pad}] [expr {$at + $need - $pad}]]]]]
+  $inst setLocation [expr {$x0 + $at * $site}] $y
+}
+
+# Flip-flops go first, since they are the widest, and a flip-flop's tie cell goes beside it.
+foreach cluster $clusters {
+  lassign $cluster number x y
+  set cells [dict get $spares $number]
+  foreach inst [concat [lmap inst $cells {expr {[string match *dfrbp* [[$inst getMaster] getName]] ? $inst : [continue]}}] \
+      [lmap inst $cells {expr {[string match *dfrbp* [[$inst getMaster] getName]] || [dict exists $beside [$inst getName]] ? [continue] : $inst}}]] {
+    clear_spot $inst $x $y
+  }
+}
 dict for {name flop} $beside {
-  [$block findInst $name] setLocation {*}[$flop getLocation]
-  dict set movable $name 1
+  clear_spot [$block findInst $name] {*}[$flop getLocation]
 }
 legalize $block $movable
 dict for {number cells} $spares {
