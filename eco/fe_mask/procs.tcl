@@ -441,6 +441,9 @@ proc blocked_windows {block log free report opened} {
     set file [open $unrouted]
     foreach name [split [string trim [read $file]] "\n"] {
       set boxes [lmap iterm [[found [$block findNet $name] net $name] getITerms] {$iterm getBBox}]
+      if {![llength $boxes]} {
+        continue
+      }
       set again 1
       foreach box $boxes {
         set window [list {Metal1 Metal2 Metal3} [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
@@ -456,8 +459,10 @@ proc blocked_windows {block log free report opened} {
       if {$again} {
         set wide [expr {4 * $margin}]
         lappend windows [list window_[expr {$count + [llength $windows] + 1}] {Metal1 Metal2 Metal3 Metal4 Metal5} \
-          [expr {min({*}[lmap box $boxes {$box xMin}]) - $wide}] [expr {min({*}[lmap box $boxes {$box yMin}]) - $wide}] \
-          [expr {max({*}[lmap box $boxes {$box xMax}]) + $wide}] [expr {max({*}[lmap box $boxes {$box yMax}]) + $wide}] {}]
+          [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $wide}] \
+          [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $wide}] \
+          [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] + $wide}] \
+          [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] + $wide}] {}]
       }
     }
     close $file
