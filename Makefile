@@ -131,6 +131,23 @@ signoff-level: final
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# Every released net that got a new wire in the mask ECO or the spare stage must lie in one of
+# the windows that the stage logged.
+# The patch's windows come from its file, since its log stops listing them after 1,000, and the
+# repair rounds' from their logs, since each round writes the file again.
+window-use-fe-mask-%: fe-mask-layout-%
+	$(PYTHON) scripts/window_use.py --before $(FE_MASK_RELEASE_$*)/results/final.def \
+	  --after $(FE_MASK_WORK)/flow_$*/results/final.def \
+	  --windows $(call FE_MASK_RESULTS,$*)/5_4_eco_patch_drc_held.windows \
+	  $(foreach round,$(shell seq $(ECO_ROUNDS)),--windows $(call FE_MASK_LOGS,$*)/5_4_eco_$(round).log) \
+	  --csv $(FE_MASK_WORK)/flow_$*/results/window_use.csv
+
+window-use-spare-%: spare-layout-%
+	$(PYTHON) scripts/window_use.py --before $(FE_MASK_WORK)/flow_$*/results/final.def \
+	  --after $(SPARE_WORK)/flow_$*/results/final.def \
+	  --windows $(call SPARE_RESULTS,$*)/5_4_spare_drc_held.windows \
+	  --csv $(SPARE_WORK)/flow_$*/results/window_use.csv
+
 # both revisions of release 1.0 and their comparison, then the mask ECO and the spare stage of
 # each revision
 # The layouts are made one after another, since the flow's makefile writes shared files as a side
@@ -182,6 +199,9 @@ signoff:
 	  $(MAKE) --no-print-directory fe-mask-own-checks-twoclass || status=1; \
 	  $(MAKE) --no-print-directory spare-own-checks-base || status=1; \
 	  $(MAKE) --no-print-directory spare-own-checks-twoclass || status=1; \
+	  for stage in fe-mask spare; do for revision in base twoclass; do \
+	    $(MAKE) --no-print-directory window-use-$$stage-$$revision || status=1; \
+	  done; done; \
 	fi; \
 	echo "make signoff: status $$status after $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	exit $$status

@@ -887,6 +887,10 @@ violation with a routed net. The session runs up to 30 times
 (``ECO_HELD_ATTEMPTS``), and the ECO logs every window with its box, its
 layers and the nets that it freed (``FLW-0065``), and the count of released
 nets that got a new wire (``FLW-0064``). The repair rounds route the same way.
+``scripts/window_use.py`` compares the released and the final DEF, counts
+the released nets with a new wire in each window, and fails when one of them
+lies in no window (``make window-use-fe-mask-base``, and ``-twoclass``, and
+the same for the spare stage with ``window-use-spare-``).
 The budgets of release 1.1 stand unchanged.
 
 Spare cells
@@ -1034,13 +1038,24 @@ the most registers not yet covered within the cover radius of 180 um
 on a tie, until every register is covered. The registers are the
 ``sg13g2_sdfrbpq_*`` and ``*dfrbp*`` instances whose names do not start with
 ``spare_``. A register with no site within the radius takes the smallest
-multiple of the grid that reaches a site from every such register. The base
-has none. The two-class revision's spine has 94 um² of free sites (0.07%)
+multiple of the grid that reaches a site from every such register. In the
+base 5 registers have no site within 180 um and are covered within 190 um
+(run r24). The two-class revision's spine has 94 um² of free sites (0.07%)
 beside rows 1 and 2 of the hit block, so 814 of its registers have no site
 within 180 um and are covered within 330 um.
 
-Each cluster's cells go to the nearest free sites to its site, where fill
-was, outside the channel mouths, and no cell is moved. The cells are named
+Each cluster's cells go to free sites near its site, where fill was, outside
+the channel mouths, and no cell is moved. A spare whose pins lie under a
+released Metal1 or Metal2 wire has no access point, and the held route must
+then free that wire. So each cell takes the nearest free sites that no such
+wire crosses, unless those lie more than 30 um farther from the site than
+the nearest free sites, which stays below the margins of the distance rule.
+Only the pins of the spares that stay under released wires get windows
+before the first route. The flip-flops are placed first, because they need
+the longest runs of free sites, and each flip-flop's tie cell stands beside
+it. The gates' inputs are tied in groups of eight neighbours, row by row,
+and each group's tie cell stands at its middle, which keeps the tie nets
+short. The cells are named
 ``spare_<cluster>_<index>`` and the tie cells ``spare_<cluster>_tie_<index>``,
 with the cluster in two digits. ``scripts/spare_list.py`` lists them with
 their masters, places and input nets in a CSV file, the hand-off of a
