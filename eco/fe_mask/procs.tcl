@@ -332,6 +332,22 @@ proc route_held {block before wires report {open {}}} {
         break
       }
 
+      # A violation that comes back in the same box with the same held nets frees those nets for
+      # good, because the second session's looser check keeps building their released wires
+      # again. Their wires are taken off, so that the next session routes them anew.
+      set existing [lmap window $windows {lrange $window 1 end}]
+      foreach window $added {
+        if {[lrange $window 1 end] ni $existing} {
+          continue
+        }
+        foreach name [lindex $window end] {
+          set net [$block findNet $name]
+          if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+        }
+      }
+
       # A routed net that meets a violation is routed anew, since the second session may not
       # see that violation again.
       foreach name $touched {
