@@ -413,6 +413,9 @@ def main():
     def um(value):
         return f"{value / units:.3f}"
 
+    print(f"window_use: {len(after) - len(set(after) & set(before))} new nets, "
+          f"{len(set(before) & set(after)) - len(released)} with changed pins, "
+          f"{len(before) - len(set(after) & set(before))} removed")
     print(f"window_use: {len(released)} released nets, {len(changed)} with a new wire")
     for stem, found in sources.items():
         said = "".join(f"; the log: {nets} released nets with a new wire in {count} windows"
