@@ -195,3 +195,34 @@ In the pin file, the north and south sides are counted from west to east
 and the east and west sides from south to north. The supply straps have
 side ``area``. Coordinates are measured from the lower-left corner of the
 block.
+
+Tapeout databases of release 1.2
+--------------------------------
+
+The tapeout databases are the spare layouts of release 1.2. ``make views``
+writes their views into ``build/views/conc_core_spare/`` and
+``build/views/conc_core_twoclass_spare/``, with the same files as above and
+the list of spare cells, ``conc_core_spares.csv``. The abstract and the pin
+file equal release 1.0's but for the antenna areas of pins whose nets were
+routed again, which ``make views-check`` shows. The netlists hold the spare
+cells and their tie cells (``spare_*``). Every spare input is tied low, the
+flip-flops' clock pins included, so the spares draw no dynamic power and the
+timing models are those of the function.
+
+============== ===============================================================
+column         contents
+============== ===============================================================
+``name``       instance, ``spare_<cluster>_<index>`` or
+               ``spare_<cluster>_tie_<index>``
+``master``     cell
+``kind``       flip-flop, gate, buffer, inverter or tie
+``cluster``    cluster number
+``x_um``,      lower-left corner of the cell, from the block's lower-left
+``y_um``       corner
+``orient``     orientation
+``inputs``     each input pin with its net, a tie net of the cluster
+============== ===============================================================
+
+A metal-only change takes its cells from this list, as :doc:`plan`
+(release 1.2, spare cells) describes, and may change Metal1 to Metal5 and
+Via1 to Via4 only.
