@@ -470,10 +470,21 @@ proc blocked_windows {block log free report opened} {
         }
       }
 
-      # A net that stays unrouted with its pins open gets the box of all its pins on every
-      # routing layer, with four times the margin.
+      # A net that stays unrouted with its pin windows open gets each pin's box on every routing
+      # layer with four times the margin, and then, as the last resort, the box of all its pins
+      # on every routing layer, which may free hundreds of wires for a long net.
       if {$again} {
         set wide [expr {4 * $margin}]
+        foreach box $boxes {
+          set window [list {Metal1 Metal2 Metal3 Metal4 Metal5} [expr {[$box xMin] - $wide}] \
+            [expr {[$box yMin] - $wide}] [expr {[$box xMax] + $wide}] [expr {[$box yMax] + $wide}] {}]
+          if {$window ni $existing} {
+            lappend windows [concat window_[expr {$count + [llength $windows] + 1}] $window]
+            set again 0
+          }
+        }
+      }
+      if {$again} {
         lappend windows [list window_[expr {$count + [llength $windows] + 1}] {Metal1 Metal2 Metal3 Metal4 Metal5} \
           [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] - $wide}] \
           [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] - $wide}] \
