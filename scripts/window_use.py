@@ -27,8 +27,9 @@ class InputError(Exception):
 # technology
 
 def read_lef(path):
-    """Type and width in um of each layer, and the layers of each via, in the LEF's order."""
-    types, widths, vias = {}, {}, {}
+    """Type and width in um of each layer, the layers of each via in the LEF's order, and the box
+    in um of each via on each of its layers."""
+    types, widths, vias, via_boxes = {}, {}, {}, {}
     block = None
     with open(path) as lef:
         for line in lef:
@@ -54,9 +55,15 @@ def read_lef(path):
                 widths[block[1]] = float(words[1])
             elif block[0] == "via" and key == "LAYER" and len(words) == 2:
                 vias[block[1]].append(words[1])
+            elif block[0] == "via" and key == "RECT" and vias[block[1]]:
+                box = [float(value) for value in words[-4:]]
+                layer = vias[block[1]][-1]
+                old_box = via_boxes.setdefault(block[1], {}).get(layer, box)
+                via_boxes[block[1]][layer] = [min(old_box[0], box[0]), min(old_box[1], box[1]),
+                                              max(old_box[2], box[2]), max(old_box[3], box[3])]
     if block is not None:
         raise InputError(f"{path}: {block[1]} has no END")
-    return types, widths, vias
+    return types, widths, vias, via_boxes
 
 
 def is_metal(layer, types):
@@ -138,10 +145,12 @@ def wire_key(net):
 
 class Geometry:
     """Shapes of wiring statements: a path segment widened by half its width on every side, a
-    via as a point on each of its metal layers, a RECT patch as it stands."""
+    via as its box on each of its metal layers (a point where only the DEF defines the via), a
+    RECT patch as it stands."""
 
-    def __init__(self, units, types, widths, lef_vias, def_vias, rules):
+    def __init__(self, units, types, widths, lef_vias, def_vias, rules, via_boxes=None):
         self.units = units
+        self.via_boxes = via_boxes or {}
         self.widths = widths
         self.rules = rules
         self.vias = {}
@@ -205,7 +214,9 @@ class Geometry:
                     if len(metals) != 2 or layer not in metals or last is None:
                         raise InputError(f"via {word} (metal layers {' '.join(metals)}) does not fit "
                                          f"'{statement[:100]}'")
-                    shapes += [(metal, last[0], last[1], last[0], last[1]) for metal in metals]
+                    for metal in metals:
+                        box = [round(value * self.units) for value in self.via_boxes.get(word, {}).get(metal, [0, 0, 0, 0])]
+                        shapes.append((metal, last[0] + box[0], last[1] + box[1], last[0] + box[2], last[1] + box[3]))
                     layer = metals[1] if layer == metals[0] else metals[0]
                     index += 1
                 after_via = word in self.vias
@@ -352,10 +363,10 @@ def main():
     args = parser.parse_args()
 
     try:
-        types, widths, lef_vias = {}, {}, {}
+        types, widths, lef_vias, via_boxes = {}, {}, {}, {}
         lef = args.lef or (DEFAULT_LEF if DEFAULT_LEF.exists() else None)
         if lef:
-            types, widths, lef_vias = read_lef(lef)
+            types, widths, lef_vias, via_boxes = read_lef(lef)
 
         sources = {}
         claims = {}
@@ -381,8 +392,8 @@ def main():
         changed = sorted(name for name in released if before[name].wire != after[name].wire
                          and wire_key(before[name]) != wire_key(after[name]))
 
-        geometry = Geometry(units, types, widths, lef_vias, before_vias, before_rules)
-        after_geometry = Geometry(units, types, widths, lef_vias, after_vias, after_rules)
+        geometry = Geometry(units, types, widths, lef_vias, before_vias, before_rules, via_boxes)
+        after_geometry = Geometry(units, types, widths, lef_vias, after_vias, after_rules, via_boxes)
         holders = collections.defaultdict(list)
         outside = []
         for name in changed:
