@@ -868,16 +868,23 @@ ECO's database by name (``eco/fe_mask/held_route.tcl``,
 A released net keeps its wire exactly unless a window frees it. Windows are
 opened where the held wires leave a new route no way through:
 
-=========================================  ============================================
-found                                      window
-=========================================  ============================================
-pin with no access point                   the pin's box on Metal1 and Metal2
-pin walled in, or pin of an unrouted net   the pin's box on Metal1 to Metal3
-violation of a routed net with held nets   those held nets
-violation among routed nets only           the violation's box on its metals
-=========================================  ============================================
+===========================================  ============================================
+found                                        window
+===========================================  ============================================
+pin with no access point                     the pin's box on Metal1 and Metal2
+pin walled in, or pin of an unrouted net     the pin's box on Metal1 to Metal3
+net still unrouted with those windows open   each pin's box on Metal1 to Metal5, with
+                                             four times the margin, and then the box of
+                                             all its pins on Metal1 to Metal5
+violation of a routed net with held nets     those held nets
+violation among routed nets only             the violation's box on its metals
+===========================================  ============================================
 
-Every box gets a margin of 0.5 um (``ECO_HELD_WINDOW_MARGIN``). The second
+Every box gets a margin of 0.5 um (``ECO_HELD_WINDOW_MARGIN``). A violation
+on a via opens the metals above and below it. A routed net that meets a
+violation in the ECO's database is routed again, and a violation that comes
+back in the same box with the same held nets takes their released wires off,
+so that the next session routes them anew instead of building them again. The second
 session checks spacing to special wires more loosely than to ordinary wires,
 so the ECO's database checks the routes again once they are copied back, and
 each violation that it finds frees the held nets that it names. The next
