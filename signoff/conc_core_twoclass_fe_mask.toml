@@ -16,8 +16,7 @@ gds = "build/$flow/results/final.gds"
 [frozen]
 start = "build/$release/results/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["skew_0_010969"]
-reason = "the front-end mask is added in free sites of the released layout, and no released cell moves; the first of the release's three useful-skew buffers in front of u_readout.length_held[3] is removed, because the chain took that clock past the insertion limit and setup into the register keeps its margin without it"
+reason = "the front-end mask is added in free sites of the released layout, and no released cell moves; the repair keeps release 1.0's useful-skew buffers in front of u_readout.length_held[3], because removing the first one would cost more setup slack than the register has (runs/r23)"
 
 # the ECO's own budgets, derived in doc/plan.rst (release 1.1)
 [[goal]]
