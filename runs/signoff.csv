@@ -27,20 +27,41 @@ conc_core_fe_mask,bench_header_latency,6
 conc_core_fe_mask,bench_lost_packets,0
 conc_core_fe_mask,bench_workload_end_ns,997388
 conc_core_fe_mask,bench_workload_start_ns,12740.1
-conc_core_fe_mask,cell_area_um2,634189
+conc_core_fe_mask,cell_area_um2,634196
 conc_core_fe_mask,core_area_um2,2.53463e+06
 conc_core_fe_mask,die_area_um2,2.61078e+06
 conc_core_fe_mask,die_aspect,1.53849
 conc_core_fe_mask,excepted_endpoints,13502
 conc_core_fe_mask,exceptions,24
-conc_core_fe_mask,hold_slack_ns,0.094534
+conc_core_fe_mask,hold_slack_ns,0.091476
 conc_core_fe_mask,max_delays_ns,28.316
 conc_core_fe_mask,period_ns,8.316
-conc_core_fe_mask,power_mw,46.6193
-conc_core_fe_mask,setup_slack_ns,0.707407
+conc_core_fe_mask,power_mw,46.6267
+conc_core_fe_mask,setup_slack_ns,0.701857
 conc_core_fe_mask,synth_cells,22031
 conc_core_fe_mask,timed_endpoints,37959
-conc_core_fe_mask,wire_length_um,2.62917e+06
+conc_core_fe_mask,wire_length_um,2.63027e+06
+conc_core_spare,bench_accept_khz,771.8
+conc_core_spare,bench_accepts,1000
+conc_core_spare,bench_cycles,160459
+conc_core_spare,bench_header_latency,6
+conc_core_spare,bench_lost_packets,0
+conc_core_spare,bench_workload_end_ns,997388
+conc_core_spare,bench_workload_start_ns,12740.1
+conc_core_spare,cell_area_um2,648724
+conc_core_spare,core_area_um2,2.53463e+06
+conc_core_spare,die_area_um2,2.61078e+06
+conc_core_spare,die_aspect,1.53849
+conc_core_spare,excepted_endpoints,13502
+conc_core_spare,exceptions,24
+conc_core_spare,hold_slack_ns,0.091081
+conc_core_spare,max_delays_ns,28.316
+conc_core_spare,period_ns,8.316
+conc_core_spare,power_mw,46.6326
+conc_core_spare,setup_slack_ns,0.701757
+conc_core_spare,synth_cells,22031
+conc_core_spare,timed_endpoints,37959
+conc_core_spare,wire_length_um,2.63844e+06
 conc_core_twoclass,bench_accept_khz,771.8
 conc_core_twoclass,bench_accepts,760
 conc_core_twoclass,bench_cycles,121029

@@ -11,7 +11,8 @@ out flat with 14 SRAM macros. A second revision, `conc_core_twoclass`, adds
 two-class stub truncation from the same sources and must keep the base's
 outline, macros, pins and grid. Release 1.1 adds a front-end port mask
 (`FE_MASK`) to both revisions as an ECO on their routed release 1.0
-layouts.
+layouts, and release 1.2 routes that ECO round the released wires and adds
+spare cells for metal-only changes.
 
 ![routed layout](doc/layout.png)
 
@@ -23,59 +24,144 @@ recorded in [runs/](runs/README.rst).
 
 ## Status
 
-Release 1.1 delivers four configurations: both revisions of release 1.0 and
-the front-end mask ECO on each (runs r20 to r22). `make signoff` from a
-clean checkout (run r22) gave `SIGNOFF PASS` for both revisions of release
-1.0 and for the base ECO, and `SIGNOFF OPEN` for the two-class ECO. The
-two-class ECO passes every check but one of its own ECO budgets: after
-three attempts the router still reroutes 1,209 nets against 808, because the
-only free sites for the mask's control logic lie among the readout engine's
-registers, where the released wires fill 80% to 96% of the Metal4 tracks
-(`conc_core_twoclass_fe_mask:goals:nets_rerouted` in
-[signoff/pending](signoff/pending)). With that row every failed item is
-listed, which the sign-off reports as `SIGNOFF OPEN`, and release 1.1 of the
-two-class revision is not signed off. The project's own checks pass on all
-four configurations except the clock report on release 1.0 of the two-class
-revision, which misses the `clk_main` insertion delay and skew targets at
-one register whose clock that release's ECO delayed for useful skew
-(`twoclass_final_clock`). Release 1.0's own check had measured the clock
-tree's layout, before that delay. Release 1.1 removes one of the three
-delay buffers and meets both targets (run r22). The mouth margin at global
-routing stays open as in release 1.0 (`mouth_margin`). All four keep the
-release's outline, macros, pins, pin order and grid (`make
-compare-floorplans`, `make compare-routed`, `scripts/compare_layouts.py` on
-each ECO layout). The ECO layouts are
-[doc/layout_fe_mask.png](doc/layout_fe_mask.png) and
-[doc/layout_twoclass_fe_mask.png](doc/layout_twoclass_fe_mask.png).
+Release 1.2 holds the base revision's tapeout database: the front-end mask
+of release 1.1, routed so that released wires keep their place except in
+logged windows, and then spare cells for metal-only changes (runs r23 and
+r24). It is signed off but for one of the spare stage's own budgets. The
+two-class revision has no tapeout database in
+release 1.2: its mask ECO misses setup, the clock targets and its budget,
+and its spare stage did not finish. Release 1.1's two-class ECO layout
+(commit `d88e2fa`) stays the best two-class layout, with one miss.
 
-| target | limit | base 1.0 | two-class 1.0 | base 1.1 | two-class 1.1 | run |
+| configuration | layout | sign-off (run r24) | project's own checks |
+|---|---|---|---|
+| `conc_core` | release 1.0, base | `SIGNOFF PASS`, 28 passed | pass |
+| `conc_core_twoclass` | release 1.0, two-class | not finished: its first run was stopped by the machine's memory limit while the other runs shared it, and its second had not ended at landing; the layout is unchanged and passed in run r22 | pass, except the clock report on the final layout (`twoclass_final_clock`) |
+| `conc_core_fe_mask` | mask ECO on the base | `SIGNOFF PASS`, 29 passed | pass |
+| `conc_core_twoclass_fe_mask` | mask ECO on the two-class revision | not finished at landing: 26 checks passed, failed: slack, clocks and frozen (a stale exception in its configuration, since removed); the DRC, goals and record had not ended | fail: clock report 3.683 ns and 1.272 ns (`twoclass_fe_mask_clock`); scan shift, reset x, reset domains, the comparison with the release and the window check pass |
+| `conc_core_spare` | spare cells on the base's mask ECO, the base's tapeout database | `SIGNOFF OPEN`, 28 passed, open: goals (363 nets rerouted against 315) | pass |
+| `conc_core_twoclass_spare` | spare cells on the two-class mask ECO | not run: the spare stage did not finish (`twoclass_spare_layout`) | not run |
+
+Every miss stands in [signoff/pending](signoff/pending) with its figure and
+cause:
+
+- `conc_core_spare:goals:nets_rerouted`: the base's spare stage reroutes 363
+  nets against its budget of 315. 255 of them are the new tie nets, and 108
+  released wires still get a new wire after three attempts (run r24).
+- `conc_core_twoclass_fe_mask:goals:nets_rerouted`: the two-class mask ECO
+  reroutes 1,670 nets against 808. Release 1.1 reached 1,209 after three
+  attempts. With the wires held, the patch stage moves fewer released wires
+  (664 against 736), but the repair rounds move 848 more, because clock nets
+  that they change stay unrouted among the held wires until the box of all
+  their pins is opened (run r23).
+- `conc_core_twoclass_fe_mask:slack:setup/func/slow_1p08V_125C` and
+  `setup/shift/slow_1p08V_125C`: -0.064 ns and -0.061 ns on the two-class
+  mask ECO, whose changed nets run longer round the held wires (run r23).
+- `conc_core_twoclass_fe_mask:clocks:slew/func/typ_1p20V_25C` (and shift):
+  163.6 ps against 150 ps at one new register's clock pin (run r24).
+- `twoclass_fe_mask_clock`: 3.683 ns of insertion delay and 1.272 ns of skew
+  on the two-class mask ECO, after its repair delayed one register's clock
+  by eleven buffers for useful skew (run r23).
+- `twoclass_spare_layout`: the two-class spare stage's held route did not
+  converge in seven sessions and was stopped (run r24).
+- `twoclass_final_clock`: release 1.0's two-class layout misses the
+  `clk_main` insertion delay and skew targets at one register whose clock
+  that release's ECO delayed for useful skew. Release 1.0 is kept as
+  released.
+- `mouth_margin`: the channel mouths' worst gcell edges at global routing
+  stay above 85% as in release 1.0.
+
+The five finished layouts keep release 1.0's outline, macros, pins, pin
+order and grid (`make compare-floorplans`, `make compare-routed`, and
+`scripts/compare_layouts.py` in the own checks of each ECO and spare
+layout). The base tapeout database is
+[doc/layout_spare.png](doc/layout_spare.png).
+
+| target | limit | base 1.0 | two-class 1.0 | base 1.2, tapeout database | two-class 1.2, mask ECO (no tapeout database) | run |
 |---|---|---|---|---|---|---|
-| `bench_accept_khz` (full occupancy, random accepts with bursts; 1.1 with the mask at 0 and with one chip masked) | at least 750 | 771.8 | 771.8 | 771.8 | 771.8 | r17, r20, r22 |
-| `bench_lost_packets` | 0 | 0 | 0 | 0 | 0 | r17, r20, r22 |
-| `bench_max_header_latency` (cycles) | at most 9 | 6 | 6 | 6 | 6 | r17, r20, r22 |
-| accept to complete packet (cycles) | at most 14 | 12, held by an assertion | 12 | 12 | 12 | r17, r20, r22 |
-| RTL line and branch coverage | 90% | 100%, 99.6% | 100%, 100% | 100%, 99.6% | 100%, 100% | r17, r20, r22 |
-| mutants caught (general, control) | 85%, 70% | 30 of 30, 20 of 20 | 29 of 30, 19 of 20 (two unobservable, r14) | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | r17, r20, r22 |
-| setup slack, both modes, all corners, extracted | not negative | +0.713 ns | +0.074 ns (useful skew on one register) | +0.707 ns | +0.017 ns (useful skew on three registers) | r17, r22 |
-| hold slack, both modes, all corners, extracted | not negative | +0.076 ns | +0.060 ns | +0.095 ns | +0.064 ns | r17, r22 |
-| `clk_main` insertion delay on the final layout, all sinks and macro clock pins | at most 3.0 ns | 2.340 ns | 3.056 ns (not met) | 2.378 ns | 2.945 ns | r20, r22 |
-| `clk_main` skew, same sinks | at most 0.6 ns | 0.312 ns | 0.645 ns (not met) | 0.350 ns | 0.534 ns | r20, r22 |
-| slew, capacitance, fanout | Liberty's limits, fanout 8 | met | met | met | met | r17, r20, r22 |
-| static IR drop, worst rail, at the workload's power | 3% | 0.32% (46.4 mW) | 0.21% (54.2 mW) | 0.32% (46.6 mW) | 0.21% (54.6 mW) | r17, r22 |
-| router violations, DRC with the extra rules, LVS | none, clean, clean | none, clean, clean | none, clean, clean | none, clean, clean | none, clean, clean | r17, r20, r22 |
-| final netlist equal to the RTL | proved | proved against the synthesized netlist, which is proved equal to the RTL | same | proved against the patched RTL's synthesized netlist | same | r17, r20, r22 |
-| scan shift through all eight chains | passes | passes | passes | passes (841 to 849 and 48) | passes (875 to 886 and 48) | r17, r22 |
-| no unknown control output after reset; reset cones in their own domain | passes | passes | passes | passes | passes | r17, r20, r22 |
-| utilization of the free core area at placement | 51%, about 55% for the drop | 50.7% | 55.6% | placement of 1.0 kept | placement of 1.0 kept | r17 |
+| `bench_accept_khz` (full occupancy, random accepts with bursts; 1.2 with the mask at 0 and with one chip masked) | at least 750 | 771.8 | 771.8 | 771.8 | 771.8 | r17, r24 |
+| `bench_lost_packets` | 0 | 0 | 0 | 0 | 0 | r17, r24 |
+| `bench_max_header_latency` (cycles) | at most 9 | 6 | 6 | 6 | 6 | r17, r24 |
+| accept to complete packet (cycles) | at most 14 | 12, held by an assertion | 12 | 12 | 12 | r17, r24 |
+| RTL line and branch coverage | 90% | 100%, 99.6% | 100%, 100% | 100%, 99.6% | 100%, 100% | r17, r24 |
+| mutants caught (general, control) | 85%, 70% | 30 of 30, 20 of 20 | 29 of 30, 19 of 20 (two unobservable, r14) | 30 of 30, 20 of 20 | 29 of 30, 20 of 20 | r17, r24 |
+| setup slack, both modes, all corners, extracted | not negative | +0.713 ns | +0.074 ns (useful skew on one register) | +0.702 ns | -0.064 ns (not met) | r17, r24 |
+| hold slack, both modes, all corners, extracted | not negative | +0.076 ns | +0.060 ns | +0.091 ns | +0.060 ns | r17, r24 |
+| `clk_main` insertion delay on the final layout, all sinks and macro clock pins | at most 3.0 ns | 2.340 ns | 3.056 ns (not met) | 2.378 ns | 3.683 ns (not met) | r20, r24 |
+| `clk_main` skew, same sinks | at most 0.6 ns | 0.312 ns | 0.645 ns (not met) | 0.350 ns | 1.272 ns (not met) | r20, r24 |
+| slew, capacitance, fanout | Liberty's limits, fanout 8 | met | met | met | met, but one clock pin's slew at 163.6 ps against 150 ps | r17, r24 |
+| static IR drop, worst rail, at the workload's power | 3% | 0.32% (46.4 mW) | 0.21% (54.2 mW) | 0.32% (46.6 mW) | 0.21% | r17, r24 |
+| router violations, DRC with the extra rules, LVS | none, clean, clean | none, clean, clean | none, clean, clean | none, clean, clean | none, DRC not finished, clean | r17, r24 |
+| final netlist equal to the RTL | proved | proved against the synthesized netlist, which is proved equal to the RTL | same | proved against the patched RTL's synthesized netlist | same | r17, r24 |
+| scan shift through all eight chains | passes | passes | passes | passes (841 to 849 and 48; 102 spare flip-flops off the chains) | passes (875 to 886 and 48) | r17, r24 |
+| no unknown control output after reset; reset cones in their own domain | passes | passes | passes | passes | passes | r17, r24 |
+| utilization of the free core area at placement | 51%, about 55% for the drop | 50.7% | 55.6% | placement of 1.0 kept, spares in free sites | same | r17, r24 |
 | north band density at placement | at most 50% | 40% to 44% | 47% to 51% (held to 60%) | placement of 1.0 kept | placement of 1.0 kept | r17 |
-| die area, aspect | at most 2,611,000 um², 1.4 to 1.6 | 2,610,779 um², 1.538 | same | same | same | r17, r20, r22 |
-| channel mouth, worst gcell edge at global routing | at most 85% | 91% to 100% (not met) | 91% to 109% (not met) | nets across the mouths unchanged | 3 more nets across one mouth (273 to 276) | r17, r22 |
-| ECO: cells added, cells moved, nets rerouted | base 342, 0, 770; two-class 359, 0, 808 | | | 231, 0, 560 | 230, 0, 1,209 (not met after three attempts); one released skew buffer removed | r22 |
-| outline, macros, pins, pin order and grid | identical | identical | identical | identical | identical | r18, r22 |
+| die area, aspect | at most 2,611,000 um², 1.4 to 1.6 | 2,610,779 um², 1.538 | same | same | same | r17, r24 |
+| channel mouth, worst gcell edge at global routing | at most 85% | 91% to 100% (not met) | 91% to 109% (not met) | nets across the mouths unchanged | 4 more nets across one mouth (273 to 277) | r17, r24 |
+| mask ECO: cells added, cells moved, nets rerouted | base 342, 0, 770; two-class 359, 0, 808 | | | 232, 0, 512 | 266, 0, 1,670 (not met; counted from the final DEF, since the sign-off's goals had not ended) | r23, r24 |
+| spare stage: cells added, cells moved, nets rerouted | base 969, 0, 315; two-class 1,064, 0, 753 | | | 969, 0, 363 (not met after three attempts) | not finished | r24 |
+| spares within reach of every register: 2 flip-flops, 12 gates | base 360 um, 250 um; two-class 400 um, 400 um | | | 307.1 um, 196.6 um | not measured | r24 |
+| outline, macros, pins, pin order and grid | identical | identical | identical | identical | identical | r18, r24 |
+
+## Release 1.2
+
+Release 1.2 is commit `bf8c4ec`, with the figures of runs r23 and r24.
+It supersedes release 1.1 (commit `d88e2fa`), which had no spare cells, for
+the base revision. For the two-class revision release 1.1's mask ECO layout,
+with 1,209 nets rerouted, stays the best one, and release 1.2 delivers none. The function, the patch
+[eco/fe_mask/fe_mask.patch](eco/fe_mask/fe_mask.patch) and the testbench
+are those of release 1.1, and `make final` and `make twoclass-final` still
+rebuild release 1.0.
+
+The mask ECO routes its changed nets in a second session of the
+place-and-route program, opened from a DEF of the patched layout, in which
+every other routed net is held as a special net whose shapes are its
+released wire. Where a new pin has no access point or a route meets a held
+wire, a window frees the held wires there, and every window is logged. The
+routes come back into the ECO's database by name, whose own check then
+decides whether another session is needed. `make window-use-fe-mask-base`
+(and `-twoclass`) shows that every released net with a new wire lies in a
+logged window. The base ECO reroutes 512 nets against 770 (release 1.1:
+560). The two-class ECO is worse than in release 1.1: 1,670 nets rerouted
+against 1,209, setup at -0.064 ns, and 3.683 ns of clock insertion delay
+(run r23).
+
+The spare stage then puts clusters of spare cells into free sites of each
+mask ECO layout, every input tied low, the flip-flops' clocks included, and
+routes the tie nets round the held wires in the same way
+([doc/plan.rst](doc/plan.rst), release 1.2). A cluster holds 14 spares (two
+scan flip-flops with reset, two inverters, two NAND and two NOR gates, an
+AND-OR-invert, an AND-OR, a multiplexer, an exclusive OR, an OR gate and a
+buffer) and 5 tie cells. The base has 51 clusters, 714 spares and 255 tie
+cells beside its 30,776 placed function cells (2.3%, fill aside), and the
+two-class revision's spare stage did not finish. The spares are there so
+that the release after 1.2 can change the logic with Metal1 to Metal5 and
+their vias alone;
+`make spare-views` hands over their list with kind, cluster, place and tied
+pins (`conc_core_spares.csv`), and the list's check holds the plan's
+distance rule. Each stage has its own sign-off configuration with the locked
+limits, a `[frozen]` table against the layout that it starts from, and its
+own budgets ([signoff/conc_core_fe_mask.toml](signoff/conc_core_fe_mask.toml),
+[signoff/conc_core_twoclass_fe_mask.toml](signoff/conc_core_twoclass_fe_mask.toml),
+[signoff/conc_core_spare.toml](signoff/conc_core_spare.toml),
+[signoff/conc_core_twoclass_spare.toml](signoff/conc_core_twoclass_spare.toml)).
+
+The hand-off views of the base tapeout database (`make spare-views-base`,
+run r24) hold the GDS, the LEF abstract, Liberty at the slow, typical and
+fast corners (the typical one an estimate), the netlist with and without
+supplies and with the spares, SPEF at each corner, the SDC of both modes,
+the pin order and the spare list. Their check against the layout passed:
+the abstract's geometry and the pin order equal release 1.0's, and only the
+antenna figures of 5 pins differ. The views' timing equals sign-off's
+(+0.702 ns setup and +0.091 ns hold).
+
+Open in release 1.2: the items listed under Status above.
 
 ## Release 1.1
 
-Release 1.1 is commit `d88e2fa`, with the figures of run r22. It replaces
+Release 1.1 is commit `d88e2fa`, with the figures of run r22, and is
+superseded by release 1.2. It stays buildable from its commit. It replaces
 the builds of release 1.1 at commits `03ae9b5` (run r20) and `5715b4b` (run
 r21). The function and the patch are the same in all three. The first left
 more released wires moved, and the first two left the two-class revision's
@@ -155,7 +241,10 @@ place-and-route, simulation and equivalence tools described in
 | `make fe-mask-synth`, `make fe-mask-bench` | the patched RTL of release 1.1 synthesized for both revisions, and its testbench, coverage, mutants and model tests |
 | `make fe-mask-layout`, `make fe-mask-views` | the release 1.1 ECO on both released layouts, and its hand-off views compared with the release's |
 | `make fe-mask-signoff-base`, `make fe-mask-signoff-twoclass` | the whole sign-off run and the own checks of an ECO revision |
-| `make signoff` | the whole sign-off run and the project's own checks for all four configurations, and the comparisons of the layouts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make spare-layout`, `make spare-views` | the spare stage of release 1.2 on both mask ECO layouts, and the hand-off views of both tapeout databases with the spare list |
+| `make spare-signoff-base`, `make spare-signoff-twoclass` | the whole sign-off run and the own checks of a tapeout database |
+| `make window-use-fe-mask-base`, `make window-use-spare-base` (and `-twoclass`) | the released nets that got a new wire, window by window, and a failure for any outside the logged windows |
+| `make signoff` | the six layouts one after another, then the whole sign-off run of all six configurations side by side (`SIGNOFF_JOBS`), the project's own checks and the comparisons of the layouts (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `python3 scripts/mouth_budget.py DEF --lef ...` | the nets across each channel mouth by class, and with `--guides` and `--congestion` the router's use of each mouth edge |
 | `python3 -m pytest -q tests` | the reference model's tests and the tests of the project's scripts |
 
