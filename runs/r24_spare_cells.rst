@@ -29,10 +29,12 @@ spares that found none, gates tied in groups of neighbours                  363 
 ==========================================================================  =============  =====================
 
 With clear sites 827 of the 969 cells stand where no released Metal1 or
-Metal2 wire crosses, and the held route needs four sessions. The 108 wires
-that still move are freed by the 142 cells that found no clear site and by
-violations between tie routes and held Metal2 wires that the ECO database's
-check finds, mostly in the spine. The budget is missed by 48 nets and stays
+Metal2 wire crosses, and the held route needs four sessions. Of its 394
+windows, 370 open pin boxes, of the 142 cells that found no clear site and
+of pins that the router named, and 24 free held nets that a violation named.
+108 released wires keep a new wire, and the window check puts every one of
+them in a window. Which windows freed how many is in the check's CSV output
+(``window_use.csv``). The budget is missed by 48 nets and stays
 in signoff/pending (``conc_core_spare:goals:nets_rerouted``). A slack of 3 um
 instead of 30 um moved 120 wires and a slack of 30 um with windows at every
 pin 119, so the slack was kept at 30 um, below the distance rule's margins.
