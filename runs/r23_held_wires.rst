@@ -140,10 +140,11 @@ The first repair round then delays the clock of
 ``u_readout.packet_body[200]`` by eleven buffers and two other registers'
 by two for useful skew, and keeps release 1.0's skew buffer
 ``skew_0_010969``, because removing it would cost more setup slack than it
-has (0.167 ns against its 0.128 ns). The clock nets that the repair changes
-carry the clock tree's wider spacing, and among the held wires the second
-session left them unrouted until the box of all their pins was opened on
-every layer. In one session that freed 6,782 held wires, and 518 of them
+has (0.167 ns against its 0.128 ns). Some nets that the repair changed
+stayed unrouted among the held wires (the router reported opens, and the
+clock tree's wider spacing broken on clock nets such as
+``clknet_0__00683_``) until the box of all their pins was opened on every
+layer. In one session that freed 6,782 held wires, and 518 of them
 kept a new wire. The second round moved 330 more. The final layout ends at
 -0.064 ns in functional mode and -0.061 ns in scan shift mode at the slow
 corner, and its clock report gives 3.683 ns of insertion delay at
@@ -174,4 +175,9 @@ changed nets on the setup paths, before the repair adds useful skew.
 What was not run
 ----------------
 
-NOT_RUN
+- The per-window counts of the two-class layout stand in the window check's
+  CSV output of the clean clone and are not copied here.
+- The two-class repair rounds were run once more in the working copy from
+  the patch stage's database to find the faults named above. Those runs are
+  not kept, and their figures equal the recorded ones where they overlap.
+- The two changes indicated above were not tried.
