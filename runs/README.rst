@@ -202,8 +202,8 @@ Area is the standard-cell area.
      - 0 (base), -0.125 (two-class)
      - +0.091 (base), +0.060 (two-class)
      - not rerouted globally (incremental)
-     - 0 router violations, 0 DRC (base); two-class: 0 router violations, DRC not finished
-     - 634,196 (base), 699,800 (two-class, from the floorplan check)
+     - 0 router violations, 0 DRC
+     - 634,196 (base), 699,789 (two-class)
    * - :doc:`r24_spare_cells`
      - spare cells on both mask ECO layouts, sign-off of the release 1.2 configurations in a clean clone
      - +0.702 (base); two-class not finished

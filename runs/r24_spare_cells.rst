@@ -138,7 +138,7 @@ configuration                     sign-off                                      
 ``conc_core_twoclass``            not finished (see below)                                                              pass, except the clock report on the final layout (``twoclass_final_clock``)
 both revisions                    ``make compare-floorplans`` and ``make compare-routed`` pass
 ``conc_core_fe_mask``             SIGNOFF PASS, 29 passed                                                 pass, and the comparison with the release and the window check pass
-``conc_core_twoclass_fe_mask``    not finished at landing: 26 passed; failed: slack, clocks, frozen                                                              fail: clock report 3.683 ns and 1.272 ns; scan shift, reset x, reset domains, the
+``conc_core_twoclass_fe_mask``    SIGNOFF FAIL, 25 passed; failed: frozen, slack, clocks; open: goals                                                              fail: clock report 3.683 ns and 1.272 ns; scan shift, reset x, reset domains, the
                                                                                                           comparison with the release and the window check pass
 ``conc_core_spare``               SIGNOFF OPEN, 28 passed, open: goals (363 nets rerouted against 315)    pass: clock report, scan shift, reset x, reset domains, comparison, spare list and
                                                                                                           window check
@@ -150,10 +150,14 @@ limits beside it to compare with. The base runs took 102 minutes side by
 side, most of it in the DRC with the extra rules (6,060 s). ``--record``
 renewed ``runs/signoff.csv`` from these runs: release 1.0's base rows came
 out unchanged, the base mask ECO's rows took r23's figures, and the base
-spare configuration's rows were added. The two-class mask ECO's sign-off run had passed 26 checks and failed slack
+spare configuration's rows were added. The two-class mask ECO's sign-off run (16:46 to 18:15) failed slack
 (-0.064 ns and -0.061 ns), clocks (one clock pin's slew at 163.6 ps against
-150 ps) and frozen (the stale exception named below) when this record was
-written, and its DRC, goals and record checks had not ended. The release 1.0
+150 ps) and frozen (the stale exception named below), and its goals were
+open (1,670 nets rerouted, 266 cells added, 0 moved). Its DRC, LVS, power
+(54.8 mW) and IR drop (0.21%) checks passed. The pending rows of its slack
+and clock misses were written while it ran, so it reports them as failed.
+``--record`` renewed its rows of ``runs/signoff.csv`` with release 1.2's
+figures. The release 1.0
 two-class run was stopped by the machine's memory limit while six runs and a
 CI run shared the machine, and its second run had not ended either. That
 layout is unchanged since release 1.0 and passed in run r22.

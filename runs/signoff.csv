@@ -90,17 +90,17 @@ conc_core_twoclass_fe_mask,bench_header_latency,6
 conc_core_twoclass_fe_mask,bench_lost_packets,0
 conc_core_twoclass_fe_mask,bench_workload_end_ns,997388
 conc_core_twoclass_fe_mask,bench_workload_start_ns,12740.1
-conc_core_twoclass_fe_mask,cell_area_um2,699489
+conc_core_twoclass_fe_mask,cell_area_um2,699789
 conc_core_twoclass_fe_mask,core_area_um2,2.53463e+06
 conc_core_twoclass_fe_mask,die_area_um2,2.61078e+06
 conc_core_twoclass_fe_mask,die_aspect,1.53849
 conc_core_twoclass_fe_mask,excepted_endpoints,14640
 conc_core_twoclass_fe_mask,exceptions,24
-conc_core_twoclass_fe_mask,hold_slack_ns,0.063918
+conc_core_twoclass_fe_mask,hold_slack_ns,0.060132
 conc_core_twoclass_fe_mask,max_delays_ns,28.316
 conc_core_twoclass_fe_mask,period_ns,8.316
-conc_core_twoclass_fe_mask,power_mw,54.629
-conc_core_twoclass_fe_mask,setup_slack_ns,0.01701
+conc_core_twoclass_fe_mask,power_mw,54.769
+conc_core_twoclass_fe_mask,setup_slack_ns,-0.063776
 conc_core_twoclass_fe_mask,synth_cells,26370
 conc_core_twoclass_fe_mask,timed_endpoints,39421
-conc_core_twoclass_fe_mask,wire_length_um,3.17846e+06
+conc_core_twoclass_fe_mask,wire_length_um,3.18878e+06

@@ -38,7 +38,7 @@ and its spare stage did not finish. Release 1.1's two-class ECO layout
 | `conc_core` | release 1.0, base | `SIGNOFF PASS`, 28 passed | pass |
 | `conc_core_twoclass` | release 1.0, two-class | not finished: its first run was stopped by the machine's memory limit while the other runs shared it, and its second had not ended at landing; the layout is unchanged and passed in run r22 | pass, except the clock report on the final layout (`twoclass_final_clock`) |
 | `conc_core_fe_mask` | mask ECO on the base | `SIGNOFF PASS`, 29 passed | pass |
-| `conc_core_twoclass_fe_mask` | mask ECO on the two-class revision | not finished at landing: 26 checks passed, failed: slack, clocks and frozen (a stale exception in its configuration, since removed); the DRC, goals and record had not ended | fail: clock report 3.683 ns and 1.272 ns (`twoclass_fe_mask_clock`); scan shift, reset x, reset domains, the comparison with the release and the window check pass |
+| `conc_core_twoclass_fe_mask` | mask ECO on the two-class revision | `SIGNOFF FAIL`, 25 passed; failed: slack, clocks and frozen (a stale exception in its configuration, since removed); open: goals | fail: clock report 3.683 ns and 1.272 ns (`twoclass_fe_mask_clock`); scan shift, reset x, reset domains, the comparison with the release and the window check pass |
 | `conc_core_spare` | spare cells on the base's mask ECO, the base's tapeout database | `SIGNOFF OPEN`, 28 passed, open: goals (363 nets rerouted against 315) | pass |
 | `conc_core_twoclass_spare` | spare cells on the two-class mask ECO | not run: the spare stage did not finish (`twoclass_spare_layout`) | not run |
 
@@ -90,8 +90,8 @@ layout). The base tapeout database is
 | `clk_main` insertion delay on the final layout, all sinks and macro clock pins | at most 3.0 ns | 2.340 ns | 3.056 ns (not met) | 2.378 ns | 3.683 ns (not met) | r20, r24 |
 | `clk_main` skew, same sinks | at most 0.6 ns | 0.312 ns | 0.645 ns (not met) | 0.350 ns | 1.272 ns (not met) | r20, r24 |
 | slew, capacitance, fanout | Liberty's limits, fanout 8 | met | met | met | met, but one clock pin's slew at 163.6 ps against 150 ps | r17, r24 |
-| static IR drop, worst rail, at the workload's power | 3% | 0.32% (46.4 mW) | 0.21% (54.2 mW) | 0.32% (46.6 mW) | 0.21% | r17, r24 |
-| router violations, DRC with the extra rules, LVS | none, clean, clean | none, clean, clean | none, clean, clean | none, clean, clean | none, DRC not finished, clean | r17, r24 |
+| static IR drop, worst rail, at the workload's power | 3% | 0.32% (46.4 mW) | 0.21% (54.2 mW) | 0.32% (46.6 mW) | 0.21% (54.8 mW) | r17, r24 |
+| router violations, DRC with the extra rules, LVS | none, clean, clean | none, clean, clean | none, clean, clean | none, clean, clean | none, clean, clean | r17, r24 |
 | final netlist equal to the RTL | proved | proved against the synthesized netlist, which is proved equal to the RTL | same | proved against the patched RTL's synthesized netlist | same | r17, r24 |
 | scan shift through all eight chains | passes | passes | passes | passes (841 to 849 and 48; 102 spare flip-flops off the chains) | passes (875 to 886 and 48) | r17, r24 |
 | no unknown control output after reset; reset cones in their own domain | passes | passes | passes | passes | passes | r17, r24 |
@@ -99,7 +99,7 @@ layout). The base tapeout database is
 | north band density at placement | at most 50% | 40% to 44% | 47% to 51% (held to 60%) | placement of 1.0 kept | placement of 1.0 kept | r17 |
 | die area, aspect | at most 2,611,000 um², 1.4 to 1.6 | 2,610,779 um², 1.538 | same | same | same | r17, r24 |
 | channel mouth, worst gcell edge at global routing | at most 85% | 91% to 100% (not met) | 91% to 109% (not met) | nets across the mouths unchanged | 4 more nets across one mouth (273 to 277) | r17, r24 |
-| mask ECO: cells added, cells moved, nets rerouted | base 342, 0, 770; two-class 359, 0, 808 | | | 232, 0, 512 | 266, 0, 1,670 (not met; counted from the final DEF, since the sign-off's goals had not ended) | r23, r24 |
+| mask ECO: cells added, cells moved, nets rerouted | base 342, 0, 770; two-class 359, 0, 808 | | | 232, 0, 512 | 266, 0, 1,670 (not met) | r23, r24 |
 | spare stage: cells added, cells moved, nets rerouted | base 969, 0, 315; two-class 1,064, 0, 753 | | | 969, 0, 363 (not met after three attempts) | not finished | r24 |
 | spares within reach of every register: 2 flip-flops, 12 gates | base 360 um, 250 um; two-class 400 um, 400 um | | | 307.1 um, 196.6 um | not measured | r24 |
 | outline, macros, pins, pin order and grid | identical | identical | identical | identical | identical | r18, r24 |
