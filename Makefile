@@ -11,15 +11,13 @@ include tools/tools.mk
 include flow/flow.mk
 include tools/sim.mk
 include scripts/views.mk
-include eco/fe_mask/eco.mk
-include eco/spare/spare.mk
 
 PLACED_NETLIST = $(FLOW_RESULTS)/placed.v
 
 .PHONY: all ci bench function equivalence-placed early check-floorplan clock-report own-checks pytest \
   signoff signoff-level compare-floorplans compare-routed reset-domains views views-check clean
 
-all: final twoclass-final fe-mask-layout spare-layout
+all: final twoclass-final
 
 # testbench, mutants and coverage on the RTL
 bench:
@@ -51,8 +49,9 @@ check-floorplan: place
 clock-report: cts
 	CLOCK_DEF=$(CTS_DEF) CLOCK_SETTINGS=$(FLOW_WORK)/settings.txt $(OPENROAD) -no_init -exit scripts/clock_report.tcl
 
+# The spare list and the window check serve the ECO stages in eco/, which the build no longer runs.
 pytest: cts
-	$(PYTHON) -m pytest -q tests
+	$(PYTHON) -m pytest -q tests --ignore=tests/test_spare_list.py --ignore=tests/test_window_use.py
 
 # every flip-flop's asynchronous reset comes from its own domain's reset pin
 RESET_DOMAINS_NETLIST ?= $(SYNTH_NETLIST)
@@ -78,9 +77,9 @@ twoclass-%: place
 	$(TWOCLASS_MAKE) $*
 
 # hand-off views of both revisions, and their check against the layouts
-views: revision-views twoclass-revision-views spare-views
+views: revision-views twoclass-revision-views
 
-views-check: revision-views-check twoclass-revision-views-check fe-mask-views spare-views
+views-check: revision-views-check twoclass-revision-views-check
 
 # outline, rows, macros, pins and grid of the two revisions, placed and routed
 compare-floorplans: place twoclass-place
@@ -89,7 +88,7 @@ compare-floorplans: place twoclass-place
 compare-routed: final twoclass-final
 	$(PYTHON) scripts/compare_layouts.py $(abspath $(FLOW_WORK))/results/final.def $(TWOCLASS_WORK)/results/final.def
 
-# continuous integration, for both revisions and the patched RTL of release 1.1
+# continuous integration, for both revisions
 # The two-class checks are made by one make of their own, so that its layout is written once
 # and never while a check reads it.
 CI_CHECKS = function place equivalence-placed early check-floorplan reset-domains
@@ -100,7 +99,7 @@ place cts: MAKE := $(MAKE) -j1
 
 .PHONY: ci-twoclass ci-compare-floorplans
 
-ci: ci-twoclass $(CI_CHECKS) pytest ci-compare-floorplans fe-mask-bench
+ci: ci-twoclass $(CI_CHECKS) pytest ci-compare-floorplans
 
 ci-twoclass: place
 	$(TWOCLASS_MAKE) $(CI_CHECKS)
@@ -131,52 +130,22 @@ signoff-level: final
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# Every released net that got a new wire in the mask ECO or the spare stage must lie in one of
-# the windows that the stage logged.
-# The patch's windows come from its file, since its log stops listing them after 1,000, and the
-# repair rounds' from their logs, since each round writes the file again.
-window-use-fe-mask-%: fe-mask-layout-%
-	$(PYTHON) scripts/window_use.py --before $(FE_MASK_RELEASE_$*)/results/final.def \
-	  --after $(FE_MASK_WORK)/flow_$*/results/final.def \
-	  --windows $(call FE_MASK_RESULTS,$*)/5_4_eco_patch_drc_held.windows \
-	  $(foreach round,$(shell seq $(ECO_ROUNDS)),--windows $(call FE_MASK_LOGS,$*)/5_4_eco_$(round).log) \
-	  --csv $(FE_MASK_WORK)/flow_$*/results/window_use.csv
-
-window-use-spare-%: spare-layout-%
-	$(PYTHON) scripts/window_use.py --before $(FE_MASK_WORK)/flow_$*/results/final.def \
-	  --after $(SPARE_WORK)/flow_$*/results/final.def \
-	  --windows $(call SPARE_RESULTS,$*)/5_4_spare_drc_held.windows \
-	  --csv $(SPARE_WORK)/flow_$*/results/window_use.csv
-
-# both revisions of release 1.0 and their comparison, then the mask ECO and the spare stage of
-# each revision
+# both revisions, their sign-off and their comparison
 # The layouts are made one after another, since the flow's makefile writes shared files as a side
 # effect. The sign-off runs then go side by side, while no layout is written, and the project's
 # own checks follow.
-SIGNOFF_JOBS ?= 6
-SIGNOFF_RUNS = release_base release_twoclass fe_mask_base fe_mask_twoclass spare_base spare_twoclass
-SIGNOFF_CONFIG_release_base = $(CONFIG)
-SIGNOFF_CONFIG_release_twoclass = signoff/conc_core_twoclass.toml
-SIGNOFF_CONFIG_fe_mask_base = $(FE_MASK_CONFIG_base)
-SIGNOFF_CONFIG_fe_mask_twoclass = $(FE_MASK_CONFIG_twoclass)
-SIGNOFF_CONFIG_spare_base = $(SPARE_CONFIG_base)
-SIGNOFF_CONFIG_spare_twoclass = $(SPARE_CONFIG_twoclass)
-SIGNOFF_OUT_release_base = $(SIGNOFF_OUT)
-SIGNOFF_OUT_release_twoclass = $(BUILD)/signoff/twoclass
-SIGNOFF_OUT_fe_mask_base = $(BUILD)/signoff/base_fe_mask
-SIGNOFF_OUT_fe_mask_twoclass = $(BUILD)/signoff/twoclass_fe_mask
-SIGNOFF_OUT_spare_base = $(BUILD)/signoff/base_spare
-SIGNOFF_OUT_spare_twoclass = $(BUILD)/signoff/twoclass_spare
+SIGNOFF_JOBS ?= 2
+SIGNOFF_RUNS = base twoclass
+SIGNOFF_CONFIG_base = $(CONFIG)
+SIGNOFF_CONFIG_twoclass = signoff/conc_core_twoclass.toml
+SIGNOFF_OUT_base = $(SIGNOFF_OUT)
+SIGNOFF_OUT_twoclass = $(BUILD)/signoff/twoclass
 
 .PHONY: signoff-layouts signoff-runs $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 
 signoff-layouts:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory twoclass-final
-	$(MAKE) --no-print-directory fe-mask-layout-base
-	$(MAKE) --no-print-directory fe-mask-layout-twoclass
-	$(MAKE) --no-print-directory spare-layout-base
-	$(MAKE) --no-print-directory spare-layout-twoclass
 
 signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 
@@ -195,13 +164,6 @@ signoff:
 	  $(MAKE) --no-print-directory twoclass-own-checks || status=1; \
 	  $(MAKE) --no-print-directory compare-floorplans || status=1; \
 	  $(MAKE) --no-print-directory compare-routed || status=1; \
-	  $(MAKE) --no-print-directory fe-mask-own-checks-base || status=1; \
-	  $(MAKE) --no-print-directory fe-mask-own-checks-twoclass || status=1; \
-	  $(MAKE) --no-print-directory spare-own-checks-base || status=1; \
-	  $(MAKE) --no-print-directory spare-own-checks-twoclass || status=1; \
-	  for stage in fe-mask spare; do for revision in base twoclass; do \
-	    $(MAKE) --no-print-directory window-use-$$stage-$$revision || status=1; \
-	  done; done; \
 	fi; \
 	echo "make signoff: status $$status after $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	exit $$status

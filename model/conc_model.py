@@ -48,12 +48,12 @@ HEADER_MARK = 0x8000
 OVERFLOW_FLAG = 0x4000
 NO_DATA_FLAG = 0x2000
 
-VERSION = 0x0100
+VERSION = 0x0101
 LATENCY_RESET = 500
 COUNTER_MAX = 0xFFFF
 
 # two-class revision
-VERSION_TWO_CLASS = 0x0200
+VERSION_TWO_CLASS = 0x0201
 CLASS_RESET = 0xFFFF
 ORDER_FLAG = 0x200
 
@@ -61,6 +61,7 @@ REGISTERS = {
     "VERSION": 0x00,
     "LATENCY": 0x01,
     "FE_DELAY": 0x02,
+    "FE_MASK": 0x03,
     "DERAND_FILL": 0x04,
     "CROSSING": 0x05,
     "CLASS_LOW": 0x08,
@@ -128,6 +129,10 @@ def make_record(stub0=EMPTY_SLOT, stub1=EMPTY_SLOT, cluster0=EMPTY_SLOT, cluster
 
 EMPTY_RECORD = make_record()
 
+# A masked port is taken as if its chip had sent three all-ones words.
+MASKED_RECORD = (1 << 48) - 1
+FE_MASK_BITS = 0xFF
+
 
 def record_slots(record):
     return tuple((record >> shift) & 0xFFF for shift in (36, 24, 12, 0))
@@ -157,6 +162,23 @@ def align_ports(delivered, fe_delay):
             row.append(delivered[source][port] if source >= 0 else None)
         aligned.append(tuple(row))
     return aligned
+
+
+def mask_ports(delivered, slot_masks):
+    # Applies the port mask of each delivery slot to the records that the ports delivered in it,
+    # before alignment: bit p of slot_masks[y] masks port p in slot y.
+    return [tuple(MASKED_RECORD if (mask >> port) & 1 else record for port, record in enumerate(row))
+            for row, mask in zip(delivered, slot_masks)]
+
+
+def crossing_mask(slot_masks, fe_delay):
+    # Ports whose record of a crossing comes from a masked slot: port p delivered it d crossings
+    # earlier, d its FE_DELAY, and slot_masks[d] is the mask of the slot d crossings back.
+    return sum(((slot_masks[(fe_delay >> (2 * port)) & 0x3] >> port) & 1) << port for port in range(CHIPS))
+
+
+def masked_crossing(records, masked):
+    return tuple(MASKED_RECORD if (masked >> port) & 1 else record for port, record in enumerate(records))
 
 
 # fast commands
@@ -612,6 +634,7 @@ class CrossingInfo:
     offset: int
     command: int
     executed: int
+    masked: int = 0
 
 
 def hit_word(tag, record):
@@ -632,6 +655,10 @@ class Concentrator:
     def reset(self):
         self.latency = LATENCY_RESET
         self.fe_delay = 0
+        self.fe_mask = 0
+        # masks of the last four delivery slots, newest first; the slots up to the first crossing
+        # after reset are unmasked
+        self.slot_masks = deque([0] * 4, maxlen=4)
         self.counter_names = COUNTERS_TWO_CLASS if self.two_class else COUNTERS
         self.counters = dict.fromkeys(self.counter_names, 0)
         self.class_low = CLASS_RESET
@@ -663,6 +690,8 @@ class Concentrator:
             return self.latency
         if address == REGISTERS["FE_DELAY"]:
             return self.fe_delay
+        if address == REGISTERS["FE_MASK"]:
+            return self.fe_mask
         if address == REGISTERS["DERAND_FILL"]:
             return None
         if address == REGISTERS["CROSSING"]:
@@ -677,6 +706,8 @@ class Concentrator:
             self.latency = value & 0x1FF
         elif address == REGISTERS["FE_DELAY"]:
             self.fe_delay = value & WORD_MASK
+        elif address == REGISTERS["FE_MASK"]:
+            self.fe_mask = value & FE_MASK_BITS
         elif self.two_class and address == REGISTERS["CLASS_LOW"]:
             self.class_low = value & WORD_MASK
         elif self.two_class and address == REGISTERS["CLASS_HIGH"]:
@@ -698,6 +729,11 @@ class Concentrator:
         if len(records) != CHIPS:
             raise ValueError(f"{len(records)} records")
         index = self.index
+        # The slot of this crossing takes FE_MASK as it stands now, the first crossing after
+        # reset none, and each port's record comes from the slot of its delay.
+        self.slot_masks.appendleft(self.fe_mask if index > 0 else 0)
+        masked = crossing_mask(self.slot_masks, self.fe_delay)
+        records = masked_crossing(records, masked)
         executed = command & 0x7 if parity_ok(command) else 0
         if not parity_ok(command):
             self._count("FC_PARITY_ERRORS")
@@ -736,7 +772,7 @@ class Concentrator:
         self.crossing_number = number
         self.offset = offset
         self.index += 1
-        info = CrossingInfo(index, write_count, number, offset, command, executed)
+        info = CrossingInfo(index, write_count, number, offset, command, executed, masked)
         self.history.append(info)
         return info
 

@@ -97,6 +97,7 @@ module conc_core
   // control
   logic [8:0]  cfg_latency;
   logic [15:0] cfg_fe_delay;
+  logic [7:0]  cfg_fe_mask;
   logic [4*CHIPS-1:0] cfg_class;
   logic        req_level;
   logic        access_we;
@@ -159,6 +160,7 @@ module conc_core
     .word_phase(word_phase),
     .run(run),
     .cfg_fe_delay(cfg_fe_delay),
+    .cfg_fe_mask(cfg_fe_mask),
     .cfg_class(cfg_class),
     .rec_data(rec_data),
     .part_data(part_data),
@@ -309,6 +311,7 @@ module conc_core
     .access_rdata(access_rdata),
     .cfg_latency(cfg_latency),
     .cfg_fe_delay(cfg_fe_delay),
+    .cfg_fe_mask(cfg_fe_mask),
     .cfg_class(cfg_class),
     .trunc_drops(trunc_drops),
     .high_drops(high_drops),

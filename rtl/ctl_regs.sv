@@ -12,6 +12,7 @@ module ctl_regs
   output logic [15:0] access_rdata,
   output logic [8:0]  cfg_latency,
   output logic [15:0] cfg_fe_delay,
+  output logic [7:0]  cfg_fe_mask,
   output logic [4*CHIPS-1:0] cfg_class,
   input  logic [DROP_BITS*CHIPS-1:0] trunc_drops,
   input  logic [2*CHIPS-1:0] high_drops,
@@ -28,6 +29,7 @@ module ctl_regs
   localparam logic [7:0] ADDR_VERSION = 8'h00;
   localparam logic [7:0] ADDR_LATENCY = 8'h01;
   localparam logic [7:0] ADDR_FE_DELAY = 8'h02;
+  localparam logic [7:0] ADDR_FE_MASK = 8'h03;
   localparam logic [7:0] ADDR_DERAND_FILL = 8'h04;
   localparam logic [7:0] ADDR_CROSSING = 8'h05;
   localparam logic [7:0] ADDR_CLASS_LOW = 8'h08;
@@ -115,6 +117,16 @@ module ctl_regs
       cfg_fe_delay <= '0;
     end else begin
       cfg_fe_delay <= access_wdata;
+    end
+  end
+
+  // The mask has a plain enable, not a gated clock, so that its registers can join an existing
+  // clock leaf of the layout.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_fe_mask <= '0;
+    end else if (write && access_addr == ADDR_FE_MASK) begin
+      cfg_fe_mask <= access_wdata[7:0];
     end
   end
 
@@ -211,6 +223,7 @@ module ctl_regs
       ADDR_VERSION: read_data = VERSION;
       ADDR_LATENCY: read_data = 16'(cfg_latency);
       ADDR_FE_DELAY: read_data = cfg_fe_delay;
+      ADDR_FE_MASK: read_data = 16'(cfg_fe_mask);
       ADDR_DERAND_FILL: read_data = 16'(derand_fill);
       ADDR_CROSSING: read_data = 16'(crossing_now);
       default: begin

@@ -14,6 +14,7 @@ module fe_input
   input  logic [1:0] word_phase,
   input  logic run,
   input  logic [15:0] cfg_fe_delay,
+  input  logic [7:0] cfg_fe_mask,
   input  logic [4*CHIPS-1:0] cfg_class,
   output logic [383:0] rec_data,
   output logic [16*CHIPS-1:0] part_data,
@@ -24,8 +25,29 @@ module fe_input
   localparam int LINE_WORDS = 12;
 
   logic [15:0] port_data [CHIPS];
+  logic [15:0] masked_data [CHIPS];
 
   assign port_data = '{fe_data0, fe_data1, fe_data2, fe_data3, fe_data4, fe_data5, fe_data6, fe_data7};
+
+  // port mask
+  // A port takes FE_MASK at the last edge of a crossing slot, so the three words that it
+  // delivers in the next slot are all masked or all kept. A masked word is all ones. Before the
+  // first strobe the phase is not yet that of the crossings, so the mask waits for it.
+  logic [CHIPS-1:0] port_mask;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_mask <= '0;
+    end else if (run && word_phase == 2'd1) begin
+      port_mask <= cfg_fe_mask;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < CHIPS; p++) begin
+      masked_data[p] = port_data[p] | {16{port_mask[p]}};
+    end
+  end
 
   // port register and delay words
   // The line shifts from reset on, before the first strobe, so that a port set to an early
@@ -37,7 +59,7 @@ module fe_input
       line <= '{default: '0};
     end else begin
       for (int p = 0; p < CHIPS; p++) begin
-        line[p] <= {line[p][LINE_WORDS-2:0], port_data[p]};
+        line[p] <= {line[p][LINE_WORDS-2:0], masked_data[p]};
       end
     end
   end

@@ -30,13 +30,14 @@ module conc_core_tb;
   localparam logic [7:0] REG_VERSION = 8'h00;
   localparam logic [7:0] REG_LATENCY = 8'h01;
   localparam logic [7:0] REG_FE_DELAY = 8'h02;
+  localparam logic [7:0] REG_FE_MASK = 8'h03;
   localparam logic [7:0] REG_DERAND_FILL = 8'h04;
   localparam logic [7:0] REG_CROSSING = 8'h05;
   localparam logic [7:0] REG_CLASS_LOW = 8'h08;
   localparam logic [7:0] REG_CLASS_HIGH = 8'h09;
   localparam logic [7:0] REG_COUNTERS = 8'h10;
   localparam logic [7:0] REG_HIGH_DROPS = 8'h20;
-  localparam logic [15:0] VERSION_VALUE = TWO_CLASS ? 16'h0200 : 16'h0100;
+  localparam logic [15:0] VERSION_VALUE = TWO_CLASS ? 16'h0201 : 16'h0101;
 
   localparam int DATA_RANDOM = 0;
   localparam int DATA_VECTORS = 1;
@@ -195,7 +196,7 @@ module conc_core_tb;
   localparam int RING = 256;
   localparam int EVENTS = 64;
   localparam int ALT_SLOTS = 64;
-  localparam int ALT_MAX = 12;
+  localparam int ALT_MAX = 20;
   logic [15:0] class_value [2];
   bit class_write_open;
   int class_write_id;
@@ -216,14 +217,63 @@ module conc_core_tb;
   int frame_alt [FRAMES];
   int alt_next;
   int alt_event [ALT_SLOTS];
+  bit alt_mask [ALT_SLOTS];
   int alt_choices [ALT_SLOTS];
   logic [15:0] alt_word [ALT_SLOTS][ALT_MAX][19];
   int unsigned alt_candidates;
   int class_writes_judged;
   int class_switch_seen [ALT_MAX];
 
+  // FE_MASK
+  // Each delivery slot takes a mask, which is the old value of a pending write (slot_old) or, for a slot
+  // whose edge s - 2 falls between the clk_ctl edge that samples the write's request and ctl_ack rising,
+  // either value: such an open slot has its write's event and its index among the write's open slots.
+  // Choice j of an event takes the old value in the open slots before the j-th and the new one from it.
+  localparam int MASK_EVENTS = 64;
+  localparam int MASK_OLD = 1 << 20;
+  logic [7:0] fe_mask_reg;
+  logic [7:0] mask_now;
+  bit mask_write_open;
+  bit mask_write_abandoned;
+  int mask_write_id;
+  logic [7:0] mask_write_value;
+  realtime mask_write_sample;
+  int mask_write_slots;
+  int mask_write_first;
+  logic [7:0] slot_old [HISTORY];
+  logic [7:0] slot_new [HISTORY];
+  int slot_event [HISTORY];
+  int slot_index [HISTORY];
+  int cross_source [HISTORY][8];
+  int cross_mask_event [HISTORY];
+  int mask_event_slots [MASK_EVENTS];
+  int mask_event_first [MASK_EVENTS];
+  int unsigned mask_allowed [MASK_EVENTS];
+  int mask_choice;
+  bit [7:0] chip_full;
+  int mask_writes_open;
+  int mask_frames_judged;
+  int mask_packets_judged;
+  int mask_switch_seen [ALT_MAX];
+  int mask_chips_seen [8];
+  int mask_abandoned_old;
+  int mask_abandoned_new;
+
+  // packets whose crossing depends on an FE_MASK write, one candidate for each outcome
+  localparam int PACKET_ALTS = 64;
+  localparam int PACKET_CHOICES = 4;
+  int packet_alt [PACKETS];
+  int packet_alt_next;
+  int packet_alt_count [PACKET_ALTS];
+  int packet_alt_event [PACKET_ALTS];
+  int unsigned packet_alt_choices [PACKET_ALTS][PACKET_CHOICES];
+  int packet_alt_length [PACKET_ALTS][PACKET_CHOICES];
+  logic [15:0] packet_alt_word [PACKET_ALTS][PACKET_CHOICES][27];
+  int unsigned packet_candidates;
+
   // latency store
   logic [47:0] store_record [512][8];
+  int store_cross [512];
   int store_lap [512];
   int store_number [512];
   int pending_writes [$];
@@ -310,6 +360,7 @@ module conc_core_tb;
   int agreement_chips;
   int agreement_stubs;
   int agreement_skipped;
+  int agreement_masked;
 
   // control port
   int ctl_request_delay;
@@ -386,6 +437,14 @@ module conc_core_tb;
     return slot;
   endfunction
 
+  // every slot of every chip filled
+  function automatic logic [383:0] full_crossing();
+    logic [383:0] value;
+    for (int slot = 0; slot < 32; slot++)
+      value[12*slot +: 12] = make_slot(1'b1);
+    return value;
+  endfunction
+
   function automatic void generate_record(int crossing);
     int h;
     int stubs;
@@ -413,7 +472,9 @@ module conc_core_tb;
           record[h][chip] = '1;
       end else begin
         for (int slot = 0; slot < 4; slot++) begin
-          if (slot < 2) begin
+          if (chip_full[chip]) begin
+            present = 1'b1;
+          end else if (slot < 2) begin
             present = random_range(0, 99) < stub_chance && (stub_cap < 0 || stubs < stub_cap);
             if (present)
               stubs++;
@@ -460,6 +521,128 @@ module conc_core_tb;
       record[h][chip] = tagged_record(xt - delay_taken[chip], chip);
   endfunction
 
+  // FE_MASK
+  // The words that a port delivers in slot Y are masked when its bit is 1 in cycle s - 1, that is after a
+  // write at edge s - 2 or earlier. The write's edge lies after the clk_ctl edge that samples its request
+  // and before ctl_ack rises, so a slot whose edge s - 2 falls between them may take either value. The
+  // first crossing after a clk_main reset and the slots before it are unmasked.
+  function automatic void mask_slot(int h);
+    realtime edge_before;
+    edge_before = $realtime - 1.5 * period_ns;
+    slot_event[h] = -1;
+    slot_old[h] = mask_now;
+    slot_new[h] = mask_now;
+    if (!main_live || epoch_first || main_live_pending) begin
+      slot_old[h] = 8'h00;
+      slot_new[h] = 8'h00;
+      return;
+    end
+    if (!mask_write_open || edge_before < mask_write_sample || mask_write_value == mask_now)
+      return;
+    if (!mask_write_abandoned && ctl_ack === 1'b1 && ack_rise_time > mask_write_sample && ack_rise_time <= edge_before) begin
+      slot_old[h] = mask_write_value;
+      slot_new[h] = mask_write_value;
+      return;
+    end
+    slot_new[h] = mask_write_value;
+    slot_event[h] = mask_write_id;
+    slot_index[h] = mask_write_slots;
+    if (mask_write_slots == 0)
+      mask_write_first = xt;
+    mask_write_slots++;
+  endfunction
+
+  function automatic int slot_history(int slot);
+    return ((slot % HISTORY) + HISTORY) % HISTORY;
+  endfunction
+
+  // whether the record of a crossing holds masked words of a chip, with choice j of the open slots
+  function automatic bit chip_masked(int h, int chip, int choice);
+    int hs;
+    hs = slot_history(cross_source[h][chip]);
+    if (slot_event[hs] >= 0 && slot_index[hs] >= choice)
+      return slot_new[hs][chip];
+    return slot_old[hs][chip];
+  endfunction
+
+  // the record that the crossing holds for a chip, with the choice in mask_choice
+  function automatic logic [47:0] chip_record(int h, int chip);
+    return chip_masked(h, chip, mask_choice) ? 48'hFFFF_FFFF_FFFF : record[h][chip];
+  endfunction
+
+  function automatic bit record_empty(logic [47:0] value);
+    return value[47:40] == 8'hFF && value[35:28] == 8'hFF && value[23:16] == 8'hFF && value[11:4] == 8'hFF;
+  endfunction
+
+  // The slot that each chip's record comes from, and the write on which the crossing depends.
+  function automatic void mask_crossing(int h);
+    int hs;
+    cross_mask_event[h] = -1;
+    for (int chip = 0; chip < 8; chip++) begin
+      cross_source[h][chip] = xt - ((data_mode == DATA_TAGGED) ? delay_taken[chip] : delay_now[chip]);
+      hs = slot_history(cross_source[h][chip]);
+      if (slot_event[hs] < 0 || slot_old[hs][chip] == slot_new[hs][chip] || record_empty(record[h][chip]))
+        continue;
+      if (cross_mask_event[h] >= 0 && cross_mask_event[h] != slot_event[hs])
+        fail("bench: a crossing depends on two FE_MASK writes");
+      cross_mask_event[h] = slot_event[hs];
+    end
+  endfunction
+
+  // open slots of a write so far, all of them once its ack has been seen
+  function automatic int mask_event_count(int event_id);
+    if (mask_write_open && mask_write_id == event_id)
+      return mask_write_slots;
+    return mask_event_slots[event_id % MASK_EVENTS];
+  endfunction
+
+  function automatic void mask_write_begin(logic [15:0] data, realtime sample);
+    if (mask_write_open)
+      fail("bench: an FE_MASK write starts while another is open");
+    mask_write_id++;
+    mask_write_open = 1'b1;
+    mask_write_value = data[7:0];
+    mask_write_sample = sample;
+    mask_write_slots = 0;
+    mask_write_first = -1;
+    mask_allowed[mask_write_id % MASK_EVENTS] = '1;
+    mask_event_slots[mask_write_id % MASK_EVENTS] = 0;
+  endfunction
+
+  function automatic void mask_write_end(logic [7:0] value);
+    fe_mask_reg = value;
+    mask_now = value;
+    if (!mask_write_open)
+      return;
+    mask_event_slots[mask_write_id % MASK_EVENTS] = mask_write_slots;
+    mask_event_first[mask_write_id % MASK_EVENTS] = mask_write_first;
+    mask_writes_open += (mask_write_slots > 0);
+    mask_write_open = 1'b0;
+  endfunction
+
+  // A write whose master was reset has no ack to close its open slots. The first read after the reset
+  // gives the value that masking uses: the new one, taken at some slot since the request, or the old one,
+  // kept by every slot.
+  function automatic void mask_write_settle(logic [15:0] value);
+    int e;
+    e = mask_write_id % MASK_EVENTS;
+    mask_write_abandoned = 1'b0;
+    if (value === 16'(mask_write_value)) begin
+      mask_abandoned_new++;
+      mask_write_end(mask_write_value);
+    end else if (value === 16'(mask_now)) begin
+      mask_abandoned_old++;
+      if ((mask_allowed[e] & ~((32'd1 << mask_write_slots) - 1)) == 0)
+        fail($sformatf("FE_MASK reads the old value %h after a write that met a clk_ctl reset, but the traffic took the new value %h",
+                       mask_now, mask_write_value));
+      mask_allowed[e] &= ~((32'd1 << mask_write_slots) - 1);
+      mask_write_end(mask_now);
+    end else begin
+      fail($sformatf("FE_MASK reads %h after a write of %h met a clk_ctl reset, expected %h or %h", value, mask_write_value, mask_now, mask_write_value));
+      mask_write_end(value[7:0]);
+    end
+  endfunction
+
   // latency store
   function automatic void apply_writes(int edge_limit);
     int x;
@@ -472,6 +655,7 @@ module conc_core_tb;
         break;
       void'(pending_writes.pop_front());
       address = cross_count[hx] % 512;
+      store_cross[address] = x;
       store_lap[address] = cross_count[hx] / 512;
       store_number[address] = cross_number[hx];
       for (int chip = 0; chip < 8; chip++)
@@ -493,7 +677,7 @@ module conc_core_tb;
     thresholds = {high_register, low_register};
     for (int chip = 0; chip < 8; chip++) begin
       for (int stub = 0; stub < 2; stub++) begin
-        slot = (stub == 0) ? record[h][chip][47:36] : record[h][chip][35:24];
+        slot = (stub == 0) ? chip_record(h, chip)[47:36] : chip_record(h, chip)[35:24];
         bend = int'($signed(slot[3:0]));
         if (bend < 0)
           bend = -bend;
@@ -506,8 +690,8 @@ module conc_core_tb;
   function automatic logic [15:0] stub_present(int h);
     logic [15:0] present;
     for (int chip = 0; chip < 8; chip++) begin
-      present[2*chip] = record[h][chip][47:40] != 8'hFF;
-      present[2*chip + 1] = record[h][chip][35:28] != 8'hFF;
+      present[2*chip] = chip_record(h, chip)[47:40] != 8'hFF;
+      present[2*chip + 1] = chip_record(h, chip)[35:28] != 8'hFF;
     end
     return present;
   endfunction
@@ -553,7 +737,7 @@ module conc_core_tb;
     for (int pass = 0; pass < 2; pass++) begin
       for (int chip = 0; chip < 8; chip++) begin
         for (int stub = 0; stub < 2; stub++) begin
-          slot = (stub == 0) ? record[h][chip][47:36] : record[h][chip][35:24];
+          slot = (stub == 0) ? chip_record(h, chip)[47:36] : chip_record(h, chip)[35:24];
           if (slot[11:4] == 8'hFF || high_mask[2*chip + stub] != (pass == 0))
             continue;
           entry = {3'(offset), 3'(chip), slot};
@@ -617,8 +801,10 @@ module conc_core_tb;
     int choices;
     int slot;
     int r;
+    int mask_id;
     bit differs;
     event_id = -1;
+    mask_id = -1;
     for (int x = window_first; x <= xt; x++) begin
       r = x % RING;
       if (ring_event[r] >= 0) begin
@@ -626,7 +812,16 @@ module conc_core_tb;
           fail("bench: two threshold writes take effect within one window");
         event_id = ring_event[r];
       end
+      if (cross_mask_event[x % HISTORY] >= 0) begin
+        if (mask_id >= 0 && cross_mask_event[x % HISTORY] != mask_id)
+          fail("bench: two FE_MASK writes take effect within one window");
+        mask_id = cross_mask_event[x % HISTORY];
+      end
     end
+    if (event_id >= 0 && mask_id >= 0)
+      fail("bench: a threshold write and an FE_MASK write take effect within one window");
+    if (mask_id >= 0)
+      return mask_alternatives(mask_id);
     if (event_id < 0)
       return -1;
     choices = ((class_write_open && class_write_id == event_id) ? class_write_crossings : event_crossings[event_id % EVENTS]) + 1;
@@ -637,6 +832,7 @@ module conc_core_tb;
     slot = alt_next % ALT_SLOTS;
     alt_next++;
     alt_event[slot] = event_id;
+    alt_mask[slot] = 1'b0;
     alt_choices[slot] = choices;
     keep_high = high_entry;
     keep_low = low_entry;
@@ -671,6 +867,61 @@ module conc_core_tb;
     window_truncated = keep_truncated;
     if (differs)
       fail($sformatf("bench: the drops of the window from crossing %0d depend on when a threshold write takes effect", window_first));
+    return slot;
+  endfunction
+
+  // Frames of a window for each choice of the open slots of an FE_MASK write. The drops must not depend
+  // on the choice, since the counters are judged against one value.
+  function automatic int mask_alternatives(int event_id);
+    logic [17:0] keep_high [16];
+    logic [17:0] keep_low [16];
+    int keep_high_count;
+    int keep_low_count;
+    bit keep_truncated;
+    int choices;
+    int slot;
+    int r;
+    bit differs;
+    choices = mask_event_count(event_id) + 1;
+    if (choices > ALT_MAX) begin
+      fail($sformatf("bench: an FE_MASK write left %0d slots open", choices - 1));
+      choices = ALT_MAX;
+    end
+    slot = alt_next % ALT_SLOTS;
+    alt_next++;
+    alt_event[slot] = event_id;
+    alt_mask[slot] = 1'b1;
+    alt_choices[slot] = choices;
+    keep_high = high_entry;
+    keep_low = low_entry;
+    keep_high_count = high_count;
+    keep_low_count = low_count;
+    keep_truncated = window_truncated;
+    differs = 1'b0;
+    for (int j = 0; j < choices; j++) begin
+      high_count = 0;
+      low_count = 0;
+      window_truncated = 1'b0;
+      mask_choice = j;
+      for (int x = window_first; x <= xt; x++) begin
+        r = x % RING;
+        window_add(x % HISTORY, ring_mask[r], x - window_first);
+        for (int chip = 0; chip < 8; chip++)
+          if (step_drops[chip] != ring_drops[r][chip] || step_high[chip] != ring_high[r][chip] || step_late[chip] != ring_late[r][chip])
+            differs = 1'b1;
+      end
+      window_frame();
+      for (int k = 0; k < 19; k++)
+        alt_word[slot][j][k] = scratch_word[k];
+    end
+    mask_choice = MASK_OLD;
+    high_entry = keep_high;
+    low_entry = keep_low;
+    high_count = keep_high_count;
+    low_count = keep_low_count;
+    window_truncated = keep_truncated;
+    if (differs)
+      fail($sformatf("bench: the drops of the window from crossing %0d depend on when an FE_MASK write takes effect", window_first));
     return slot;
   endfunction
 
@@ -734,12 +985,16 @@ module conc_core_tb;
     int slots;
     int words;
     int chip;
+    int hx;
     bits = '0;
     map = '0;
     slots = 0;
+    hx = store_cross[address] % HISTORY;
     for (int slot = 0; slot < 32; slot++) begin
       chip = slot / 4;
       value = store_record[address][chip][47 - 12*(slot % 4) -: 12];
+      if (chip_masked(hx, chip, mask_choice))
+        value = 12'hFFF;
       if (value[11:4] != 8'hFF) begin
         map[slot] = 1'b1;
         bits[383 - 12*slots -: 12] = value;
@@ -754,6 +1009,103 @@ module conc_core_tb;
     packet_length[p] = 3 + words;
   endfunction
 
+  // The packet of a crossing that depends on an FE_MASK write, for each choice that the frames and packets
+  // so far allow. Candidates that give the same words are one.
+  function automatic void packet_alternatives(int p, int address);
+    int event_id;
+    int choices;
+    int a;
+    int k;
+    bit same;
+    packet_alt[p] = -1;
+    event_id = cross_mask_event[store_cross[address] % HISTORY];
+    if (event_id < 0) begin
+      build_packet(p, address);
+      return;
+    end
+    choices = mask_event_count(event_id) + 1;
+    a = packet_alt_next % PACKET_ALTS;
+    packet_alt_next++;
+    packet_alt_count[a] = 0;
+    packet_alt_event[a] = event_id;
+    for (int j = 0; j < choices; j++) begin
+      if (!mask_allowed[event_id % MASK_EVENTS][j] && !(j == choices - 1 && (mask_allowed[event_id % MASK_EVENTS] >> j) != 0))
+        continue;
+      mask_choice = j;
+      build_packet(p, address);
+      k = -1;
+      for (int c = 0; c < packet_alt_count[a] && k < 0; c++) begin
+        same = packet_alt_length[a][c] == packet_length[p];
+        for (int w = 1; w < packet_length[p] && same; w++)
+          same = packet_alt_word[a][c][w] === packet_word[p][w];
+        if (same)
+          k = c;
+      end
+      if (k < 0) begin
+        if (packet_alt_count[a] == PACKET_CHOICES) begin
+          fail("bench: a packet has more candidates than the bench keeps");
+          break;
+        end
+        k = packet_alt_count[a];
+        packet_alt_count[a]++;
+        packet_alt_choices[a][k] = 0;
+        packet_alt_length[a][k] = packet_length[p];
+        for (int w = 0; w < 27; w++)
+          packet_alt_word[a][k][w] = packet_word[p][w];
+      end
+      packet_alt_choices[a][k] |= (j == choices - 1) ? ~((32'd1 << j) - 1) : 32'd1 << j;
+    end
+    mask_choice = MASK_OLD;
+    if (packet_alt_count[a] == 0) begin
+      fail($sformatf("bench: no outcome of the FE_MASK write is left for the packet of crossing %0d", store_cross[address]));
+      build_packet(p, address);
+      return;
+    end
+    for (int w = 0; w < 27; w++)
+      packet_word[p][w] = packet_alt_word[a][0][w];
+    packet_length[p] = packet_alt_length[a][0];
+    if (packet_alt_count[a] > 1)
+      packet_alt[p] = a;
+  endfunction
+
+  // The slot map of a packet with candidates picks one. Its choices must agree with what the frames and
+  // packets before it have shown.
+  function automatic bit packet_alternative_word(int p, logic [15:0] word);
+    int a;
+    int e;
+    int unsigned choices;
+    a = packet_alt[p];
+    for (int c = 0; c < packet_alt_count[a]; c++)
+      if (packet_alt_word[a][c][current_word] !== word)
+        packet_candidates &= ~(32'd1 << c);
+    if (packet_candidates == 0) begin
+      fail($sformatf("packet of crossing %0d word %0d is %h, which no slot at which the FE_MASK write may take effect explains (%h with the old value)",
+                     packet_cross[p], current_word, word, packet_alt_word[a][0][current_word]));
+      return 1'b0;
+    end
+    choices = 0;
+    for (int c = packet_alt_count[a] - 1; c >= 0; c--)
+      if (packet_candidates[c]) begin
+        choices |= packet_alt_choices[a][c];
+        for (int w = 0; w < 27; w++)
+          packet_word[p][w] = packet_alt_word[a][c][w];
+        stored_words += packet_alt_length[a][c] - packet_length[p];
+        packet_stored[p] = packet_alt_length[a][c];
+        packet_length[p] = packet_alt_length[a][c];
+      end
+    if (current_word < 2)
+      return 1'b1;
+    e = packet_alt_event[a] % MASK_EVENTS;
+    if ((mask_allowed[e] & choices) == 0) begin
+      fail($sformatf("packet of crossing %0d takes the FE_MASK write from another slot than the frames and packets before it", packet_cross[p]));
+      return 1'b0;
+    end
+    mask_allowed[e] &= choices;
+    mask_packets_judged++;
+    packet_alt[p] = -1;
+    return 1'b1;
+  endfunction
+
   function automatic void engine_start(int p, int t);
     int h;
     int target;
@@ -766,6 +1118,7 @@ module conc_core_tb;
     packet_start[p] = cross_cycle[h];
     packet_word[p][0] = {4'b1000, 12'(packet_number[p])};
     packet_length[p] = 1;
+    packet_alt[p] = -1;
     if (packet_count[p] < packet_latency[p]) begin
       packet_word[p][0][13] = 1'b1;
       counter_total[CNT_NODATA]++;
@@ -783,7 +1136,7 @@ module conc_core_tb;
         // a packet with data carries the number that its crossing was written with
         packet_word[p][0][11:0] = 12'(store_number[address]);
         packet_source[p] = packet_cross[p] - packet_latency[p];
-        build_packet(p, address);
+        packet_alternatives(p, address);
       end
     end
     expected_packets.push_back(p);
@@ -884,6 +1237,9 @@ module conc_core_tb;
     end
     latency_reg = 500;
     fe_delay_reg = 0;
+    if (mask_write_open)
+      fail("bench: an FE_MASK write meets a clk_main reset, which the bench does not model");
+    mask_write_end(8'h00);
     if (TWO_CLASS) begin
       class_value[0] = 16'hFFFF;
       class_value[1] = 16'hFFFF;
@@ -945,8 +1301,10 @@ module conc_core_tb;
       auto_next = xt + random_range(auto_gap_low, auto_gap_high);
     end
     cross_command[h] = command;
+    mask_slot(h);
     if (data_mode == DATA_TAGGED)
       tagged_crossing(h);
+    mask_crossing(h);
     model_crossing(xt, command);
     for (int i = 0; i < COUNTERS; i++) begin
       counter_snapshot[h][i] = counter_total[i];
@@ -1033,6 +1391,7 @@ module conc_core_tb;
     end else begin
       current_packet = p;
       current_word = 1;
+      packet_candidates = '1;
     end
   endfunction
 
@@ -1121,6 +1480,12 @@ module conc_core_tb;
     structure_word(word);
     if (current_packet >= 0) begin
       p = current_packet;
+      if (packet_alt[p] >= 0 && !packet_alternative_word(p, word)) begin
+        packets_lost++;
+        current_packet = -1;
+        hunting = 1'b1;
+        return;
+      end
       if (word !== packet_word[p][current_word]) begin
         fail($sformatf("packet of crossing %0d word %0d is %h, expected %h", packet_cross[p], current_word, word, packet_word[p][current_word]));
         packets_lost++;
@@ -1216,7 +1581,7 @@ module conc_core_tb;
     int first;
     int unsigned allowed;
     slot = frame_alt[f];
-    event_index = alt_event[slot] % EVENTS;
+    event_index = alt_event[slot] % (alt_mask[slot] ? MASK_EVENTS : EVENTS);
     last = alt_choices[slot] - 1;
     if (alt_candidates == 0)
       return;
@@ -1227,6 +1592,16 @@ module conc_core_tb;
         first = j;
       if (alt_candidates[j])
         allowed |= (j < last) ? 32'd1 << j : ~((32'd1 << last) - 1);
+    end
+    if (alt_mask[slot]) begin
+      if ((mask_allowed[event_index] & allowed) == 0) begin
+        fail($sformatf("frame %h takes the FE_MASK write from another slot than the frames and packets before it", frame_word[f][0]));
+        return;
+      end
+      mask_allowed[event_index] &= allowed;
+      if (alt_candidates != (32'd1 << alt_choices[slot]) - 1)
+        mask_frames_judged++;
+      return;
     end
     if ((event_allowed[event_index] & allowed) == 0) begin
       fail($sformatf("frame %h takes the new thresholds from another crossing than the frame before it", frame_word[f][0]));
@@ -1246,9 +1621,9 @@ module conc_core_tb;
       if (alt_word[slot][j][frame_position] !== word)
         alt_candidates &= ~(32'd1 << j);
     if (earlier != 0 && alt_candidates == 0)
-      fail($sformatf("stub word %0d of frame %h is %h, which no crossing at which the threshold write may take effect explains (%h with the old thresholds throughout)",
-                     frame_position, frame_word[f][0], word, frame_word[f][frame_position]));
-    if (frame_position == frame_stub_words[f])
+      fail($sformatf("stub word %0d of frame %h is %h, which no crossing at which the %s write may take effect explains (%h with the old value throughout)",
+                     frame_position, frame_word[f][0], word, alt_mask[slot] ? "FE_MASK" : "threshold", frame_word[f][frame_position]));
+    if (frame_position == seen_stub_words)
       alternatives_resolve(f);
   endfunction
 
@@ -1319,6 +1694,13 @@ module conc_core_tb;
                        number, chip, slot_text(packet_stubs, packet_count), slot_text(frame_stubs, frame_count > 2 ? 2 : frame_count)));
     end else begin
       agreement_skipped++;
+    end
+
+    // A chip with no slot at all was masked. Its stubs are judged above against the frame, and the bench
+    // judges against the FE_MASK writes whether it should have been.
+    if (map[4*chip +: 4] == 4'b0000) begin
+      agreement_masked++;
+      return;
     end
 
     // the three write parts of the clusters, each naming its source crossing
@@ -1480,7 +1862,7 @@ module conc_core_tb;
         seen_frame_header.push_back(1'b1);
         numbering_frame(frame_first[f], int'(word[8:0]));
         seen_stub_words = (18 * int'(word[15:11]) + 15) / 16;
-        if (frame_alt[f] >= 0 && frame_stub_words[f] == 0)
+        if (frame_alt[f] >= 0 && seen_stub_words == 0)
           alternatives_resolve(f);
       end else begin
         fail($sformatf("unexpected frame header %h", word));
@@ -1508,7 +1890,8 @@ module conc_core_tb;
       seen_frame_words.push_back(word);
       seen_frame_header.push_back(1'b0);
     end
-    if (frame_position <= frame_stub_words[active_frame]) begin
+    // Each outcome of an FE_MASK write has its own entry count, and the header has chosen among them.
+    if (frame_position <= (frame_alt[active_frame] >= 0 ? (seen_stub_words > 18 ? 18 : seen_stub_words) : frame_stub_words[active_frame])) begin
       if (frame_alt[active_frame] >= 0)
         alternatives_word(active_frame, word);
       else if (word !== frame_word[active_frame][frame_position])
@@ -1596,6 +1979,8 @@ module conc_core_tb;
         class_write_begin(ctl_job_address, ctl_job_data, ctl_job_sample);
       if (data_mode == DATA_TAGGED && ctl_job_write && ctl_job_address == REG_FE_DELAY)
         delay_write_begin(ctl_job_data, ctl_job_sample, quiet);
+      if (ctl_job_write && ctl_job_address == REG_FE_MASK)
+        mask_write_begin(ctl_job_data, ctl_job_sample);
 
       // wait for the ack, or drop the request early when asked to
       pulse = ctl_job_pulse;
@@ -1755,6 +2140,8 @@ module conc_core_tb;
       latency_reg = int'(data[8:0]);
     if (address == REG_FE_DELAY)
       fe_delay_reg = int'(data);
+    if (address == REG_FE_MASK)
+      mask_write_end(data[7:0]);
     if (TWO_CLASS && (address == REG_CLASS_LOW || address == REG_CLASS_HIGH)) begin
       class_value[(address == REG_CLASS_LOW) ? 0 : 1] = data;
       if (class_write_open)
@@ -1950,6 +2337,8 @@ module conc_core_tb;
       return 16'(latency_reg);
     if (address == int'(REG_FE_DELAY))
       return 16'(fe_delay_reg);
+    if (address == int'(REG_FE_MASK))
+      return 16'(fe_mask_reg);
     return 16'h0000;
   endfunction
 
@@ -2083,8 +2472,9 @@ module conc_core_tb;
   endtask
 
   // workload
-  task automatic test_workload();
-    int count;
+  // Accepts from crossing `first` with gaps of at least three crossings averaging 52, with bursts of eight
+  // at spacing 3. Returns the crossing of the last accept.
+  function automatic int plan_workload(int first, int count);
     int gaps [];
     bit in_burst [];
     int bursts;
@@ -2092,22 +2482,9 @@ module conc_core_tb;
     int target;
     int crossing;
     int index;
-    int first;
     int difference;
     int mean;
     int burst_gaps;
-    real span_ns;
-    real khz;
-    int lost;
-    count = 760;
-    void'($value$plusargs("accepts=%d", count));
-    if (count < 20)
-      count = 20;
-    watchdog_cycles = count * 52 * 3 * 2 + 20000;
-    set_data(100, 100, -1);
-    start_strobes();
-
-    // gaps of at least three crossings averaging 52, with bursts of eight at spacing 3
     gaps = new[count - 1];
     in_burst = new[count - 1];
     bursts = count / 40;
@@ -2144,16 +2521,48 @@ module conc_core_tb;
         difference++;
       end
     end
-
-    // accepts from crossing 505, once every accept reads a crossing written after reset
-    first = 505;
     crossing = first;
     plan(crossing, 1'b1, 1'b0, 1'b0);
     for (int i = 0; i < count - 1; i++) begin
       crossing += gaps[i];
       plan(crossing, 1'b1, 1'b0, 1'b0);
     end
-    wait_until_crossing(crossing + 1);
+    return crossing;
+  endfunction
+
+  // The workload runs twice, with FE_MASK at 0 and with one chip masked, every port sending full records.
+  // The masked chip fills every slot of every crossing, so it would overflow every window. The figures
+  // are the worse of the two: the sign-off takes bench_accept_khz and bench_lost_packets from this run
+  // alone, so a masked workload in another run would not be judged by them.
+  task automatic test_workload();
+    int count;
+    int masked_count;
+    int chip;
+    int last;
+    int intact;
+    int lost_before;
+    int accepts_before;
+    realtime first_time;
+    real span_ns;
+    real khz;
+    real masked_khz;
+    int lost;
+    int masked_lost;
+    count = 760;
+    masked_count = 240;
+    void'($value$plusargs("accepts=%d", count));
+    void'($value$plusargs("masked_accepts=%d", masked_count));
+    if (count < 20)
+      count = 20;
+    if (masked_count < 20)
+      masked_count = 20;
+    watchdog_cycles = (count + masked_count) * 52 * 3 * 2 + 40000;
+    set_data(100, 100, -1);
+    start_strobes();
+
+    // accepts from crossing 505, once every accept reads a crossing written after reset
+    last = plan_workload(505, count);
+    wait_until_crossing(last + 1);
     $display("FIGURE workload_start_ns %0.1f", accept_first_time);
     $display("FIGURE workload_end_ns %0.1f", accept_last_time);
     quiesce(40000);
@@ -2163,13 +2572,46 @@ module conc_core_tb;
     span_ns = accept_last_time - accept_first_time;
     khz = (span_ns > 0.0) ? packets_intact / span_ns * 1.0e6 : 0.0;
     lost = packets_lost;
-    $display("FIGURE accepts %0d", accepts_seen);
-    $display("FIGURE accept_khz %0.1f", khz);
-    $display("FIGURE lost_packets %0d", lost);
+    $display("workload with FE_MASK 0: %0d accepts, %0.1f kHz, %0d packets lost", accepts_seen, khz, lost);
     if (khz < 750.0)
       fail($sformatf("accept rate %0.1f kHz is below 750", khz));
     if (lost != 0)
       fail($sformatf("%0d packets lost", lost));
+
+    // one chip masked, its counters cleared, and accepts once every accept reads a crossing written masked
+    chip = random_range(0, 7);
+    ctl_write(REG_FE_MASK, 16'(1 << chip));
+    check_register(REG_FE_MASK);
+    clear_counter(chip);
+    if (TWO_CLASS)
+      clear_counter(CNT_HIGH + chip);
+    intact = packets_intact;
+    lost_before = packets_lost;
+    accepts_before = accepts_seen;
+    set_data(100, 100, -1);
+    wait_crossings(4);
+    last = plan_workload(xt + 505, masked_count);
+    wait_until_crossing(xt + 506);
+    first_time = accept_last_time;
+    wait_until_crossing(last + 1);
+    quiesce(40000);
+    check_counters();
+    check_read(counter_address(chip), 16'h0000);
+    if (TWO_CLASS)
+      check_read(counter_address(CNT_HIGH + chip), 16'h0000);
+    check_read(REG_DERAND_FILL, 16'h0000);
+    span_ns = accept_last_time - first_time;
+    masked_khz = (span_ns > 0.0) ? (packets_intact - intact) / span_ns * 1.0e6 : 0.0;
+    masked_lost = packets_lost - lost_before;
+    $display("workload with chip %0d masked: %0d accepts, %0.1f kHz, %0d packets lost", chip, accepts_seen - accepts_before, masked_khz, masked_lost);
+    if (masked_khz < 750.0)
+      fail($sformatf("accept rate %0.1f kHz with chip %0d masked is below 750", masked_khz, chip));
+    if (masked_lost != 0)
+      fail($sformatf("%0d packets lost with chip %0d masked", masked_lost, chip));
+
+    $display("FIGURE accepts %0d", accepts_seen);
+    $display("FIGURE accept_khz %0.1f", masked_khz < khz ? masked_khz : khz);
+    $display("FIGURE lost_packets %0d", lost + masked_lost);
   endtask
 
   // crossing reset once per orbit
@@ -2457,6 +2899,7 @@ module conc_core_tb;
 
   task automatic test_main_reset();
     logic [15:0] value;
+    int first;
     watchdog_cycles = 40000;
     scan_resets(1'b1);
     ctl_write(REG_LATENCY, 16'd20);
@@ -2503,6 +2946,61 @@ module conc_core_tb;
     ctl_hold = -1;
     check_counters();
 
+    // FE_MASK across clk_main resets in traffic
+    // At most two stubs a crossing, so no window's drops depend on when a mask write takes effect. The
+    // reset unmasks every port from the first crossing after it, and the first access after a reset
+    // reads FE_MASK as 0 or writes it.
+    set_data(20, 60, 2);
+    ctl_write(REG_LATENCY, 16'd20);
+    ctl_write(REG_FE_MASK, 16'h00C3);
+    start_accepts(xt + 3, 3, 10);
+    wait_crossings(40);
+    pause_accepts();
+    ctl_request_delay = 0;
+    main_reset(5);
+    check_read(REG_FE_MASK, 16'h0000);
+    ctl_request_delay = -1;
+    ctl_write(REG_LATENCY, 16'd20);
+    start_accepts(xt + 24, 3, 10);
+    wait_crossings(50);
+    pause_accepts();
+    ctl_request_delay = 0;
+    main_reset(4);
+    ctl_write(REG_FE_MASK, 16'h005A);
+    check_read(REG_FE_MASK, 16'h005A);
+    ctl_request_delay = -1;
+    ctl_write(REG_LATENCY, 16'd20);
+    start_accepts(xt + 24, 3, 10);
+    wait_crossings(50);
+    pause_accepts();
+
+    // A mask written after a reset and before its first strobe leaves that first crossing unmasked and
+    // masks the next. Both crossings are full in every slot of every chip, and both are read.
+    first = xt + 45;
+    for (int x = xt + 1; x < first; x++)
+      plan_no_strobe[x] = 1'b1;
+    plan_record[first] = full_crossing();
+    plan_record[first + 1] = full_crossing();
+    ctl_request_delay = 0;
+    main_reset(4);
+    ctl_write(REG_FE_MASK, 16'h00A5);
+    ctl_write(REG_LATENCY, 16'd5);
+    ctl_request_delay = -1;
+    if (xt >= first - 2)
+      fail("bench: the mask and latency writes after the reset came too late for its first crossing");
+    plan(first + 5, 1'b1, 1'b0, 1'b0);
+    plan(first + 6, 1'b1, 1'b0, 1'b0);
+    wait_until_crossing(first + 30);
+    if (!cross_live[first % HISTORY] || cross_count[first % HISTORY] != 0 || cross_live[(first - 1) % HISTORY])
+      fail($sformatf("bench: crossing %0d is not the first crossing after the reset", first));
+    check_read(REG_FE_MASK, 16'h00A5);
+    check_counters();
+    ctl_write(REG_LATENCY, 16'd20);
+    start_accepts(xt + 3, 3, 10);
+    wait_crossings(40);
+    pause_accepts();
+    set_data(20, 60, -1);
+
     // release against each phase of the strobe
     // Released in phase 2 the next strobe is sampled at the second edge, still in reset, and in phase 1 at
     // the third, which opens crossing 0.
@@ -2527,6 +3025,36 @@ module conc_core_tb;
     check_counters();
     check_read(REG_DERAND_FILL, 16'h0000);
     check_read(REG_LATENCY, 16'd500);
+  endtask
+
+  // The master is reset with rst_ctl_n and drops an FE_MASK write in traffic. The first read after the
+  // reset must give the old or the new value, and masking must use that value from then on.
+  task automatic mask_write_across_control_reset(real offset_ns, logic [7:0] data);
+    logic [15:0] value;
+    settle_control();
+    wait_crossings(10);
+    @(negedge clk_ctl);
+    ctl_we = 1'b1;
+    ctl_addr = REG_FE_MASK;
+    ctl_wdata = 16'(data);
+    ctl_req = 1'b1;
+    ctl_req_cycle = cycle;
+    mask_write_begin(16'(data), $realtime + 12.5);
+    mask_write_abandoned = 1'b1;
+    #(offset_ns);
+    rst_ctl_n = 1'b0;
+    ctl_req = 1'b0;
+    ctl_we = 1'(random_word());
+    ctl_addr = 8'(random_word());
+    ctl_wdata = 16'(random_word());
+    repeat (2) @(negedge clk_ctl);
+    #2;
+    rst_ctl_n = 1'b1;
+    ctl_request_delay = 0;
+    ctl_read(REG_FE_MASK, value);
+    ctl_request_delay = -1;
+    mask_write_settle(value);
+    check_register(REG_FE_MASK);
   endtask
 
   // control reset in traffic
@@ -2702,6 +3230,35 @@ module conc_core_tb;
     ctl_hold = -1;
     check_counters();
     check_read(REG_FE_DELAY, 16'h0000);
+
+    // FE_MASK across clk_ctl resets in traffic: masking goes on unchanged, and the first transfer after a
+    // reset reads the value that masking uses or writes a new one. At most two stubs a crossing, so no
+    // window's drops depend on when a mask write takes effect.
+    set_data(12, 50, 2);
+    ctl_write(REG_FE_MASK, 16'h0099);
+    wait_crossings(30);
+    ctl_request_delay = 0;
+    control_reset_alone(3);
+    check_read(REG_FE_MASK, 16'h0099);
+    wait_crossings(30);
+    control_reset_alone(2);
+    ctl_write(REG_FE_MASK, 16'h0066);
+    check_read(REG_FE_MASK, 16'h0066);
+    wait_crossings(30);
+    control_reset_alone(4);
+    check_read(REG_FE_MASK, 16'h0066);
+    ctl_request_delay = -1;
+
+    // FE_MASK writes dropped at a clk_ctl reset, stepping through the transfer
+    for (int step = 0; step < 16; step++)
+      mask_write_across_control_reset(step * 6.7, mask_now ^ (8'(random_word()) | 8'(1 << (step % 8))));
+    $display("FE_MASK writes dropped at a clk_ctl reset: %0d left the old value, %0d the new one", mask_abandoned_old, mask_abandoned_new);
+    if (mask_abandoned_old == 0 || mask_abandoned_new == 0)
+      fail("bench: the FE_MASK writes dropped at a clk_ctl reset did not leave both the old and the new value");
+    ctl_write(REG_FE_MASK, 16'h0000);
+    wait_crossings(30);
+    check_counters();
+    set_data(12, 50, -1);
     wait_crossings(40);
     quiesce(5000);
     check_counters();
@@ -2925,6 +3482,195 @@ module conc_core_tb;
     check_read(REG_DERAND_FILL, 16'h0000);
   endtask
 
+  // FE_MASK in traffic
+  // Three windows of planned records with two stubs a crossing, so no window holds more than sixteen.
+  // The chips in `chips` take turns to send stub 0, one chip alone in every crossing, so the frames show
+  // in which crossing it starts or stops, and another chip sends the second stub.
+  function automatic void plan_mask_windows(int first, logic [7:0] chips);
+    logic [383:0] value;
+    int list [$];
+    int pick;
+    for (int chip = 0; chip < 8; chip++)
+      if (chips[chip])
+        list.push_back(chip);
+    for (int x = first; x < first + 24; x++) begin
+      value = '1;
+      for (int chip = 0; chip < 8; chip++) begin
+        value[48*chip + 23 -: 12] = make_slot(random_range(0, 99) < 70);
+        value[48*chip + 11 -: 12] = make_slot(random_range(0, 99) < 70);
+      end
+      if (list.size() > 0)
+        value[48*list[(list.size() == 1) ? 0 : x % list.size()] + 47 -: 12] = make_slot(1'b1);
+      pick = random_range(0, 7);
+      if (list.size() != 1 || pick != list[0])
+        value[48*pick + 35 -: 12] = make_slot(random_range(0, 3) > 0);
+      plan_record[x] = value;
+    end
+  endfunction
+
+  // Writes FE_MASK so that its request rises near the given offset of the second planned window, and
+  // accepts every crossing that one changed chip takes from an open slot.
+  int mask_changes_within;
+  int mask_changes_across;
+
+  task automatic mask_change(logic [7:0] value, int offset);
+    logic [7:0] changed;
+    int first;
+    int e;
+    int chip;
+    int from;
+    int count;
+    changed = value ^ mask_now;
+    first = window_start(xt + 5);
+    plan_mask_windows(first, changed);
+    settle_control();
+    ctl_request_delay = 0;
+    wait_until_crossing(first + 8 + offset - 1);
+    ctl_write(REG_FE_MASK, 16'(value));
+    ctl_request_delay = -1;
+    e = mask_write_id % MASK_EVENTS;
+    count = mask_event_slots[e];
+    if (changed != 8'h00 && count == 0)
+      fail("bench: an FE_MASK write in traffic left no slot open");
+    chip = -1;
+    for (int c = 0; c < 8; c++)
+      if (changed[c] && chip < 0)
+        chip = c;
+    if (chip >= 0 && count > 0) begin
+      mask_chips_seen[chip]++;
+      from = mask_event_first[e] + delay_now[chip];
+      if ((window_offset + from - xt + 64) % 8 + count > 8)
+        mask_changes_across++;
+      else
+        mask_changes_within++;
+      if (from + latency_reg <= xt + 1)
+        fail("bench: the crossings around an FE_MASK write cannot be accepted");
+      plan_spaced(from + latency_reg - 3, 1, 1);
+      plan_spaced(from + latency_reg, count < 5 ? count : 5, 1);
+      plan_spaced(from + latency_reg + 16, 1, 1);
+    end
+    wait_until_crossing(first + 26);
+    wait (expected_packets.size() == 0 && current_packet < 0 && queue_accepts.size() == 0);
+  endtask
+
+  // Ports masked and unmasked in traffic, with the delays of the last setting, so every port but 3 and 4
+  // delivers its crossings one to three slots early. Between the changes the windows are over capacity.
+  task automatic mask_toggles();
+    logic [7:0] value;
+    int offsets [8];
+    mask_changes_within = 0;
+    mask_changes_across = 0;
+    offsets = '{1, 6, 3, 7, 0, 4, 2, 5};
+    pause_accepts();
+
+    // two ports masked, with windows over capacity
+    value = 8'h24;
+    mask_change(value, 2);
+    set_data(40, 60, -1);
+    start_accepts(xt + 3, 3, 10);
+    wait_crossings(120);
+    pause_accepts();
+    check_counters();
+    check_register(REG_FE_MASK);
+
+    // each port masked within a window and unmasked at the next window's start
+    for (int k = 0; k < 8; k++) begin
+      value[k] = ~value[k];
+      mask_change(value, offsets[k]);
+      set_data(40, 60, -1);
+      start_accepts(xt + 3, 3, 10);
+      wait_crossings(30);
+      pause_accepts();
+      check_counters();
+      value[k] = ~value[k];
+      mask_change(value, (offsets[k] + 5) % 8);
+    end
+    mask_change(8'hFF, 3);
+    set_data(40, 60, -1);
+    start_accepts(xt + 3, 3, 10);
+    wait_crossings(60);
+    pause_accepts();
+    check_counters();
+    mask_change(8'h00, 6);
+    set_data(25, 60, -1);
+    $display("FE_MASK changes in traffic: %0d within a window, %0d across a window's start; chips changed %0d %0d %0d %0d %0d %0d %0d %0d",
+             mask_changes_within, mask_changes_across, mask_chips_seen[0], mask_chips_seen[1], mask_chips_seen[2], mask_chips_seen[3],
+             mask_chips_seen[4], mask_chips_seen[5], mask_chips_seen[6], mask_chips_seen[7]);
+    if (mask_changes_within == 0 || mask_changes_across == 0)
+      fail("bench: the FE_MASK changes did not fall both within windows and across their starts");
+  endtask
+
+  // FE_MASK and FE_DELAY writes in tagged traffic
+  // Each round writes FE_MASK for one to three ports, among them one with a delay, and then FE_DELAY for
+  // two to four ports, among them a masked one. The crossings that the ports take from the mask write's
+  // open slots and the two on each side of the delay change are accepted. The mask writes keep their
+  // open slots out of windows that hold the crossing where every chip sends stubs (tag 19 of 64), which
+  // are over capacity.
+  task automatic mask_delay_writes(int count);
+    logic [15:0] delays;
+    logic [7:0] value;
+    int port;
+    int pick;
+    int e;
+    int from;
+    int slots;
+    int packets_before;
+    delays = 16'(fe_delay_reg);
+    packets_before = agreement_packets;
+    agreement_on = 1'b1;
+    wait_crossings(20);
+    for (int w = 0; w < count; w++) begin
+      // the mask write
+      value = mask_now;
+      do
+        port = random_range(0, 7);
+      while (delays[2*port +: 2] == 2'd0);
+      for (int k = random_range(0, 2); k > 0; k--) begin
+        pick = random_range(0, 7);
+        value[pick] = ~value[pick];
+      end
+      value[port] = ~mask_now[port];
+      settle_control();
+      wait (xt % 64 >= 30 && xt % 64 <= 52);
+      ctl_request_delay = 0;
+      ctl_write(REG_FE_MASK, 16'(value));
+      ctl_request_delay = -1;
+      e = mask_write_id % MASK_EVENTS;
+      slots = mask_event_slots[e];
+      if (slots > 0) begin
+        from = mask_event_first[e] + int'(delays[2*port +: 2]);
+        if (from + latency_reg <= xt + 1)
+          fail("bench: the crossings around an FE_MASK write cannot be accepted");
+        plan_spaced(from + latency_reg, slots < 5 ? slots : 5, 1);
+      end else begin
+        fail("bench: an FE_MASK write in tagged traffic left no slot open");
+      end
+      wait_crossings(random_range(14, 20));
+
+      // the delay write, for the port just changed and one to three others
+      delays[2*port +: 2] = 2'(int'(delays[2*port +: 2]) + random_range(1, 3));
+      for (int k = random_range(1, 3); k > 0; k--) begin
+        port = random_range(0, 7);
+        delays[2*port +: 2] = 2'(int'(delays[2*port +: 2]) + random_range(1, 3));
+      end
+      settle_control();
+      ctl_write(REG_FE_DELAY, delays);
+      if (delay_edge != NEVER || delay_first_new - 2 + latency_reg <= xt + 1)
+        fail("bench: the crossings around an FE_DELAY write cannot be accepted");
+      plan_spaced(delay_first_new - 2 + latency_reg, 4, 1);
+      wait_crossings(random_range(24, 32));
+    end
+    ctl_write(REG_FE_MASK, 16'h0000);
+    quiesce(5000);
+    check_read(REG_FE_DELAY, delays);
+    check_read(REG_FE_MASK, 16'h0000);
+    agreement_on = 1'b0;
+    $display("FE_MASK and FE_DELAY writes in tagged traffic: %0d packets judged against their frames, %0d chips in them masked",
+             agreement_packets - packets_before, agreement_masked);
+    if (agreement_masked == 0 || mask_packets_judged == 0)
+      fail("bench: no packet in tagged traffic showed a masked chip, or none decided an open FE_MASK write");
+  endtask
+
   // front-end delays
   task automatic test_align();
     int settings [4][8];
@@ -2955,9 +3701,12 @@ module conc_core_tb;
       wait_crossings(90);
       check_read(REG_FE_DELAY, value);
     end
+    mask_toggles();
     quiesce(5000);
     check_counters();
     delay_writes(60);
+    check_counters();
+    mask_delay_writes(16);
     check_counters();
     check_read(REG_DERAND_FILL, 16'h0000);
   endtask
@@ -3048,6 +3797,34 @@ module conc_core_tb;
     ctl_write(REG_FE_DELAY, 16'h0000);
     check_read(REG_FE_DELAY, 16'h0000);
 
+    // FE_MASK keeps bits 7:0, and the version is that of release 1.1
+    ctl_write(REG_FE_MASK, 16'hFFFF);
+    check_read(REG_FE_MASK, 16'h00FF);
+    ctl_write(REG_FE_MASK, 16'h5555);
+    check_read(REG_FE_MASK, 16'h0055);
+    ctl_write(REG_FE_MASK, 16'hAAAA);
+    check_read(REG_FE_MASK, 16'h00AA);
+    ctl_write(REG_FE_MASK, 16'hFF00);
+    check_read(REG_FE_MASK, 16'h0000);
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      ctl_write(REG_FE_MASK, 16'(1 << bit_index));
+      check_register(REG_FE_MASK);
+    end
+    ctl_write(REG_FE_MASK, 16'h00FF);
+    ctl_write(REG_FE_DELAY, 16'hFFFF);
+    ctl_write(REG_LATENCY, 16'hFFFF);
+    ctl_write(8'h07, 16'h0000);
+    check_read(REG_FE_MASK, 16'h00FF);
+    ctl_write(REG_FE_MASK, 16'h0000);
+    ctl_write(8'h02, 16'h0000);
+    ctl_write(8'h04, 16'hFFFF);
+    ctl_write(8'h43, 16'hFFFF);
+    ctl_write(8'h83, 16'hFFFF);
+    check_read(REG_FE_MASK, 16'h0000);
+    check_read(REG_VERSION, VERSION_VALUE);
+    check_read(REG_FE_DELAY, 16'h0000);
+    ctl_write(REG_LATENCY, 16'd500);
+
     // requests that fall before their ack
     pulse_job(1, 1'b1, REG_LATENCY, 16'd321, 16'h0000);
     check_read(REG_LATENCY, 16'd321);
@@ -3055,8 +3832,12 @@ module conc_core_tb;
     pulse_job(4, 1'b1, REG_FE_DELAY, 16'h00FF, 16'h0000);
     pulse_job(3, 1'b0, REG_FE_DELAY, 16'h0000, 16'h00FF);
     pulse_job(1, 1'b0, REG_VERSION, 16'h0000, VERSION_VALUE);
+    pulse_job(2, 1'b1, REG_FE_MASK, 16'h3C5A, 16'h0000);
+    check_read(REG_FE_MASK, 16'h005A);
+    pulse_job(1, 1'b0, REG_FE_MASK, 16'h0000, 16'h005A);
     ctl_write(REG_FE_DELAY, 16'h0000);
     ctl_write(REG_LATENCY, 16'd500);
+    ctl_write(REG_FE_MASK, 16'h0000);
 
     // truncation, bad parity, accepts before the first lap and drops in traffic
     set_data(100, 100, -1);
@@ -3110,6 +3891,8 @@ module conc_core_tb;
     // values after a main reset
     ctl_write(REG_LATENCY, 16'd123);
     ctl_write(REG_FE_DELAY, 16'h1234);
+    ctl_write(REG_FE_MASK, 16'h00A5);
+    check_read(REG_FE_MASK, 16'h00A5);
     main_reset(5);
     for (int address = 0; address < 48; address++)
       check_register(address);
@@ -3557,6 +4340,26 @@ module conc_core_tb;
       $display("writes abandoned at a clk_ctl reset: %0d left the old value, %0d the new one", abandoned_old, abandoned_new);
     $display("model counts since the last main reset: accepts %0d, drops %0d, tag errors %0d, no data %0d, parity errors %0d",
              counter_total[CNT_ACCEPTS], counter_total[CNT_DROPS], counter_total[CNT_TAG], counter_total[CNT_NODATA], counter_total[CNT_PARITY]);
+    // where each FE_MASK write with open slots took effect, as far as frames and packets decided it
+    for (int id = (mask_write_id > MASK_EVENTS ? mask_write_id - MASK_EVENTS + 1 : 1); id <= mask_write_id; id++) begin
+      int n;
+      int found;
+      n = mask_event_slots[id % MASK_EVENTS];
+      if (n == 0)
+        continue;
+      found = -1;
+      for (int j = 0; j <= n; j++)
+        if (mask_allowed[id % MASK_EVENTS] == ((j == n) ? ~((32'd1 << n) - 1) : 32'd1 << j))
+          found = j;
+      if (found >= 0)
+        mask_switch_seen[found]++;
+    end
+    if (mask_writes_open > 0) begin
+      $display("FE_MASK writes with open slots: %0d; frames that decided among their outcomes %0d, packets %0d", mask_writes_open, mask_frames_judged, mask_packets_judged);
+      for (int j = 0; j < ALT_MAX; j++)
+        if (mask_switch_seen[j] > 0)
+          $display("  %0d of the last %0d took the new value after %0d open slots", mask_switch_seen[j], MASK_EVENTS, j);
+    end
     if (class_writes_judged > 0) begin
       $display("frames judged against a threshold write: %0d", class_writes_judged);
       for (int j = 0; j < ALT_MAX; j++)
@@ -3632,6 +4435,44 @@ module conc_core_tb;
     agreement_chips = 0;
     agreement_stubs = 0;
     agreement_skipped = 0;
+    agreement_masked = 0;
+    mask_changes_within = 0;
+    mask_changes_across = 0;
+    fe_mask_reg = 8'h00;
+    mask_now = 8'h00;
+    mask_write_open = 1'b0;
+    mask_write_abandoned = 1'b0;
+    mask_abandoned_old = 0;
+    mask_abandoned_new = 0;
+    mask_write_id = 0;
+    mask_write_slots = 0;
+    mask_write_first = -1;
+    mask_choice = MASK_OLD;
+    chip_full = 8'h00;
+    mask_writes_open = 0;
+    mask_frames_judged = 0;
+    mask_packets_judged = 0;
+    for (int j = 0; j < ALT_MAX; j++)
+      mask_switch_seen[j] = 0;
+    for (int chip = 0; chip < 8; chip++)
+      mask_chips_seen[chip] = 0;
+    for (int e = 0; e < MASK_EVENTS; e++) begin
+      mask_event_slots[e] = 0;
+      mask_event_first[e] = -1;
+      mask_allowed[e] = '1;
+    end
+    packet_alt_next = 0;
+    for (int p = 0; p < PACKETS; p++)
+      packet_alt[p] = -1;
+    for (int h = 0; h < HISTORY; h++) begin
+      slot_old[h] = 8'h00;
+      slot_new[h] = 8'h00;
+      slot_event[h] = -1;
+      slot_index[h] = 0;
+      cross_mask_event[h] = -1;
+      for (int chip = 0; chip < 8; chip++)
+        cross_source[h][chip] = h;
+    end
     for (int h = 0; h < HISTORY; h++) begin
       cross_cycle[h] = NEVER;
       cross_live[h] = 1'b0;
@@ -3678,8 +4519,10 @@ module conc_core_tb;
     main_epoch = 0;
     numbering_checked = 0;
     numbering_unchecked = 0;
-    for (int a = 0; a < 512; a++)
+    for (int a = 0; a < 512; a++) begin
       store_lap[a] = -1;
+      store_cross[a] = 0;
+    end
     last_start = NEVER;
     packet_next = 0;
     for (int p = 0; p < PACKETS; p++)

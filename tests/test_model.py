@@ -509,13 +509,13 @@ def test_counters_saturate_and_clear():
 
 def test_registers():
     model = cm.Concentrator()
-    assert model.read_register(0x00) == 0x0100
+    assert model.read_register(0x00) == 0x0101
     assert model.read_register(0x01) == 500
     model.write_register(0x01, 0xFFFF)
     assert model.read_register(0x01) == 0x1FF
     model.write_register(0x00, 0)
     model.write_register(0x08, 5)
-    assert model.read_register(0x00) == 0x0100 and model.read_register(0x08) == 0
+    assert model.read_register(0x00) == 0x0101 and model.read_register(0x08) == 0
     assert model.read_register(0x3F) == 0
 
 
@@ -543,6 +543,164 @@ def test_align_ports():
     aligned = cm.align_ports(delivered, 0b11_10_01_00)
     assert aligned[3][:4] == (300, 201, 102, 3)
     assert aligned[1][3] is None and aligned[1][4] == 104
+
+
+# front-end port mask
+
+def mask_source(seed, stubs=0.3, clusters=0.5):
+    source = random.Random(seed)
+
+    def slot(density):
+        return cm.make_slot(source.randrange(255), source.randrange(16)) if source.random() < density else cm.EMPTY_SLOT
+
+    return [tuple(cm.make_record(slot(stubs), slot(stubs), slot(clusters), slot(clusters)) for _ in range(cm.CHIPS))
+            for _ in range(400)]
+
+
+def run_masked(rows, writes, accepts=(), latency=20, fe_delay=0, model=None):
+    # writes: {crossing: FE_MASK written just before that crossing}
+    model = model or cm.Concentrator(latency=latency)
+    model.write_register(cm.REGISTERS["FE_DELAY"], fe_delay)
+    for index, records in enumerate(rows):
+        if index in writes:
+            model.write_register(cm.REGISTERS["FE_MASK"], writes[index])
+        model.crossing(records, ACCEPT if index in accepts else 0)
+    return model
+
+
+def substituted(rows, masked_slots):
+    # the same crossings with each masked port sending three all-ones words (delay 0)
+    return [tuple(cm.MASKED_RECORD if (masked_slots[index] >> port) & 1 else record for port, record in enumerate(row))
+            for index, row in enumerate(rows)]
+
+
+def same_outputs(first, second):
+    assert first.frame_words() == second.frame_words()
+    assert [packet.words for packet in first.packets] == [packet.words for packet in second.packets]
+    assert first.counters == second.counters
+
+
+def test_fe_mask_register():
+    model = cm.Concentrator()
+    assert model.read_register(cm.REGISTERS["FE_MASK"]) == 0
+    model.write_register(cm.REGISTERS["FE_MASK"], 0xFFFF)
+    assert model.read_register(cm.REGISTERS["FE_MASK"]) == 0x00FF
+    model.write_register(cm.REGISTERS["FE_MASK"], 0x5AA5)
+    assert model.read_register(cm.REGISTERS["FE_MASK"]) == 0x00A5
+    assert model.read_register(cm.REGISTERS["VERSION"]) == 0x0101
+    model.reset()
+    assert model.read_register(cm.REGISTERS["FE_MASK"]) == 0
+
+
+def test_masked_port_is_an_all_ones_chip():
+    # windows over capacity, accepts in every lap position, chip 5 masked from crossing 1 on
+    rows = mask_source(11, stubs=0.6)
+    accepts = range(30, 400, 7)
+    masked = run_masked(rows, {0: 1 << 5}, accepts)
+    plain = run_masked(substituted(rows, [0] + [1 << 5] * (len(rows) - 1)), {}, accepts)
+    same_outputs(masked, plain)
+    assert masked.counter("TRUNC_COUNT5") == 0
+    assert sum(masked.counter(f"TRUNC_COUNT{chip}") for chip in range(cm.CHIPS)) > 50
+    assert [info.masked for info in masked.history[:2]] == [0, 1 << 5]
+    for packet in masked.packets:
+        if packet.kind == "data" and packet.accept_crossing - 20 >= 1:
+            assert not any(20 <= index < 24 for index in cm.decode_packet(packet.words).contents)
+
+
+def test_masked_full_chip_leaves_the_others_exact():
+    # chip 2 fills every slot of every crossing; masked, it neither enters nor drops
+    rows = [tuple(cm.make_record(*[cm.make_slot(17 * chip + index % 200, 3)] * 4) if chip == 2 else record
+                  for chip, record in enumerate(row)) for index, row in enumerate(mask_source(12, stubs=0.15))]
+    masked = run_masked(rows, {0: 0x04}, range(25, 400, 9))
+    plain = run_masked(substituted(rows, [0] + [0x04] * (len(rows) - 1)), {}, range(25, 400, 9))
+    same_outputs(masked, plain)
+    assert masked.counter("TRUNC_COUNT2") == 0
+    unmasked = run_masked(rows, {}, range(25, 400, 9))
+    assert unmasked.counter("TRUNC_COUNT2") > 100
+    assert all(cm.entry_fields(entry)[1] != 2 for frame in masked.frames[1:] for entry in frame.entries)
+
+
+MASK_DELAYS = [0, 1, 2, 3, 3, 2, 1, 0]
+
+
+def check_mask_edge(model, first_slot, last_slot, delays):
+    # ports masked in each crossing when slots first_slot to last_slot - 1 were masked
+    for info in model.history:
+        expected = sum(1 << port for port, d in enumerate(delays) if first_slot <= info.index - d < last_slot)
+        assert info.masked == expected, f"crossing {info.index}: ports {info.masked:#04x} masked, expected {expected:#04x}"
+
+
+def test_mask_takes_effect_at_the_slot_after_the_write():
+    # a write between crossings 9 and 10 masks the slots from 10 on, and each port's record
+    # comes from the slot of its delay, so port p is masked from crossing 10 + d
+    fe_delay = sum(d << 2 * port for port, d in enumerate(MASK_DELAYS))
+    model = run_masked(mask_source(13)[:30], {10: 0xFF, 20: 0x00}, fe_delay=fe_delay)
+    check_mask_edge(model, 10, 20, MASK_DELAYS)
+
+
+def test_mask_edge_check_rejects_a_late_slot():
+    fe_delay = sum(d << 2 * port for port, d in enumerate(MASK_DELAYS))
+    model = run_masked(mask_source(14)[:30], {11: 0xFF, 20: 0x00}, fe_delay=fe_delay)
+    with pytest.raises(AssertionError):
+        check_mask_edge(model, 10, 20, MASK_DELAYS)
+
+
+def test_mask_acts_before_the_delay():
+    # Port 3 delivers slot y in crossing y + d. Masked from slot 10 and set from delay 0 to 3
+    # before crossing 11, crossings 11 and 12 still hold slots 8 and 9, delivered unmasked.
+    delivered = mask_source(15)[:20]
+    model = cm.Concentrator(latency=20)
+    for index in range(20):
+        if index == 10:
+            model.write_register(cm.REGISTERS["FE_MASK"], 1 << 3)
+        delay = 3 if index >= 11 else 0
+        if index == 11:
+            model.write_register(cm.REGISTERS["FE_DELAY"], 3 << 6)
+        model.crossing(cm.align_ports(delivered, delay << 6)[index] if index >= delay else delivered[index])
+    assert [info.masked for info in model.history[9:15]] == [0, 1 << 3, 0, 0, 1 << 3, 1 << 3]
+
+
+def test_mask_change_keeps_stored_crossings():
+    # crossings 40 to 49 written masked, the rest unmasked; every accept reads what was stored
+    rows = [tuple(cm.make_record(cm.EMPTY_SLOT, cm.EMPTY_SLOT, cm.make_cluster(index % 250, 1), cm.make_cluster(chip, 2))
+                  for chip in range(cm.CHIPS)) for index in range(120)]
+    accepts = list(range(55, 80, 3))
+    model = run_masked(rows, {40: 0x80, 50: 0x00}, accepts, latency=20)
+    for packet in model.packets:
+        source = packet.accept_crossing - 20
+        chip7 = {index for index in cm.decode_packet(packet.words).contents if index >= 28}
+        assert chip7 == (set() if 40 <= source < 50 else {30, 31}), f"crossing {source}"
+
+
+def test_mask_bits_are_per_port():
+    rows = mask_source(16, stubs=0.2)
+    for port in range(cm.CHIPS):
+        masked = run_masked(rows[:80], {0: 1 << port}, range(25, 80, 5))
+        plain = run_masked(substituted(rows[:80], [0] + [1 << port] * 79), {}, range(25, 80, 5))
+        same_outputs(masked, plain)
+
+
+def test_mask_toggles_match_all_ones_chips():
+    # writes in the middle of windows and at their edges, for several ports at once
+    rows = mask_source(17, stubs=0.5)
+    writes = {5: 0x11, 12: 0x13, 16: 0x03, 29: 0x00, 40: 0xF0, 43: 0x0F, 60: 0xFF, 61: 0x00}
+    slots, mask = [], 0
+    for index in range(len(rows)):
+        mask = writes.get(index, mask)
+        slots.append(mask if index > 0 else 0)
+    accepts = range(21, 400, 4)
+    same_outputs(run_masked(rows, writes, accepts), run_masked(substituted(rows, slots), {}, accepts))
+
+
+def test_reset_unmasks_the_first_crossing():
+    rows = mask_source(18)
+    model = run_masked(rows[:20], {3: 0x42})
+    model.reset()
+    assert model.read_register(cm.REGISTERS["FE_MASK"]) == 0
+    model.write_register(cm.REGISTERS["FE_MASK"], 0x42)
+    model.crossing(rows[20])
+    model.crossing(rows[21])
+    assert [info.masked for info in model.history] == [0, 0x42]
 
 
 # resets, resync and headers

@@ -148,7 +148,7 @@ def test_resync_keeps_counted_drops():
 
 def test_registers():
     model = cm.Concentrator(two_class=True)
-    assert model.read_register(cm.REGISTERS["VERSION"]) == 0x0200
+    assert model.read_register(cm.REGISTERS["VERSION"]) == 0x0201
     assert model.read_register(cm.REGISTERS["CLASS_LOW"]) == 0xFFFF
     assert model.read_register(cm.REGISTERS["CLASS_HIGH"]) == 0xFFFF
     model.write_register(cm.REGISTERS["CLASS_HIGH"], 0x1234)
@@ -164,7 +164,7 @@ def test_base_keeps_reserved_registers():
     for name in ("CLASS_LOW", "CLASS_HIGH", "HIGH_DROPS0", "HIGH_DROPS7"):
         model.write_register(cm.REGISTERS[name], 0x1234)
         assert model.read_register(cm.REGISTERS[name]) == 0
-    assert model.read_register(cm.REGISTERS["VERSION"]) == 0x0100
+    assert model.read_register(cm.REGISTERS["VERSION"]) == 0x0101
 
 
 def test_order_bit_in_header():
@@ -173,3 +173,44 @@ def test_order_bit_in_header():
         cm.decode_frame_header(0x0005, two_class=True)
     with pytest.raises(ValueError):
         cm.decode_frame_header(0x0205)
+
+
+# front-end port mask
+
+def test_masked_chip_neither_enters_nor_pushes_out():
+    # chip 6 is low class at threshold 0 and fills every stub slot; chip 1 sends high-class stubs
+    source = random.Random(31)
+    rows = []
+    for index in range(64):
+        stubs = {6: (cm.make_stub(index, 5), cm.make_stub(index + 1, -6))}
+        if index % 3 == 0:
+            stubs[1] = (cm.make_stub(source.randrange(255), 0),)
+        if index % 5 == 0:
+            stubs[4] = (cm.make_stub(source.randrange(255), 1), cm.make_stub(source.randrange(255), 7))
+        rows.append(crossing(stubs))
+    masked = two_class(0xFFFF, 0xF0FF)
+    masked.write_register(cm.REGISTERS["FE_MASK"], 1 << 6)
+    plain = two_class(0xFFFF, 0xF0FF)
+    for index, row in enumerate(rows):
+        masked.crossing(row)
+        plain.crossing(row if index == 0 else row[:6] + (cm.MASKED_RECORD,) + row[7:])
+    assert masked.frame_words() == plain.frame_words()
+    assert masked.counters == plain.counters
+    assert masked.counter("TRUNC_COUNT6") == 0 and masked.counter("HIGH_DROPS6") == 0
+    unmasked = two_class(0xFFFF, 0xF0FF)
+    for row in rows:
+        unmasked.crossing(row)
+    assert unmasked.counter("TRUNC_COUNT6") > 0
+
+
+def test_masked_high_class_chip_counts_no_high_drops():
+    # every chip sends two high-class stubs in every crossing; chip 0 masked from crossing 1
+    full = {chip: (cm.make_stub(chip, 0), cm.make_stub(chip + 8, 0)) for chip in range(cm.CHIPS)}
+    model = two_class()
+    model.write_register(cm.REGISTERS["FE_MASK"], 0x01)
+    for _ in range(16):
+        model.crossing(crossing(full))
+    high = counters(model, "HIGH_DROPS")
+    # crossing 0 is unmasked and fills the window alone; afterwards chip 0 is absent
+    assert high[0] == 0 and high[1:] == [2 * 7 + 2 * 6, *[2 * 7 + 2 * 7] * 6]
+    assert counters(model, "TRUNC_COUNT") == high
