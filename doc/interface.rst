@@ -97,7 +97,7 @@ writes and still acknowledge.
 ==========  ====================  =======  ========================  ==================================================================
 address     name                  type     reset                     contents
 ==========  ====================  =======  ========================  ==================================================================
-``0x00``    ``VERSION``           RO       ``0x0101``, ``0x0201``    design revision
+``0x00``    ``VERSION``           RO       ``0x0102``, ``0x0202``    design revision
 ``0x01``    ``LATENCY``           RW       500                       [8:0] trigger latency *L* in crossings (1 to 500)
 ``0x02``    ``FE_DELAY``          RW       0                         [2p+1:2p] delay of port *p* in crossings
 ``0x03``    ``FE_MASK``           RW       0                         [c] 1 masks front-end port *c* (``fe_data``\ *c*)

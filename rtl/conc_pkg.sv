@@ -23,7 +23,7 @@ package conc_pkg;
   localparam int DROP_BITS = TWO_CLASS ? 5 : 2;
 
   // register reset values
-  localparam logic [15:0] VERSION = TWO_CLASS ? 16'h0201 : 16'h0101;
+  localparam logic [15:0] VERSION = TWO_CLASS ? 16'h0202 : 16'h0102;
   localparam logic [8:0] LATENCY_RESET = 9'd500;
   localparam logic [15:0] CLASS_RESET = 16'hFFFF;
 

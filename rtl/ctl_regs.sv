@@ -69,14 +69,32 @@ module ctl_regs
     .q(req_synced)
   );
 
-  assign access = req_synced & ~ack_level;
+  // request hold-off after reset
+  // An acknowledge from before a clk_main reset can still load ctl_rdata with its transfer's read
+  // data up to two clk_ctl cycles after the reset falls. No request is taken for 32 cycles after
+  // the reset ends, so those data stay fixed and a transfer acknowledged that way is not carried
+  // out again. This covers clk_ctl periods up to 100 ns.
+  logic [4:0] holdoff;
+  logic       ready;
+
+  assign ready = &holdoff;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holdoff <= '0;
+    end else if (!ready) begin
+      holdoff <= holdoff + 5'd1;
+    end
+  end
+
+  assign access = ready & req_synced & ~ack_level;
   assign write = access & access_we;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_level <= 1'b0;
     end else begin
-      ack_level <= req_synced;
+      ack_level <= ready & req_synced;
     end
   end
 

@@ -51,12 +51,13 @@ module fe_input
 
   // port register and delay words
   // The line shifts from reset on, before the first strobe, so that a port set to an early
-  // delay already holds the words of the first crossing.
+  // delay already holds the words of the first crossing. It resets to all ones, the empty slot,
+  // because a crossing whose delay reaches back into the reset reads these words as data.
   logic [LINE_WORDS-1:0][15:0] line [CHIPS];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line <= '{default: '0};
+      line <= '{default: '1};
     end else begin
       for (int p = 0; p < CHIPS; p++) begin
         line[p] <= {line[p][LINE_WORDS-2:0], masked_data[p]};

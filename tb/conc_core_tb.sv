@@ -37,7 +37,7 @@ module conc_core_tb;
   localparam logic [7:0] REG_CLASS_HIGH = 8'h09;
   localparam logic [7:0] REG_COUNTERS = 8'h10;
   localparam logic [7:0] REG_HIGH_DROPS = 8'h20;
-  localparam logic [15:0] VERSION_VALUE = TWO_CLASS ? 16'h0201 : 16'h0101;
+  localparam logic [15:0] VERSION_VALUE = TWO_CLASS ? 16'h0202 : 16'h0102;
 
   localparam int DATA_RANDOM = 0;
   localparam int DATA_VECTORS = 1;

@@ -509,13 +509,13 @@ def test_counters_saturate_and_clear():
 
 def test_registers():
     model = cm.Concentrator()
-    assert model.read_register(0x00) == 0x0101
+    assert model.read_register(0x00) == 0x0102
     assert model.read_register(0x01) == 500
     model.write_register(0x01, 0xFFFF)
     assert model.read_register(0x01) == 0x1FF
     model.write_register(0x00, 0)
     model.write_register(0x08, 5)
-    assert model.read_register(0x00) == 0x0101 and model.read_register(0x08) == 0
+    assert model.read_register(0x00) == 0x0102 and model.read_register(0x08) == 0
     assert model.read_register(0x3F) == 0
 
 
@@ -587,7 +587,7 @@ def test_fe_mask_register():
     assert model.read_register(cm.REGISTERS["FE_MASK"]) == 0x00FF
     model.write_register(cm.REGISTERS["FE_MASK"], 0x5AA5)
     assert model.read_register(cm.REGISTERS["FE_MASK"]) == 0x00A5
-    assert model.read_register(cm.REGISTERS["VERSION"]) == 0x0101
+    assert model.read_register(cm.REGISTERS["VERSION"]) == 0x0102
     model.reset()
     assert model.read_register(cm.REGISTERS["FE_MASK"]) == 0
 

@@ -148,7 +148,7 @@ def test_resync_keeps_counted_drops():
 
 def test_registers():
     model = cm.Concentrator(two_class=True)
-    assert model.read_register(cm.REGISTERS["VERSION"]) == 0x0201
+    assert model.read_register(cm.REGISTERS["VERSION"]) == 0x0202
     assert model.read_register(cm.REGISTERS["CLASS_LOW"]) == 0xFFFF
     assert model.read_register(cm.REGISTERS["CLASS_HIGH"]) == 0xFFFF
     model.write_register(cm.REGISTERS["CLASS_HIGH"], 0x1234)
@@ -164,7 +164,7 @@ def test_base_keeps_reserved_registers():
     for name in ("CLASS_LOW", "CLASS_HIGH", "HIGH_DROPS0", "HIGH_DROPS7"):
         model.write_register(cm.REGISTERS[name], 0x1234)
         assert model.read_register(cm.REGISTERS[name]) == 0
-    assert model.read_register(cm.REGISTERS["VERSION"]) == 0x0101
+    assert model.read_register(cm.REGISTERS["VERSION"]) == 0x0102
 
 
 def test_order_bit_in_header():
