@@ -17,3 +17,10 @@ set_input_delay {*}$ctl_edge -max 10.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$ctl_edge -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$ctl_edge -max 10.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$ctl_edge -min 0.0 [get_ports {scan_out[7]}]
+
+# scan enable
+# It reaches the scan enables and clock gates of both trees, so it has its budget on each clock.
+set_input_delay {*}$main_edge -max 10.0 [get_ports scan_en]
+set_input_delay {*}$main_edge -min 0.0 [get_ports scan_en]
+set_input_delay {*}$ctl_edge -max 10.0 -add_delay [get_ports scan_en]
+set_input_delay {*}$ctl_edge -min 0.0 -add_delay [get_ports scan_en]

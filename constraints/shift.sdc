@@ -14,9 +14,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test controls
-# shift mode: scan_en selects the scan input of every flip-flop and holds every clock gate open
-set_case_analysis 1 [get_ports scan_en]
-# shift mode: scan_mode bypasses the reset synchronizers, so a shift cannot reset the design
+# scan_en is timed as a port of both clocks (scan_ports.sdc), since the switch from shift to
+# capture rests on its budget, so this mode times the functional paths too.
+# scan_mode bypasses the reset synchronizers, so a shift cannot reset the design.
 set_case_analysis 1 [get_ports scan_mode]
 
 # drive, load and variation
@@ -42,9 +42,10 @@ set_false_path -hold -to $functional_outputs
 # functional crossings
 # The clk_ctl flip-flops shift on a chain of their own, so no shift path crosses between the clock trees.
 # The functional crossings carry nothing during a shift and keep the bound of functional mode without a
-# hold check.
-set_max_delay -ignore_clock_latency 8.316 -from [get_clocks clk_ctl] -to [get_clocks clk_main]
-set_max_delay -ignore_clock_latency 8.316 -from [get_clocks clk_main] -to [get_clocks clk_ctl]
+# hold check. The bound starts at the registers, because scan_en has a budget on each clock and its
+# path against the other clock is an ordinary setup check of the one tester clock.
+set_max_delay -ignore_clock_latency 8.316 -from [all_registers -clock clk_ctl] -to [get_clocks clk_main]
+set_max_delay -ignore_clock_latency 8.316 -from [all_registers -clock clk_main] -to [get_clocks clk_ctl]
 set_false_path -hold -from [get_clocks clk_ctl] -to [get_clocks clk_main]
 set_false_path -hold -from [get_clocks clk_main] -to [get_clocks clk_ctl]
 
