@@ -47,9 +47,10 @@ The control port is a four-phase request/acknowledge handshake on
 2. The port carries out the transfer in the ``clk_main`` domain and raises
    ``ctl_ack``. After a read, ``ctl_rdata`` holds the register value while
    ``ctl_ack`` is high. After a write, ``ctl_rdata`` is 0.
-3. The master lowers ``ctl_req``, and the port lowers ``ctl_ack`` and
-   returns ``ctl_rdata`` to 0. The next request may be raised once
-   ``ctl_ack`` is low.
+3. The master lowers ``ctl_req``. At the ``clk_ctl`` edge after the one
+   that samples ``ctl_req`` low, the port lowers ``ctl_ack`` and returns
+   ``ctl_rdata`` to 0. The next request may be raised once ``ctl_ack`` is
+   low.
 
 ``ctl_req`` is a level, so a request that is high while either domain is in
 reset is carried out once both resets have ended, and a request that meets a
@@ -62,19 +63,33 @@ or its new value, whole. ``ctl_ack`` and ``ctl_rdata`` change only at
 ``ctl_ack`` is low during a ``clk_ctl`` reset. During a ``clk_main`` reset
 it rises only in the first two ``clk_ctl`` cycles after ``rst_main_n``
 falls, and then only for a transfer that the ``clk_main`` side carried out
-before the reset, with that transfer's read data.
+before the reset, with that transfer's read data. Such a transfer is not
+carried out again, so a read acknowledged this way returns the value from
+before the reset, and a write acknowledged this way leaves the register at
+its reset value. Every other transfer that meets a ``clk_main`` reset is
+carried out after it, so a read returns the value after the reset and a
+write leaves the written value. The ``clk_main`` side carries out no
+transfer before the 32nd edge after the one that releases its logic (the
+second edge after ``rst_main_n`` rises). That gives an acknowledge from
+before the reset time to reach ``ctl_ack`` for ``clk_ctl`` periods up to
+100 ns.
 
 A transfer takes three ``clk_main`` cycles on the main side, and ``ctl_ack``
 rises at the fifth ``clk_ctl`` edge, counting the edge that samples
-``ctl_req``. The request level rises at the ``clk_ctl`` edge after the one
+``ctl_req``, or at the sixth when the acknowledge level changes too close to
+an edge for the port's synchronizer to take it there. The request level rises at the ``clk_ctl`` edge after the one
 that samples ``ctl_req``, and the ``clk_main`` side carries out the transfer
 (a write takes effect, a read takes its value) at the third ``clk_main`` edge
 after that, or at the fourth when the level changes too close to the first
 edge for its synchronizer to take it there. A master that lowers
 ``ctl_req`` before ``ctl_ack`` rises still has its transfer carried out, and
 ``ctl_ack`` is then high for one cycle. It must still hold ``ctl_we``,
-``ctl_addr`` and ``ctl_wdata`` until ``ctl_ack`` rises. A new request is taken only after the
-previous acknowledge has fallen on both sides.
+``ctl_addr`` and ``ctl_wdata`` until ``ctl_ack`` rises. A new request is
+taken once the previous acknowledge has fallen on both sides. After a
+one-cycle acknowledge the fall on the ``clk_main`` side can reach the port
+one edge late, so a request sampled at the first ``clk_ctl`` edge after
+``ctl_ack`` falls may be taken one edge later, and its ``ctl_ack`` then
+rises at the sixth edge.
 
 With ``scan_mode`` high the reset synchronizers are bypassed, so a
 ``clk_ctl`` reset ends as soon as ``rst_ctl_n`` rises. A short pulse during
@@ -102,7 +117,7 @@ address     name                  type     reset                     contents
 ``0x02``    ``FE_DELAY``          RW       0                         [2p+1:2p] delay of port *p* in crossings
 ``0x03``    ``FE_MASK``           RW       0                         [c] 1 masks front-end port *c* (``fe_data``\ *c*)
 ``0x04``    ``DERAND_FILL``       RO       0                         [11:0] committed derandomizer words not yet fetched by the arbiter
-``0x05``    ``CROSSING``          RO       0                         [11:0] crossing number of the current crossing
+``0x05``    ``CROSSING``          RO       0                         [11:0] crossing number, loaded at edge *s* + 1 of each crossing
 ``0x08``    ``CLASS_LOW``         --, RW   0, ``0xFFFF``             [4i+3:4i] class threshold of chip *i*, for *i* from 0 to 3
 ``0x09``    ``CLASS_HIGH``        --, RW   0, ``0xFFFF``             [4i+3:4i] class threshold of chip 4 + *i*, for *i* from 0 to 3
 ``0x10+c``  ``TRUNC_COUNT[c]``    CNT      0                         stubs of chip *c* dropped at a full window, of both classes
@@ -111,7 +126,7 @@ address     name                  type     reset                     contents
 ``0x1A``    ``ACCEPT_DROPS``      CNT      0                         accepts dropped at a full accept queue
 ``0x1B``    ``DERAND_OVERFLOWS``  CNT      0                         packets stored as an overflow header
 ``0x1C``    ``TAG_ERRORS``        CNT      0                         accepts that read a stale tag
-``0x1D``    ``NODATA_ACCEPTS``    CNT      0                         accepts for crossings written before the last reset
+``0x1D``    ``NODATA_ACCEPTS``    CNT      0                         no-data accepts that the readout engine starts
 ``0x20+c``  ``HIGH_DROPS[c]``     --, CNT  0                         high-class stubs of chip *c* dropped at a full window
 ==========  ====================  =======  ========================  ==================================================================
 
@@ -121,6 +136,13 @@ release 1.1. Release 1.0 has no ``FE_MASK`` (address ``0x03`` reads as 0)
 and its ``VERSION`` reads ``0x0100`` and ``0x0200``. Counters (CNT) are
 16 bits and count up. An increment that would pass ``0xFFFF`` leaves
 ``0xFFFF``. A write of any value clears a counter. Reserved registers (--) read as 0 and ignore writes.
+``FC_PARITY_ERRORS`` and ``ACCEPTS`` count at edge *s* + 2 of the command's
+crossing, and ``ACCEPT_DROPS`` at *s* + 3. ``TAG_ERRORS`` and
+``NODATA_ACCEPTS`` count at edge *s* + 6 and ``DERAND_OVERFLOWS`` at
+*s* + 7 of the crossing in which the readout engine starts the accept. A
+read of ``DERAND_FILL`` carried out at edge *n* returns the fill after edge
+*n* - 2, except that a read at edge *s* + 3 of a crossing with a resync
+returns 0.
 
 In the two-class revision a stub whose bend magnitude is at most its chip's
 threshold is high class. The reset value ``0xFFFF`` makes every stub high
@@ -179,6 +201,6 @@ resync discarding a window with drops          drops counted before the resync s
 ``FE_MASK`` write during a window              each crossing of the window is taken with the mask of its own delivery slot, so a window may hold a port's stubs from crossings before the change and none after it, or the reverse. The edge of the write is not visible at the ports, so either outcome is correct for a crossing whose delivery slot (3\ *d* cycles before its own slot) falls between the ``clk_ctl`` edge that samples ``ctl_req`` and ``ctl_ack`` rising
 ``FE_MASK`` and ``FE_DELAY`` writes            the control port carries one transfer at a time, and a transfer takes at least five ``clk_ctl`` cycles (five crossings), so two writes never fall in one cycle or one crossing. The mask acts at delivery and the delay after it, so when a port's delay grows after its mask was set, the next records may still hold words that the port delivered before the mask took effect
 readout of a crossing stored before a change   the packet holds what was stored when the crossing was written. A mask change never alters a stored crossing, in either direction
-``FE_MASK`` and a ``clk_main`` reset           ``FE_MASK`` and every port's mask return to 0, and crossings 0 to *d* of a port with delay *d* are taken unmasked. A read carried out in the first cycle after the reset returns 0, and a write there masks from the slot that the edge rule gives, but never before crossing *d* + 1 of a port
+``FE_MASK`` and a ``clk_main`` reset           ``FE_MASK`` and every port's mask return to 0, and crossings 0 to *d* of a port with delay *d* are taken unmasked. The first read after the reset returns 0, and the first write masks from the slot that the edge rule gives, but never before crossing *d* + 1 of a port
 ``FE_MASK`` and a ``clk_ctl`` reset            ``FE_MASK`` keeps its value and masking goes on unchanged. A mask write that meets the reset leaves the old or the new value, whole, and the first transfer after the reset reads the value that masking uses
 =============================================  =====================================================

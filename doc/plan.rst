@@ -61,7 +61,11 @@ crossing is named after the slot in which the latest port, with delay 0,
 delivers it, and the fast command that arrives in the same slot belongs to
 it. Each port holds its port register and eleven delay words, which is
 enough for a delay of three crossings (three crossings plus two words of the
-next one).
+next one). A ``clk_main`` reset sets the port register and the delay words to
+all ones, and they shift from the end of the reset on. After a reset,
+crossings 0 to *d* - 1 of a port with delay *d* therefore hold empty slots
+for the words that the port delivered while the logic was in reset, and the
+delivered words for the others.
 
 The aligned record of crossing *X* is registered at edge *s*\ :sub:`X` + 3
 and is handed to the latency store and the stub window together with the
@@ -152,8 +156,8 @@ packet and counts once in ``TAG_ERRORS``.
 
 An accept for a crossing written before the last ``clk_main`` reset is
 recognized while the write count has not yet passed 511 since the reset and
-the write count of *A* is below *L*. It gets a no-data packet and counts in
-``NODATA_ACCEPTS``, and the tags are not checked.
+the write count of *A* is below *L*. The readout engine gives it a no-data
+packet without a tag check and counts it in ``NODATA_ACCEPTS``.
 
 Latency limits
 ~~~~~~~~~~~~~~
@@ -165,10 +169,11 @@ crossing *A* - *L* + 512 at edge *s*\ :sub:`A` + 3(512 - *L*) + 5. An accept
 that waits *q* crossings in the accept queue reads 3\ *q* cycles later, and
 the read must still come first, so *L* + *q* must be at most 512.
 
-The engine starts at most one accept every three crossings, and an accept is
-queued only behind at most three others. In the worst case the engine has
-just started an accept in the crossing in which the new one arrives, so the
-new accept starts four engine slots, or twelve crossings, later. With *q* at
+Between resyncs the engine starts at most one accept every three crossings,
+and an accept is queued only behind at most three others. In the worst case
+the engine has just started an accept in the crossing in which the new one
+arrives, so the new accept starts four engine slots, or twelve crossings,
+later. With *q* at
 most 12, *L* lies between 1 and 500, and the reset value of 500 is the upper
 limit. Values outside this range are not supported. Such an accept may read
 an entry of another crossing, which the tag check catches only when its lap
@@ -251,7 +256,8 @@ Readout packets
 ---------------
 
 Each accept gives exactly one packet in the readout stream, unless it is
-dropped at a full accept queue. A packet starts with its header:
+dropped at a full accept queue, or discarded by a resync or a ``clk_main``
+reset before its packet is sent whole. A packet starts with its header:
 
 =====  ===============================================================
 bits   field
@@ -276,9 +282,11 @@ the last word padded with zeros. Slot 4\ *c* and 4\ *c* + 1 are stubs 0 and
 1 of chip *c*, and slots 4\ *c* + 2 and 4\ *c* + 3 its clusters 0 and 1. A
 packet of *k* non-empty slots has 3 + ceil(12 *k* / 16) words, 27 at most.
 
-The readout share of the uplink is at least 5 words per frame, 25.05 million
-words per second. Full packets of 27 words then carry 928 kHz of accepts, so
-the 750 kHz average uses 81% of the worst-case share.
+Accepts follow the trigger rule: at least three crossings apart, in bursts
+of up to eight at that spacing, and at most 750 kHz on average over any 4328
+crossings. The readout share of the uplink is at least 5 words per frame,
+25.05 million words per second. Full packets of 27 words then carry 928 kHz
+of accepts, so the 750 kHz average uses 81% of the worst-case share.
 
 Accept queue and readout engine
 -------------------------------
@@ -293,7 +301,8 @@ four waiting is dropped and counted in ``ACCEPT_DROPS``. A queued accept that
 waited *q* crossings has its packet complete 3\ *q* cycles later than an
 accept that did not wait. Every executed accept counts in ``ACCEPTS``,
 dropped ones included, and a no-data accept takes its turn in the queue and
-the engine like any other.
+the engine like any other. A resync ends the spacing, so the first accept
+from the resync's own crossing on enters the engine at once.
 
 For an accept in crossing *A* that does not wait, the stages are:
 
@@ -328,18 +337,28 @@ words that it carries, so a line shared by two packets keeps the first
 packet's words. The commit pointer moves past a packet only after its last
 line is written, and the frame arbiter reads no word beyond it.
 
-A packet of *m* words is stored only if *m* + 8 words are free. Otherwise
-its header alone is stored with the overflow flag, into the eight-word
-reserve if need be, and counted in ``DERAND_OVERFLOWS``. A no-data packet is
-a header of one word and passes the same check, so it can carry both flags.
-A packet of *n* lines is committed at edge *s* + 7 + *n*. Within the trigger
-rule a header arrives at most every nine cycles while at least five words
-leave every 24, so the reserve cannot run out.
+A packet of *m* words is stored only if *m* + 8 words are free. The free
+words are 2048 less ``DERAND_FILL`` as loaded at edge *s* + 5 of the
+crossing in which the readout engine starts the packet, so words in the
+prefetch buffer count as free. Otherwise its header alone is stored with the
+overflow flag, into the eight-word reserve if need be, and counted in
+``DERAND_OVERFLOWS``. A no-data packet is a header of one word and passes
+the same check, so it can carry both flags. A packet of *n* lines is
+committed at edge *s* + 7 + *n*. Within the trigger rule a header arrives at
+most every nine cycles while at least five words leave every 24, so the
+reserve cannot run out.
 
-Line writes have priority over the frame arbiter's line reads. The readout
-engine starts at most one packet every nine cycles and writes at most five
-lines for it, so at least four free cycles follow the last line write of a
-packet before the first line write of the next.
+The 2048 words set the interval of the trigger rule's average. At the
+three-crossing spacing an accept brings at most 27 words while at least
+5 x 9 / 24 = 1.875 words leave, so the 2040 words above the reserve take 81
+accepts in a row (27 x 81 - 1.875 x 80 = 2037 words), and at 750 kHz, one
+accept every 53.44 crossings, 81 accepts span 4328 crossings, rounded down.
+
+Line writes have priority over the frame arbiter's line reads. Between
+resyncs the readout engine starts at most one packet every nine cycles and
+writes at most five lines for it, and a resync stops the line writes of the
+packet before it, so at least four free cycles follow the last line write of
+a packet before the first line write of the next.
 
 Frame arbiter
 -------------

@@ -71,9 +71,9 @@ module ctl_regs
 
   // request hold-off after reset
   // An acknowledge from before a clk_main reset can still load ctl_rdata with its transfer's read
-  // data up to two clk_ctl cycles after the reset falls. No request is taken for 32 cycles after
-  // the reset ends, so those data stay fixed and a transfer acknowledged that way is not carried
-  // out again. This covers clk_ctl periods up to 100 ns.
+  // data up to two clk_ctl cycles after the reset falls. No request is taken before the 32nd
+  // cycle after the reset ends, so those data stay fixed and a transfer acknowledged that way is
+  // not carried out again. This covers clk_ctl periods up to 100 ns.
   logic [4:0] holdoff;
   logic       ready;
 
