@@ -15,7 +15,8 @@ include scripts/views.mk
 PLACED_NETLIST = $(FLOW_RESULTS)/placed.v
 
 .PHONY: all ci bench function equivalence-placed early check-floorplan clock-report own-checks pytest \
-  signoff signoff-level compare-floorplans compare-routed reset-domains views views-check clean
+  signoff signoff-level compare-floorplans compare-routed compare-release release-placed pin-table reset-domains views \
+  views-check clean
 
 all: final twoclass-final
 
@@ -63,17 +64,16 @@ reset-domains: $$(RESET_DOMAINS_NETLIST)
 
 # second revision
 # The two-class drop is built from the same sources with its own design file, and laid out
-# by the same scripts in the base's floorplan, with every pin where the base put it.
+# by the same scripts in the base's floorplan, with the same pin table.
 BASE_PLACED_DEF := $(abspath $(PLACED_DEF))
 TWOCLASS_WORK := $(abspath $(BUILD))/flow_twoclass
 TWOCLASS_PLACED_DEF := $(TWOCLASS_WORK)/results/ihp-sg13g2/conc_core/base/placed.def
 TWOCLASS_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=design_twoclass.json \
   SYNTH_DIR=$(BUILD)/synth_twoclass FLOW_WORK=$(TWOCLASS_WORK) CONFIG=signoff/conc_core_twoclass.toml \
   SIGNOFF_OUT=$(BUILD)/signoff/twoclass VIEWS_NAME=conc_core_twoclass EQ_NAME_PREFIX=twoclass_ \
-  IO_CONSTRAINTS=$(abspath flow/pins_copy.tcl) FLOORPLAN_PIN_DEF=$(BASE_PLACED_DEF) \
   NORTH_LIMIT="--north-limit 60"
 
-twoclass-%: place
+twoclass-%:
 	$(TWOCLASS_MAKE) $*
 
 # hand-off views of both revisions, and their check against the layouts
@@ -87,6 +87,28 @@ compare-floorplans: place twoclass-place
 
 compare-routed: final twoclass-final
 	$(PYTHON) scripts/compare_layouts.py $(abspath $(FLOW_WORK))/results/final.def $(TWOCLASS_WORK)/results/final.def
+
+# Release 1.0 is placed again from its own commit in a work tree of its own, and both revisions'
+# placed layouts must keep its outline, rows, macros, pins and grid.
+RELEASE_1_0 := f465072
+RELEASE_WORK := $(abspath $(BUILD))/release_1_0
+RELEASE_PLACED_DEF := $(RELEASE_WORK)/build/flow/results/ihp-sg13g2/conc_core/base/placed.def
+
+release-placed:
+	test -d $(RELEASE_WORK) || git worktree add --detach $(RELEASE_WORK) $(RELEASE_1_0)
+	test "$$(git -C $(RELEASE_WORK) rev-parse --short=7 HEAD)" = $(RELEASE_1_0)
+	$(MAKE) --no-print-directory -C $(RELEASE_WORK) place
+
+# the pin table, made again from release 1.0's placement
+pin-table: release-placed
+	$(PYTHON) scripts/pin_table.py $(RELEASE_PLACED_DEF) flow/pins_release_1_0.csv \
+	  --source "the placed layout of release 1.0 (commit $(RELEASE_1_0))"
+
+compare-release: release-placed place twoclass-place
+	status=0; \
+	$(PYTHON) scripts/compare_layouts.py $(RELEASE_PLACED_DEF) $(BASE_PLACED_DEF) || status=1; \
+	$(PYTHON) scripts/compare_layouts.py $(RELEASE_PLACED_DEF) $(TWOCLASS_PLACED_DEF) || status=1; \
+	exit $$status
 
 # continuous integration, for both revisions
 # The two-class checks are made by one make of their own, so that its layout is written once
@@ -146,6 +168,7 @@ SIGNOFF_OUT_twoclass = $(BUILD)/signoff/twoclass
 signoff-layouts:
 	$(MAKE) --no-print-directory final
 	$(MAKE) --no-print-directory twoclass-final
+	$(MAKE) --no-print-directory release-placed
 
 signoff-runs: $(addprefix signoff-run-,$(SIGNOFF_RUNS))
 
@@ -164,6 +187,7 @@ signoff:
 	  $(MAKE) --no-print-directory twoclass-own-checks || status=1; \
 	  $(MAKE) --no-print-directory compare-floorplans || status=1; \
 	  $(MAKE) --no-print-directory compare-routed || status=1; \
+	  $(MAKE) --no-print-directory compare-release || status=1; \
 	fi; \
 	echo "make signoff: status $$status after $$(( ($$(date +%s) - start) / 60 )) minutes"; \
 	exit $$status

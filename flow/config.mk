@@ -96,7 +96,10 @@ export FLOORPLAN_DERAND_BAND ?= 19
 # Flops are swapped for scan flops before the grid is built, since the swap crashes on a
 # database with a grid.
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
-export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+# The pins were frozen with the outline. Release 1.0 placed them by the floorplan's rules, the
+# table keeps that placement, and every layout since takes its pins from the table.
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins_frozen.tcl
+export FLOORPLAN_PIN_TABLE = $(FLOW_DIR)/pins_release_1_0.csv
 # Pins go on Metal4 on the north and south edges and on Metal3 on the east edge, both over
 # the cells' rails, with the platform's Metal2 left to pin access.
 export IO_PLACER_H = Metal3

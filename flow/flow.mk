@@ -48,8 +48,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) flow-tools
 
 # The flow's own settings and hooks count by content too: a change to any of them clears every
 # stage from the floorplan on.
-# A layout that takes its pins from another one counts that layout too.
-FLOW_SCRIPTS = $(sort $(wildcard $(FLOW_PROJECT)/flow/*.mk $(FLOW_PROJECT)/flow/*.tcl)) $(FLOORPLAN_PIN_DEF)
+FLOW_SCRIPTS = $(sort $(wildcard $(FLOW_PROJECT)/flow/*.mk $(FLOW_PROJECT)/flow/*.tcl $(FLOW_PROJECT)/flow/*.csv))
 
 flow-scripts: flow-tools
 	mkdir -p $(FLOW_RESULTS)
