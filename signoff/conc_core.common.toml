@@ -34,6 +34,12 @@ modes = ["shift"]
 reason = "scan_mode bypasses both reset synchronizers in test, so a shift cannot reset the design"
 
 [[crossing]]
+scheme = "other"
+from = ["fe_data*", "fc_strobe", "fc_cmd", "ctl_req", "ctl_we", "ctl_addr", "ctl_wdata"]
+modes = ["shift"]
+reason = "the functional inputs are idle while the chains shift; shift mode times scan_en, so their port registers' data paths are searched, and the constraints bound these pins to half the scan period without a clock"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_ctl_port.req_level", "u_ctl_regs.ack_level"]
 reason = "levels of the four-phase control handshake, each taken into the other domain by sync_2ff"
