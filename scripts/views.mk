@@ -32,6 +32,7 @@ views_libs = $(call views_setting,$(if $(findstring slow,$(1)),SLOW,$(if $(finds
 VIEWS_PREFIX = $(VIEWS_DIR)/$(VIEWS_DESIGN)
 VIEWS_FILES = $(VIEWS_PREFIX).gds $(VIEWS_PREFIX).lef $(VIEWS_PREFIX).v $(VIEWS_PREFIX).pg.v \
   $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PREFIX)_$(corner).lib $(VIEWS_PREFIX)_$(corner).spef) \
+  $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_PREFIX)_shift_$(corner).lib) \
   $(VIEWS_PREFIX)_func.sdc $(VIEWS_PREFIX)_shift.sdc $(VIEWS_PREFIX)_pins.csv
 
 views_env = THREADS=$(VIEWS_THREADS) VIEWS_ODB=$(VIEWS_ODB)
@@ -107,6 +108,17 @@ $(VIEWS_PREFIX)_%.lib: $(VIEWS_PREFIX)_%.spef $(VIEWS_WORK)/model.sdc $(VIEWS_WO
 	$(call views_run,$(views_env) VIEWS_SPEF=$< VIEWS_SDC=$(VIEWS_WORK)/model.sdc \
 	  VIEWS_LIBS="$(call views_libs,$*)" VIEWS_LIBRARY=$(VIEWS_DESIGN)_$* VIEWS_LIB=$@,views_liberty,liberty_$*)
 
+# The functional model holds scan_en low, so the scan enable's arc comes with a model of its own,
+# from the shift constraints.
+$(VIEWS_WORK)/model_shift.sdc: constraints/shift.sdc constraints/scan_ports.sdc
+	mkdir -p $(VIEWS_WORK)
+	cat $^ | grep -v -E '^[[:space:]]*set_(driving_cell|timing_derate)' > $@
+
+$(VIEWS_PREFIX)_shift_%.lib: $(VIEWS_PREFIX)_%.spef $(VIEWS_WORK)/model_shift.sdc $(VIEWS_WORK)/settings.txt \
+    scripts/views_liberty.tcl
+	$(call views_run,$(views_env) VIEWS_SPEF=$< VIEWS_SDC=$(VIEWS_WORK)/model_shift.sdc \
+	  VIEWS_LIBS="$(call views_libs,$*)" VIEWS_LIBRARY=$(VIEWS_DESIGN)_shift_$* VIEWS_LIB=$@,views_liberty,liberty_shift_$*)
+
 # constraints
 # The written file names the slow library in set_driving_cell. That name is dropped, so the
 # same file serves the fast corner.
@@ -129,9 +141,9 @@ views_sdc_shift = constraints/shift.sdc constraints/scan_ports.sdc
 # in a small chip, and the GDS, abstract and pin file are compared.
 define views_check
 	VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) VIEWS_DESIGN=$(VIEWS_DESIGN) VIEWS_CORNER=$(1) VIEWS_MODE=$(3) \
-	  VIEWS_LIBS="$(call views_libs,$(1))" \
-	  $(STA) -threads $(VIEWS_THREADS) -exit scripts/$(2).tcl > $(VIEWS_WORK)/check_$(3)_$(1).log 2>&1 \
-	  || { tail -30 $(VIEWS_WORK)/check_$(3)_$(1).log; exit 1; }
+	  VIEWS_MODEL=$(or $(4),func) VIEWS_LIBS="$(call views_libs,$(1))" \
+	  $(STA) -threads $(VIEWS_THREADS) -exit scripts/$(2).tcl > $(VIEWS_WORK)/check_$(3)$(4)_$(1).log 2>&1 \
+	  || { tail -30 $(VIEWS_WORK)/check_$(3)$(4)_$(1).log; exit 1; }
 endef
 
 revision-views-check: revision-views
@@ -142,6 +154,12 @@ revision-views-check: revision-views
 	$(call views_check,$(VIEWS_TYP),views_check_model,model)
 	$(call views_check,$(VIEWS_FAST),views_check_timing,ports)
 	$(call views_check,$(VIEWS_FAST),views_check_model,model)
+	$(call views_check,$(VIEWS_SLOW),views_check_timing,ports,shift)
+	$(call views_check,$(VIEWS_SLOW),views_check_model,model,shift)
+	$(call views_check,$(VIEWS_TYP),views_check_timing,ports,shift)
+	$(call views_check,$(VIEWS_TYP),views_check_model,model,shift)
+	$(call views_check,$(VIEWS_FAST),views_check_timing,ports,shift)
+	$(call views_check,$(VIEWS_FAST),views_check_model,model,shift)
 	$(call views_check,$(VIEWS_SLOW),views_check_timing,func)
 	$(call views_check,$(VIEWS_FAST),views_check_timing,func)
 	$(call views_check,$(VIEWS_SLOW),views_check_timing,shift)
@@ -154,4 +172,4 @@ revision-views-check: revision-views
 	  --pins $(VIEWS_PREFIX)_pins.csv --design $(VIEWS_DESIGN) > $(VIEWS_WORK)/check_files.log 2>&1 \
 	  || { cat $(VIEWS_WORK)/check_files.log; exit 1; }
 	@grep -h "^views:" $(VIEWS_WORK)/check_files.log $(VIEWS_WORK)/check_func_*.log $(VIEWS_WORK)/check_shift_*.log $(VIEWS_WORK)/check_lef.log
-	@grep -h -A23 "^views: model" $(VIEWS_WORK)/check_model_*.log
+	@grep -h -A23 "^views: model" $(VIEWS_WORK)/check_model_*.log $(VIEWS_WORK)/check_modelshift_*.log

@@ -23,7 +23,8 @@ if {$mode ne "ports"} {
 # port slacks for the model check
 source [file dirname [info script]]/views_ports.tcl
 port_constraints
-set file [open $::env(VIEWS_WORK)/ports_$corner.txt w]
+set view [expr {[info exists ::env(VIEWS_MODEL)] && $::env(VIEWS_MODEL) eq "shift" ? "shift_$corner" : $corner}]
+set file [open $::env(VIEWS_WORK)/ports_$view.txt w]
 puts $file [port_slacks]
 close $file
 
