@@ -1901,6 +1901,13 @@ module conc_core_tb;
     readout_word(word);
   endfunction
 
+  // The parser may have been switched off in the middle of a frame, so it starts again at the next header.
+  function automatic void start_agreement();
+    carried_position = -1;
+    taken_length = 0;
+    agreement_on = 1'b1;
+  endfunction
+
   always @(negedge clk_main) begin
     cycle = cycle + 1;
     if (checks_on)
@@ -3617,7 +3624,7 @@ module conc_core_tb;
     int packets_before;
     delays = 16'(fe_delay_reg);
     packets_before = agreement_packets;
-    agreement_on = 1'b1;
+    start_agreement();
     wait_crossings(20);
     for (int w = 0; w < count; w++) begin
       // the mask write
@@ -3725,7 +3732,7 @@ module conc_core_tb;
       delay_taken[port] = int'(value[2*port +: 2]);
     tag_first = xt + 8;
     data_mode = DATA_TAGGED;
-    agreement_on = 1'b1;
+    start_agreement();
     wait_crossings(40);
     for (int w = 0; w < count; w++) begin
       for (int k = random_range(2, 4); k > 0; k--) begin
