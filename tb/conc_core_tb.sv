@@ -3678,18 +3678,100 @@ module conc_core_tb;
       fail("bench: no packet in tagged traffic showed a masked chip, or none decided an open FE_MASK write");
   endtask
 
+  // FE_DELAY requested during a clk_main reset
+  // The first records of a delayed port can reach back into the reset, and must then hold empty slots. The
+  // crossing that first takes the delay is only known to fall before ctl_ack, so the delayed ports send all
+  // ones throughout, and only ports without a delay send stubs, one in each of crossings 3 to 7.
+  task automatic delay_from_reset(logic [15:0] delays, int phase_at_release);
+    logic [383:0] value;
+    int first;
+    int next_phase_zero;
+    int stubs;
+    bit found;
+    watchdog_cycles += 3000;
+    auto_accept = 1'b0;
+    set_data(0, 0, -1);
+    for (int x = xt + 4; x < xt + 60; x++)
+      plan_record[x] = '1;
+    release_phase = phase_at_release;
+    ctl_request_delay = 0;
+    fork
+      begin
+        main_reset(24);
+        next_phase_zero = cycle + ((phase == 0) ? 3 : 3 - phase);
+        first = xt + ((next_phase_zero < main_release_cycle + 2) ? 2 : 1);
+        for (int x = first + 3; x < first + 8; x++) begin
+          value = '1;
+          for (int port = 0; port < 8; port++)
+            if (delays[2*port +: 2] == 2'd0)
+              value[48*port + 47 -: 12] = make_slot(1'b1);
+          plan_record[x] = value;
+        end
+      end
+      begin
+        wait (rst_main_n === 1'b0);
+        ctl_write(REG_FE_DELAY, delays);
+      end
+    join
+    ctl_request_delay = -1;
+    release_phase = 0;
+    for (int x = 0; x < 3; x++)
+      plan(first + 500 + x, 1'b1, 1'b0, 1'b0);
+    wait_until_crossing(first + 8);
+    if (!cross_live[first % HISTORY] || cross_count[first % HISTORY] != 0 || cross_live[(first - 1) % HISTORY])
+      fail($sformatf("bench: crossing %0d is not the first crossing after the reset", first));
+
+    // the setup itself: window 0 holds the stubs of the ports without a delay
+    stubs = 0;
+    for (int port = 0; port < 8; port++)
+      if (delays[2*port +: 2] == 2'd0)
+        stubs += 5;
+    found = 1'b0;
+    for (int k = frame_next - 1; k >= 0 && k >= frame_next - 4; k--)
+      if (frame_first[k % FRAMES] == first) begin
+        found = 1'b1;
+        if (frame_word[k % FRAMES][0][15:10] != {5'(stubs), 1'b0})
+          fail($sformatf("bench: window 0 after the reset is expected with header %h", frame_word[k % FRAMES][0]));
+      end
+    if (!found)
+      fail("bench: no frame expected for window 0 after the reset");
+
+    wait_until_crossing(first + 504);
+    drain(2000);
+    check_counters();
+    check_read(REG_FE_DELAY, delays);
+  endtask
+
   // front-end delays
   task automatic test_align();
     int settings [4][8];
     logic [15:0] value;
+    int first;
     watchdog_cycles = 40000;
     settings = '{'{0, 0, 0, 0, 0, 0, 0, 0},
                  '{3, 3, 3, 3, 3, 3, 3, 3},
                  '{0, 3, 1, 2, 3, 0, 2, 1},
                  '{3, 2, 1, 0, 0, 1, 2, 3}};
-    ctl_write(REG_LATENCY, 16'd20);
     set_data(0, 0, -1);
     start_strobes();
+
+    // delays written during a reset, every port at 3 and mixed
+    delay_from_reset(16'hFFFF, 0);
+    delay_from_reset(16'hFFFF, 1);
+    delay_from_reset(16'hFFFF, 2);
+    delay_from_reset(16'h639C, 1);
+
+    // The tagged data below expects crossing numbers and windows to follow the bench's own count, so the
+    // last reset starts crossing 0 at a multiple of 128.
+    first = ((xt + 16) / 128 + 1) * 128;
+    for (int x = xt + 1; x < first; x++)
+      plan_no_strobe[x] = 1'b1;
+    main_reset(5);
+    wait_until_crossing(first + 1);
+    if (!cross_live[first % HISTORY] || cross_count[first % HISTORY] != 0)
+      fail($sformatf("bench: crossing %0d is not the first crossing after the reset", first));
+
+    ctl_write(REG_LATENCY, 16'd20);
     for (int s = 0; s < 4; s++) begin
       auto_accept = 1'b0;
       set_data(0, 0, -1);
