@@ -421,9 +421,22 @@ module conc_core_tb;
   end
 
   // clk_ctl edges fall on odd picoseconds and clk_main edges on even ones, so the two never coincide
+  // A lock request stretches one low phase so that the next rising edge comes 1 ps after a clk_main
+  // edge. With a half period of two clk_main periods the two clocks then keep that phase.
+  real ctl_half_ns = 12.5;
+  bit ctl_lock_request = 1'b0;
+
   initial begin : control_clock
     #3.701;
-    forever #12.5 clk_ctl = ~clk_ctl;
+    forever begin
+      #(ctl_half_ns) clk_ctl = ~clk_ctl;
+      if (ctl_lock_request && clk_ctl == 1'b0) begin
+        #(ctl_half_ns);
+        @(posedge clk_main);
+        #0.001 clk_ctl = 1'b1;
+        ctl_lock_request = 1'b0;
+      end
+    end
   end
 
   // record generation
@@ -2904,6 +2917,68 @@ module conc_core_tb;
     check_read(REG_LATENCY, 16'd500);
   endtask
 
+  // short clk_main resets across a read
+  int short_reads_old = 0;
+  int short_reads_new = 0;
+
+  // any period other than 25 ns is locked to clk_main
+  task automatic set_ctl_period(real value_ns);
+    @(negedge clk_ctl);
+    ctl_half_ns = value_ns / 2.0;
+    ctl_lock_request = value_ns != 25.0;
+    wait (ctl_lock_request == 1'b0);
+    repeat (2) @(negedge clk_ctl);
+  endtask
+
+  // Fall times and lengths on a 0.5 ns grid offset by 0.25 ns from ctl_req never meet an edge of either
+  // clock. The old value 0x00B differs from the reset value 500 in every bit.
+  task automatic read_across_short_reset(real fall_ns, real length_ns);
+    logic [15:0] value;
+    logic [15:0] expected;
+    bit early;
+    ctl_write(REG_LATENCY, 16'h000B);
+    fork
+      ctl_read(REG_LATENCY, value);
+      begin
+        wait (ctl_req === 1'b1);
+        #(fall_ns);
+        if (clk_main === 1'b1)
+          apply_writes(cycle + 1);
+        rst_main_n = 1'b0;
+        main_reset_time = $realtime;
+        model_main_reset();
+        #(length_ns);
+        rst_main_n = 1'b1;
+        main_release_cycle = (clk_main === 1'b1) ? cycle + 1 : cycle;
+        main_live_pending = 1'b1;
+      end
+    join
+    early = ack_rise_time < main_reset_time || ack_rise_edges <= 2;
+    expected = early ? 16'h000B : 16'd500;
+    if (early)
+      short_reads_old++;
+    else
+      short_reads_new++;
+    if (value !== expected)
+      fail($sformatf("LATENCY read with clk_ctl at %0.3f ns and a %0.1f ns clk_main reset %0.2f ns into the request gives %h, expected %h",
+                     2.0 * ctl_half_ns, length_ns, fall_ns, value, expected));
+  endtask
+
+  // fall times over the whole transfer, two reset lengths each
+  task automatic short_resets_across_read(real ctl_period_ns);
+    real fall_ns;
+    int step;
+    watchdog_cycles += int'(5.0 * ctl_period_ns / 0.5) * 2 * 160;
+    set_ctl_period(ctl_period_ns);
+    step = 0;
+    for (fall_ns = 0.25; fall_ns < 5.0 * ctl_period_ns; fall_ns += 0.5) begin
+      read_across_short_reset(fall_ns, 5.0 + 0.5 * (step % 18));
+      read_across_short_reset(fall_ns, 14.0 + 0.5 * ((step * 7) % 53));
+      step++;
+    end
+    set_ctl_period(25.0);
+  endtask
+
   task automatic test_main_reset();
     logic [15:0] value;
     int first;
@@ -2939,6 +3014,11 @@ module conc_core_tb;
       held_across_main_reset(1'b1, step * 1.37);
     for (int step = 0; step < 60; step++)
       abandoned_across_main_reset(step % 2 == 1, step * 2.29);
+    short_resets_across_read(25.0);
+    short_resets_across_read(4.0 * period_ns);
+    $display("short clk_main resets across a read: %0d returned the value from before the reset, %0d the value after it",
+             short_reads_old, short_reads_new);
+    check_read(REG_LATENCY, 16'd500);
 
     // an access in the first cycle after the reset
     ctl_request_delay = 0;
