@@ -1991,7 +1991,9 @@ module conc_core_tb;
       ctl_wdata = ctl_job_data;
       if (ctl_request_delay < 0 ? random_range(0, 1) == 1 : ctl_request_delay > 0)
         @(negedge clk_ctl);
-      quiet = $realtime - ctl_ack_fall_time > 6 * 25.0 && $realtime - control_reset_seen > 10 * 25.0;
+      // The clk_main side takes no request before the 32nd edge after its release, about 283 ns
+      // after rst_main_n rises, so a transfer is timed only from 300 ns after the last reset.
+      quiet = $realtime - ctl_ack_fall_time > 6 * 25.0 && $realtime - control_reset_seen > 300.0;
       ctl_req = 1'b1;
       ctl_req_cycle = cycle;
       ctl_job_sample = $realtime + 12.5;
@@ -2014,7 +2016,7 @@ module conc_core_tb;
       if (count >= 400)
         fail($sformatf("no ctl_ack for address %h", ctl_job_address));
       // count is the clk_ctl edge of the ack, the edge that samples ctl_req being the first
-      timed = quiet && $realtime - control_reset_seen > 10 * 25.0 && count < 400;
+      timed = quiet && $realtime - control_reset_seen > 300.0 && count < 400;
       ctl_job_exact = timed;
       if (timed)
         transfers_timed++;
