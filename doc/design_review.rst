@@ -13,7 +13,8 @@ gives the channels room for both revisions (run r15), DR-25 and DR-26
 from a reading of the write words in three parts (run r16), DR-27 to DR-31
 from a reading of the front-end mask of release 1.1 before its ECO, and
 DR-32 to DR-37 from a reading of the spare-cell plan of release 1.2 before
-its insertion.
+its insertion, and DR-38 to DR-40 from cases worked at the ports of release
+1.2 after its layout, which release 1.3 mends.
 
 .. list-table::
    :header-rows: 1
@@ -425,3 +426,59 @@ its insertion.
      - The tables give 65.76 um and the figures of the DEFs. The shares
        stay as given.
      - None, because these figures feed no budget or check.
+   * - DR-38
+     - All eight ports send ``16'hFFFF``, and ``FE_DELAY`` is written to
+       ``0xFFFF`` by a request raised during a 24-cycle ``clk_main`` reset,
+       so it is carried out right after the reset. Crossings 0 to 2 of every
+       port are then built from the port register and delay words as the
+       reset left them, ``16'h0000``, which is a full slot of strip 0. Window
+       0's header is ``0x8400`` (16 entries, truncated), every chip's
+       ``TRUNC_COUNT`` counts, and the stored crossings carry phantom
+       clusters.
+     - serious
+     - The port register and the delay words reset to all ones, the empty
+       slot. With the hold-off of DR-39 a delay written after a reset takes
+       effect at crossing 10 at the earliest, when every delay word holds
+       port data, and the plan states that crossings 0 to 9 are taken with
+       delay 0.
+     - ``align``: four resets with the ``FE_DELAY`` write during each, all
+       ports at delay 3 and at delays 0 to 3, frames, packets of crossings
+       0 to 2 and ``TRUNC_COUNT`` judged by the bench's model. It fails on
+       release 1.2 and passes on release 1.3. The hold-off alone makes it
+       pass, because the delay words' reset value can no longer reach a
+       record, so no test at the ports sees that value.
+   * - DR-39
+     - A read of ``LATENCY`` (33) is carried out at ``clk_main`` edge *M*,
+       and ``rst_main_n`` falls 20.8 ns later for 13.5 ns, with ``clk_ctl``
+       at four ``clk_main`` periods. The acknowledge from before the reset
+       reaches ``ctl_ack`` at the ``clk_ctl`` edge 1 ps after *M* + 9, where
+       the ``clk_main`` side has just carried the still-high request out
+       again and loaded the read data with ``0x01F4``. ``ctl_rdata`` takes a
+       word that changed 1 ps before, so it can hold any mix of the two.
+     - serious
+     - After its reset the ``clk_main`` side takes no request before its
+       32nd cycle, which covers the two ``clk_ctl`` cycles in which an
+       acknowledge from before the reset can still be taken, for ``clk_ctl``
+       periods up to 100 ns. A transfer acknowledged that way is not carried
+       out again. The interface states which value each read returns and
+       what a write acknowledged during a reset leaves.
+     - ``main_reset``: resets of 5 to 40 ns swept in 0.5 ns steps across a
+       read, with ``clk_ctl`` at 25 ns and at 33.264 ns. An acknowledge
+       within two ``clk_ctl`` edges of the fall must return the value from
+       before the reset, a later one the reset value. The bench may not
+       watch the read data inside the design, so their stability for
+       8.316 ns before the loading edge was checked once by a probe outside
+       the bench: 33 of 1,574 loads changed late on release 1.2, none on
+       release 1.3 (run r25).
+   * - DR-40
+     - Shift mode held ``scan_en`` at 1 by case analysis and functional mode
+       at 0, and no input delay named it, so its 10 ns budget and the path
+       through its buffer tree to the scan enables and clock-gate test
+       enables were timed in neither mode, and the timing models held it
+       low.
+     - minor
+     - Shift mode times ``scan_en`` with the scan ports' budget on both
+       clocks, and shift-mode timing models carry its arcs.
+     - Sign-off's slack check in shift mode, and ``make views-check``
+       (run r25).
+

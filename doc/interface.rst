@@ -175,7 +175,9 @@ mask.
 ``FE_DELAY`` as it stands at edge *s*\ :sub:`X` + 1, for the stub window
 and the latency store alike. A changed delay may repeat or skip a crossing
 of that port in the records that follow, so it should be set before the
-front-end chips send data.
+front-end chips send data. After a ``clk_main`` reset a new delay takes
+effect at crossing 10 at the earliest, so crossings 0 to 9 are taken with
+delay 0.
 
 Simultaneous events
 -------------------

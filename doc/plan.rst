@@ -62,10 +62,13 @@ delivers it, and the fast command that arrives in the same slot belongs to
 it. Each port holds its port register and eleven delay words, which is
 enough for a delay of three crossings (three crossings plus two words of the
 next one). A ``clk_main`` reset sets the port register and the delay words to
-all ones, and they shift from the end of the reset on. After a reset,
-crossings 0 to *d* - 1 of a port with delay *d* therefore hold empty slots
-for the words that the port delivered while the logic was in reset, and the
-delivered words for the others.
+all ones, the empty slot, and they shift from the end of the reset on.
+``FE_DELAY`` is 0 after a reset, and because the ``clk_main`` side carries
+out no control transfer before the 32nd edge after its release
+(:doc:`interface`), a new delay takes effect at crossing 10 at the earliest.
+Crossings 0 to 9 are therefore taken with delay 0, and by crossing 10 every
+delay word holds a word that the port delivered after the reset. A crossing
+whose delay reached back into the reset would find empty slots there.
 
 The aligned record of crossing *X* is registered at edge *s*\ :sub:`X` + 3
 and is handed to the latency store and the stub window together with the
@@ -426,8 +429,12 @@ The access words (write flag, address and write data) and the read data
 have no reset, so they stay fixed while the other domain may still take
 them. A ``clk_ctl`` reset lowers the request level, and the ``clk_main``
 side then finishes its half of the handshake. A ``clk_main`` reset lowers
-the acknowledge level, and the control port waits for the transfer to be
-carried out after the reset.
+the acknowledge level. A transfer whose acknowledge the control port takes
+in the first two ``clk_ctl`` cycles after ``rst_main_n`` falls is complete,
+and any other waits until the ``clk_main`` side carries it out after the
+reset. That side takes no request before the 32nd edge after its release,
+so the read data of a completed transfer stay fixed while the port may
+still take them, and no transfer is carried out twice.
 
 Two-class revision
 ------------------
@@ -602,8 +609,8 @@ short of horizontal tracks at global routing (runs r07 and r10). The same
 area as 1984 by 1280 um (1.55:1) routes without shortage, because the wider
 spine gives the channel mouths room, so that is the outline: core 1984 by
 1280 um, die 2004.16 by 1302.68 um (2,610,779 um²). At placement the base
-revision fills 50.7% of its free area and the two-class revision 55.6%
-(run r17).
+revision fills 51.1% of its free area and the two-class revision 56.4%
+(run r25).
 
 Only Metal5, which runs east to west, crosses the macros, so every
 north-south wire must use the macro-free areas. The floorplan follows the
@@ -652,7 +659,11 @@ stub   0, 287.28, 480.48, 767.76       none           95.94 um
 
 The stub block stands on the core's south edge because its channels carry
 the wider words. The fast-command, control, reset and scan pins then lie
-west of it, under the spine and the hit block.
+west of it, under the spine and the hit block. The pins were fixed with the
+outline. Release 1.0 placed the north and east pins by these rules and let
+the pin placer spread the south pins over their stretch. Every layout since
+takes each pin's layer, centre and size from a table of release 1.0's
+placement (``flow/pins_release_1_0.csv``), so no netlist can move a pin.
 
 Wire budget at the channel mouths
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -711,9 +722,9 @@ These counts hold every net with one end in the channel and one outside it,
 on any layer. On the mouths' gcell edges the router carries 145 to 248
 Metal3 and Metal5 wires on 243 to 287 tracks, 55% to 86% of them. The
 rows in front of the registers are filled to 91% to 100% of their tracks
-in the base and up to 114% in the two-class revision, while the middle rows
-stay near half full, so the 85% limit is not met at every edge (run r16).
-Both revisions route with no violation.
+in the base and 100% to 109% in the two-class revision, while the middle
+rows stay near half full, so the 85% limit is not met at every edge (run
+r25). Both revisions route with no violation.
 
 Two further ways to cut the wires were weighed. One address register per
 channel saves registers but no wire, because the 19 address sources already
@@ -733,7 +744,7 @@ spread, the north band outside these bands is held at 48%, two points under
 its 50% limit, because the repairs that follow add cells there (run r17).
 The limit holds the base revision, where the floorplan starts, so that the
 drop's logic fits. The two-class revision adds that logic in the north band,
-which then reaches 51.3% in one tile, and is held to its 60%
+which then reaches 51% in one tile (run r25), and is held to its 60%
 utilization limit instead. The scan chains
 take each channel's registers as one loop, in from the mouth along one pin
 edge and out along the other, so a chain crosses a mouth twice.
@@ -757,20 +768,17 @@ limit and added levels (run r09). The root tree is then built from the end
 of the trunk with the gates as its sinks, at most eight loads per driver.
 The limits are 3.0 ns of insertion delay and 0.6 ns of skew over every
 ``clk_main`` sink, macro clock pins included, at the slow corner. In the
-base the tree gives 2.340 ns and 0.312 ns over 5,904 sinks, with the macro
-clock pins at 2.052 to 2.240 ns, and in the two-class revision 2.682 ns and 0.262 ns over 6,143 sinks, with the macro clock pins at 2.546 to 2.682 ns
-(run r17). ``clk_ctl`` has a tree of its own with two levels.
+base the tree gives 2.464 ns and 0.270 ns over 5,925 sinks, with the macro
+clock pins at 2.224 to 2.464 ns, and in the two-class revision 2.722 ns and
+0.385 ns over 6,164 sinks, with the macro clock pins at 2.435 to 2.626 ns
+(run r25). ``clk_ctl`` has a tree of its own with two levels.
 
 The ECO on the routed layout may delay the clock of a register that still
 misses setup while the paths that leave it have twice the miss to spare,
-by a chain of ``sg13g2_buf_1`` in front of its clock pin. The two-class
-revision has one such register, ``u_readout.length_held[3]``, behind three
-buffers (run r17); the base has none. Those three buffers put that clock at
-3.056 ns on the final layout, past the insertion limit (run r20). The ECO of
-release 1.1 therefore removes the first stage of such a chain in each repair
-round when the register's setup slack less that stage's delay stays above
-the ECO's setup margin of 0.1 ns. In the two-class revision it removes one
-buffer and keeps two, which gives 2.945 ns and 0.534 ns (run r22).
+by a chain of ``sg13g2_buf_1`` in front of its clock pin. Such a chain
+counts in the clock report of the final layout, which must meet the same
+limits. Neither revision's ECO adds one in run r25, and the final layouts
+give 2.464 ns and 0.270 ns (base) and 2.721 ns and 0.383 ns (two-class).
 
 The grid has Metal1 followpin rails, vertical TopMetal1 straps (2.2 um
 every 75.6 um) that are the block's supply pins, and horizontal Metal5
@@ -789,389 +797,6 @@ from their south ends only, within the 32 mV (3%) limit at 1.08 V. These are
 estimates from an assumed power, and the sign-off's drop on the routed
 layout at the workload's power is still to be run.
 
-Release 1.1
------------
-
-Release 1.1 adds the front-end mask (``FE_MASK``) to both revisions as an
-ECO on their routed release 1.0 layouts. The released RTL and scripts stay
-as they are, so ``make final`` and ``make twoclass-final`` still rebuild
-release 1.0. The change to the RTL, the reference model and the testbench
-is a patch in ``eco/fe_mask``, which make applies to a copy of the sources
-and synthesizes as the release was synthesized. The patched netlist names
-the new registers and is the reference of the equivalence check.
-
-The ECO is a script on each revision's final database. It adds:
-
-=======================================  =====  ===================================================
-logic                                    cells  place
-=======================================  =====  ===================================================
-``FE_MASK`` register with its enable     16     beside ``FE_DELAY``, or the nearest free sites
-address decode, write and read strobes   9      beside the control port's registers
-read path: mask and ``VERSION`` bit 0    9      at the read data register's inputs
-port mask load enable                    2      beside the phase counter
-wires up the spine (nine of them)        18     a driver at the source, a receiver at the spine's north end
-port mask registers with their enable    16     among each port's input buffers
-OR gates on the front-end inputs         128    behind each port's input buffer
-=======================================  =====  ===================================================
-
-The read data register takes the old read multiplexer's value ORed with the
-mask at address 0x03, where the old multiplexer reads 0, and with bit 0 of
-``VERSION`` at address 0x00, so the released multiplexer stays. A port must
-reach logic through a buffer, so each OR gate takes the output of its port's
-input buffer and drives what the buffer drove. Each new
-register is a scan flip-flop and joins the chain in front of the nearest
-released register of the ungated main clock, with that register's reset and
-scan enable, and takes the nearest leaf of the main clock tree. Every
-released net that a new cell joins keeps fewer than eight sinks, so that no
-released net needs a repair. New cells go to the nearest free sites outside
-the channels and their mouths (``FLOORPLAN_MOUTH_DEPTH`` into the spine), by
-the ECO's own legalizer, because the flow's takes no blockage. A cell whose
-pins all lie in one channel, such as a hold buffer between a channel register
-and a macro pin, may stand in that channel outside its mouth, because it
-adds no wire across the mouth. Every released
-cell is locked and marked ``dont_touch``, only the changed nets are routed
-again, and global routing keeps its overflow rather than move released
-wires. The detailed router still moves released wires aside to make way, so
-after each route every released net whose pins the ECO left alone is built
-again from its wire as it was before the edit. Changed nets that then meet a
-violation are routed again round those wires, up to three routes
-(``ECO_ROUTE_ROUNDS``), and a released wire that still meets a violation
-after the last route keeps the router's wire. From release 1.2 the changed
-nets are routed round held released wires instead, as described there. The
-release's extraction and
-two repair rounds follow, each with the release's useful-skew step, then
-fill and the GDS. Each round first shortens release 1.0's useful-skew chains
-as described under clocks. The only released cell that the ECO removes is
-the first buffer of the two-class revision's chain, and its sign-off
-configuration names it as the one exception to the frozen placement.
-
-The budgets are set from the patch's synthesized difference. In the input
-cones of the registers that the patch touches (the 16 new registers, the 16
-read data registers and the 128 port registers) synthesis of the patched RTL
-has 228 cells more than the release in the base revision and 239 more in
-the two-class revision (``eco/fe_mask/cone_difference.py``). The ECO may add
-half as much again for the buffers of the long wires and the hold repair:
-
-=================  =========  =========  ========================================
-figure             base       two-class  derivation
-=================  =========  =========  ========================================
-``cells_added``    342        359        1.5 times the synthesized difference
-``cells_moved``    0          0          no released cell moves
-``nets_rerouted``  770        808        2.25 nets for each cell of the budget
-=================  =========  =========  ========================================
-
-Release 1.2
------------
-
-Release 1.2 holds the tapeout databases of both revisions. Each is the
-front-end mask of release 1.1, added to release 1.0's routed layout by the
-same patch, with the released wires held, and then spare cells in free
-sites for metal-only changes. The function, the patch and the testbench are
-those of release 1.1, and ``make final`` and ``make twoclass-final`` still
-rebuild release 1.0.
-
-Mask ECO with held wires
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-The router of the place-and-route program moves released wires aside to make
-room for new pins, whatever their wire type or ``dont_touch``. In release
-1.1 the two-class revision's ECO moved about 700 released wires that way in
-the crowded south end of the spine. From release 1.2 the changed nets are
-routed in a second session of the program, opened from a DEF of the patched
-layout, in which every other routed net is a special net whose shapes are its
-released wire. Neither router can move a special net, and both see its shapes
-as obstructions. The routes of the changed nets are then copied back into the
-ECO's database by name (``eco/fe_mask/held_route.tcl``,
-``eco/fe_mask/wires.tcl``).
-
-A released net keeps its wire exactly unless a window frees it. Windows are
-opened where the held wires leave a new route no way through:
-
-===========================================  ============================================
-found                                        window
-===========================================  ============================================
-pin with no access point                     the pin's box on Metal1 and Metal2
-pin walled in, or pin of an unrouted net     the pin's box on Metal1 to Metal3
-net still unrouted with those windows open   each pin's box on Metal1 to Metal5, with
-                                             four times the margin, and then the box of
-                                             all its pins on Metal1 to Metal5
-violation of a routed net with held nets     those held nets
-violation among routed nets only             the violation's box on its metals
-===========================================  ============================================
-
-Every box gets a margin of 0.5 um (``ECO_HELD_WINDOW_MARGIN``). A violation
-on a via opens the metals above and below it. A routed net that meets a
-violation in the ECO's database is routed again, and a violation that comes
-back in the same box with the same held nets takes their released wires off,
-so that the next session routes them anew instead of building them again. The second
-session checks spacing to special wires more loosely than to ordinary wires,
-so the ECO's database checks the routes again once they are copied back, and
-each violation that it finds frees the held nets that it names. The next
-session then starts from those routes and mends only the violations. A freed
-net that the router moved goes back to its released wire unless that meets a
-violation with a routed net. The session runs up to 30 times
-(``ECO_HELD_ATTEMPTS``), and the ECO logs every window with its box, its
-layers and the nets that it freed (``FLW-0065``), and the count of released
-nets that got a new wire (``FLW-0064``). The repair rounds route the same way.
-``scripts/window_use.py`` compares the released and the final DEF, counts
-the released nets with a new wire in each window, and fails when one of them
-lies in no window (``make window-use-fe-mask-base``, and ``-twoclass``, and
-the same for the spare stage with ``window-use-spare-``).
-The budgets of release 1.1 stand unchanged.
-
-Spare cells
-~~~~~~~~~~~
-
-The release after 1.2 is planned as a metal-only change. Without spare cells
-any change to the logic after tapeout needs new base layers, so each
-revision's mask ECO layout receives clusters of unused cells in its free
-sites before tapeout. A later fix connects them with new wires and vias only.
-
-The kinds follow from the cells that the mask patch of release 1.1 used
-(both revisions, repairs included) and from what a small fix to a counter, a
-decode or a multiplexer takes:
-
-======================  ========  ===============================================
-cell                    in patch  use in the patch
-======================  ========  ===============================================
-``sg13g2_or2_1``        129       mask bit ORed into a port input, version bit
-``sg13g2_buf_1``        31 to 33  repair of fanout, slew and load, and hold
-``sg13g2_mux2_1``       16        hold multiplexer of a register with an enable
-``sg13g2_sdfrbpq_1``    16        new registers
-``sg13g2_buf_2``        9 to 10   receivers of the wires up the spine, repair
-``sg13g2_buf_4``        9         drivers of the wires up the spine
-``sg13g2_a21o_1``       8         read data term
-``sg13g2_nor2_1``       3         address decode, port mask load enable
-``sg13g2_and3_1``       2         address decode, port mask load enable
-``sg13g2_and2_1``       2         read strobes
-``sg13g2_nor2b_1``      1         access strobe
-``sg13g2_and4_1``       1         address decode
-``sg13g2_nor4_1``       1         address decode
-``sg13g2_and3_2``       1         write strobe, sized up by the repair
-======================  ========  ===============================================
-
-The 128 OR gates of the port masks are one function repeated per bit, which
-no spare stock can serve, and the rest is a register with its load enable, a
-decode and an AND-OR term with some buffers. A counter bit takes an
-exclusive OR and a carry gate in front of a flip-flop, a decode takes NAND
-and NOR gates with inverters, and a multiplexer takes a ``sg13g2_mux2_1`` or
-an AND-OR-invert with an inverter. A cluster therefore contains 14 spares and
-5 tie cells, all 3.78 um tall:
-
-======================  =====  ==========  ==========  ==============
-cell                    count  width (um)  area (um²)  tied inputs
-======================  =====  ==========  ==========  ==============
-``sg13g2_sdfrbpq_1``    2      16.80       127.01      10
-``sg13g2_inv_2``        2      1.92        14.52       2
-``sg13g2_nand2_1``      2      1.92        14.52       4
-``sg13g2_nor2_1``       2      1.92        14.52       4
-``sg13g2_a21oi_1``      1      2.40        9.07        3
-``sg13g2_a21o_1``       1      3.36        12.70       3
-``sg13g2_mux2_1``       1      4.80        18.14       3
-``sg13g2_xor2_1``       1      3.84        14.52       2
-``sg13g2_or2_1``        1      2.40        9.07        2
-``sg13g2_buf_4``        1      3.84        14.52       1
-spares                  14     65.76       248.57      34
-``sg13g2_tielo``        5      9.60        36.29
-cluster                 19     75.36       284.86
-======================  =====  ==========  ==========  ==============
-
-Every input is tied, which makes 34 inputs. Each flip-flop has a tie cell of
-its own for its 5 inputs, and three tie cells take the 24 inputs of the gates,
-8 each, the library's fanout limit. The spares are a small share of the
-function of release 1.1 (30,777 placed cells in the base and 36,290 in the
-two-class revision, fill aside):
-
-=======================================  ===============  ===============
-figure                                   base             two-class
-=======================================  ===============  ===============
-clusters                                 51               56
-spares                                   714              784
-cells with the tie cells                 969              1,064
-share of the function's cells            2.3%, 3.1%       2.2%, 2.9%
-area of the spares                       12,677 um²       13,920 um²
-area with the tie cells                  14,528 um²       15,952 um²
-function's cell area                     0.634 mm²        0.699 mm²
-share of the function's cell area        2.0%, 2.3%       2.0%, 2.3%
-=======================================  ===============  ===============
-
-The shares are given for the spares and then for the spares with their tie
-cells.
-
-Inputs
-^^^^^^
-
-Every input is tied low through the cluster's own tie cells. A spare
-flip-flop has ``CLK``, ``D``, ``SCD``, ``SCE`` and ``RESET_B`` tied low, so it
-is held in reset, its output stays 0 and its clock pin never switches. Its tie
-cell stands beside it. The flip-flops are not clocked, because the two-class
-revision has no clock leaf with room for them: 323 of its 410 leaf nets
-already have 8 sinks, and only 13 leaves that drive registers alone could
-take two more, enough for 15 of its 56 clusters. Timing holds a tied clock pin
-at a constant, so a spare flip-flop is neither an unclocked register nor an
-endpoint, and the sign-off run of each spare layout shows whether its checks
-agree. ``scripts/reset_domains.py`` puts a flip-flop with a tied clock in no
-domain when it is a spare (``spare_*``), and fails on any other.
-
-The spares join no scan chain. Joining one would reroute released chain
-nets, and a register held in reset cannot shift. The scan shift check covers
-the chains as the scan report lists them, and the spare stage leaves that
-list unchanged. A metal-only change that uses a spare flip-flop must connect
-it as follows:
-
-===========  =======================  ===================================================
-pin          as placed                in use
-===========  =======================  ===================================================
-``RESET_B``  tied low                 off the tie net and on the reset net of its domain
-``D``        tied low                 the new next-state net
-``SCE``      tied low                 tied low for a register off the chains, the chain's
-                                      scan enable for a register on it
-``SCD``      tied low                 tied low off the chains, the previous register's
-                                      ``Q`` on them
-``CLK``      tied low                 off the tie net and on a leaf net of its clock with
-                                      fewer than 8 sinks
-``Q``        open                     the new loads
-===========  =======================  ===================================================
-
-The clock wire of such a change runs from the nearest leaf with a free sink,
-and its length counts into the new register's clock arrival, which the change's
-own sign-off run measures. A register that stays off the chains is not tested
-by scan, and the change must list it. A register that joins a chain does so in front of the nearest
-released register of its clock, as the registers of release 1.1 did, and the
-change then reroutes that chain net, lists the chain anew and runs the scan
-shift check on it.
-
-Placement
-^^^^^^^^^
-
-The cluster sites are chosen by ``scripts/spare_sites.py`` on each
-revision's final layout after the front-end mask ECO. A candidate site is a
-point of a 10 um grid from the core origin whose 70 um square lies outside
-every macro and every channel mouth and holds free sites (fill counts as
-free) for twice a cluster's area, 555.2 um². The channels are found as the
-ECO finds them, and a mouth is the channel's open end and
-``FLOORPLAN_MOUTH_DEPTH`` (20 um) of the spine in front of it. A channel away
-from its mouth may hold a cluster. The square is that large because the
-south end of the spine has only about 10% of its sites free. A 20 um square
-holds 400 um², less than twice a cluster's area even when empty. With a 60 um
-square the base's control registers at the south end lie up to 212 um from
-the nearest site, and with 70 um every base register has a site within
-147 um.
-
-The sites are taken by a greedy cover. Each step takes the site that brings
-the most registers not yet covered within the cover radius of 180 um
-(Manhattan, from a register's centre), the lowest and then the westernmost
-on a tie, until every register is covered. The registers are the
-``sg13g2_sdfrbpq_*`` and ``*dfrbp*`` instances whose names do not start with
-``spare_``. A register with no site within the radius takes the smallest
-multiple of the grid that reaches a site from every such register. In the
-base 5 registers have no site within 180 um and are covered within 190 um
-(run r24). The two-class revision's spine has 94 um² of free sites (0.07%)
-beside rows 1 and 2 of the hit block, so 814 of its registers have no site
-within 180 um and are covered within 330 um.
-
-Each cluster's cells go to free sites near its site, where fill was, outside
-the channel mouths, and no cell is moved. A spare whose pins lie under a
-released Metal1 or Metal2 wire has no access point, and the held route must
-then free that wire. So each cell takes the nearest free sites that no such
-wire crosses, unless those lie more than 30 um farther from the site than
-the nearest free sites, which stays below the margins of the distance rule.
-Only the pins of the spares that stay under released wires get windows
-before the first route. The flip-flops are placed first, because they need
-the longest runs of free sites, and each flip-flop's tie cell stands beside
-it. The gates' inputs are tied in groups of eight neighbours, row by row,
-and each group's tie cell stands at its middle, which keeps the tie nets
-short. The cells are named
-``spare_<cluster>_<index>`` and the tie cells ``spare_<cluster>_tie_<index>``,
-with the cluster in two digits. ``scripts/spare_list.py`` lists them with
-their masters, places and input nets in a CSV file, the hand-off of a
-metal-only change, and measures the distance rule below.
-
-The clusters are counted by the unit that most of a cluster's newly covered
-registers belong to. The figures of this section come from the final DEF of
-each revision's release 1.1 mask ECO as signed off in run r22:
-
-=================================  ========  =========  ========  =========  ==================================
-region                             base                 two-class            units
----------------------------------  -------------------  -------------------  ----------------------------------
-\                                  clusters  registers  clusters  registers
-=================================  ========  =========  ========  =========  ==================================
-control registers                  3         121        3         21         ``u_ctl_regs``, ``u_ctl_port``,
-                                                                             ``u_fc_decode``
-front-end input and alignment      10        2,055      14        2,362      ``u_fe_input``, in the north band
-                                                                             and the spine
-stub window                        6         965        8         957        ``u_stub_window``
-readout engine                     5         1,081      12        1,405      ``u_readout``
-frame arbiter and uplink           2         318        3         449        ``u_frame_arb``
-derandomizer bands                 6         97         2         2          ``u_derand``
-latency store channels             19        1,317      14        997        ``u_lat_store``
-total                              51        5,954      56        6,193
-=================================  ========  =========  ========  =========  ==================================
-
-Most of the two-class revision's control registers stand among the readout
-engine's in the spine and are counted with the clusters that cover them
-there.
-
-Distance rule
-^^^^^^^^^^^^^
-
-Every register must have at least *F* spare flip-flops within *D*\ :sub:`F`
-and *G* spare gates (every spare that is neither a tie cell nor a flip-flop)
-within *D*\ :sub:`G`, Manhattan between cell centres. *F* and *G* are one
-cluster's flip-flops and gates, so a register's own cluster meets them. A
-cluster's gates stay in its 70 um square, which holds twice their area, so a
-gate's centre lies at most 70 um from the site, and *D*\ :sub:`G` is the cover
-radius plus 70 um. A flip-flop needs a run of free sites 16.8 um long, which
-13 of the 51 base squares and 21 of the 56 two-class squares lack, so the
-flip-flops of such a cluster stand up to 406 um (base) and 731 um (two-class)
-from its site (DR-32). Their reach is therefore set from the flip-flops as the
-ECO's legalizer places them, and the rule is measured on the placed spares.
-
-=================  ======  ==========  ============================================
-figure             base    two-class   derivation
-=================  ======  ==========  ============================================
-*F*                2       2           flip-flops of one cluster
-*G*                12      12          gates, inverters and buffers of one cluster
-*D*\ :sub:`G`      250 um  400 um      180 um (two-class 330 um) cover radius plus
-                                       70 um of cluster spread
-*D*\ :sub:`F`      360 um  400 um      the placed flip-flops (DR-32)
-=================  ======  ==========  ============================================
-
-Note that the rule promises one cluster. A fix that needs more of a kind than
-a cluster holds, such as four exclusive ORs, takes them from the next
-clusters or builds them from NAND gates (DR-35). A fix next to a channel
-mouth takes the spares inside the same channel, which lie 185 to 236 um from
-the registers at the base's upper hit mouth, rather than spine spares that
-would add wires across the mouth (DR-36).
-
-Layers
-^^^^^^
-
-A metal-only change may use Metal1 to Metal5 and Via1 to Via4. The base
-layers up to and including Cont stay as they are. TopMetal1 and TopMetal2,
-with TopVia1 and TopVia2, carry the grid and the chip's wiring and are not
-touched.
-
-Spare stage budgets
-^^^^^^^^^^^^^^^^^^^
-
-The spare stage is measured against its own budgets. The cell counts follow
-from the clusters. The new nets are the tie nets, five a cluster. A released
-wire that a spare route moves counts as well, and the budget allows as many
-of them for each new net as the mask ECO of release 1.1 moved on the same
-revision (560 nets rerouted for 454 changed in the base and 1,209 for 450 in
-the two-class revision, run r22), because the spares stand in the same free
-sites (DR-34):
-
-=================  ===========  ===========  ==============================================
-figure             base         two-class    derivation
-=================  ===========  ===========  ==============================================
-``cells_added``    969          1,064        19 cells for each cluster
-``cells_moved``    0            0            spares stand in free sites only
-``nets_rerouted``  315          753          5 tie nets for each cluster, times 1.23
-                                             (base) and 2.69 (two-class)
-=================  ===========  ===========  ==============================================
-
 Test
 ----
 
@@ -1184,8 +809,7 @@ climbs the west half of its strip of the core in bands of four rows and
 comes back down the east half. The flip-flops of each channel form one loop
 within the chain whose strip holds the channel's mouth (chain 2 for the hit
 channels and chain 4 for the stub channels), so a chain enters and leaves a
-channel once. No chain ends on the first stage of a synchronizer. The 16 registers of
-release 1.1 join the chains in front of their nearest released registers,
-which gives chains of 841 to 849 flip-flops in the base and 875 to 886 in
-the two-class revision (run r20). ``scan_en`` drives the clock gates' test enables and a buffer
+channel once. No chain ends on the first stage of a synchronizer. With the front-end mask
+the chains hold 844 or 845 flip-flops in the base and 878 or 879 in the
+two-class revision (run r25). ``scan_en`` drives the clock gates' test enables and a buffer
 tree to the scan enables. ``scan_mode`` bypasses both reset synchronizers.
