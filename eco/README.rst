@@ -15,4 +15,5 @@ From release 1.3 on, the mask is part of the RTL and both revisions are laid
 out again from it, so the build and CI no longer include these stages. They
 run at commit ``3aaba5d``, where ``make fe-mask-layout``, ``make
 spare-layout`` and ``make signoff`` build and sign them off from release
-1.0's layouts.
+1.0's layouts, and where doc/plan.rst describes them (sections Release 1.1
+and Release 1.2).
