@@ -212,3 +212,11 @@ Area is the standard-cell area.
      - not rerouted globally (incremental)
      - 0 router violations, 0 DRC (base)
      - 648,724 (base)
+   * - :doc:`r25_reset_mends`
+     - both revisions laid out again with the reset mends and the mask in the RTL, whole sign-off of both (release 1.3)
+     - +0.460 (base), +0.100 (two-class)
+     - 0
+     - +0.083 (base), +0.088 (two-class)
+     - 239 (base), 1,263 (two-class), tracks over the adjusted capacity, all on free tracks
+     - 0 router violations, 0 DRC
+     - 635,646 (base), 703,437 (two-class)

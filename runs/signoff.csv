@@ -1,25 +1,25 @@
 name,figure,value
 conc_core,bench_accept_khz,771.8
-conc_core,bench_accepts,760
-conc_core,bench_cycles,120737
+conc_core,bench_accepts,1000
+conc_core,bench_cycles,160459
 conc_core,bench_header_latency,6
 conc_core,bench_lost_packets,0
 conc_core,bench_workload_end_ns,997388
 conc_core,bench_workload_start_ns,12740.1
-conc_core,cell_area_um2,631047
+conc_core,cell_area_um2,635646
 conc_core,core_area_um2,2.53463e+06
 conc_core,die_area_um2,2.61078e+06
 conc_core,die_aspect,1.53849
-conc_core,excepted_endpoints,13438
-conc_core,exceptions,24
-conc_core,hold_slack_ns,0.075968
+conc_core,excepted_endpoints,19642
+conc_core,exceptions,23
+conc_core,hold_slack_ns,0.083208
 conc_core,max_delays_ns,28.316
 conc_core,period_ns,8.316
-conc_core,power_mw,46.3704
-conc_core,setup_slack_ns,0.712958
-conc_core,synth_cells,21723
-conc_core,timed_endpoints,37863
-conc_core,wire_length_um,2.59758e+06
+conc_core,power_mw,46.4536
+conc_core,setup_slack_ns,0.460316
+conc_core,synth_cells,22679
+conc_core,timed_endpoints,44129
+conc_core,wire_length_um,2.63594e+06
 conc_core_fe_mask,bench_accept_khz,771.8
 conc_core_fe_mask,bench_accepts,1000
 conc_core_fe_mask,bench_cycles,160459
@@ -63,26 +63,26 @@ conc_core_spare,synth_cells,22031
 conc_core_spare,timed_endpoints,37959
 conc_core_spare,wire_length_um,2.63844e+06
 conc_core_twoclass,bench_accept_khz,771.8
-conc_core_twoclass,bench_accepts,760
-conc_core_twoclass,bench_cycles,121029
+conc_core_twoclass,bench_accepts,1000
+conc_core_twoclass,bench_cycles,161189
 conc_core_twoclass,bench_header_latency,6
 conc_core_twoclass,bench_lost_packets,0
 conc_core_twoclass,bench_workload_end_ns,997388
 conc_core_twoclass,bench_workload_start_ns,12740.1
-conc_core_twoclass,cell_area_um2,696359
+conc_core_twoclass,cell_area_um2,703437
 conc_core_twoclass,core_area_um2,2.53463e+06
 conc_core_twoclass,die_area_um2,2.61078e+06
 conc_core_twoclass,die_aspect,1.53849
-conc_core_twoclass,excepted_endpoints,14576
-conc_core_twoclass,exceptions,24
-conc_core_twoclass,hold_slack_ns,0.060279
+conc_core_twoclass,excepted_endpoints,20996
+conc_core_twoclass,exceptions,23
+conc_core_twoclass,hold_slack_ns,0.088451
 conc_core_twoclass,max_delays_ns,28.316
 conc_core_twoclass,period_ns,8.316
-conc_core_twoclass,power_mw,54.2467
-conc_core_twoclass,setup_slack_ns,0.074311
-conc_core_twoclass,synth_cells,26176
-conc_core_twoclass,timed_endpoints,39325
-conc_core_twoclass,wire_length_um,3.13138e+06
+conc_core_twoclass,power_mw,54.6376
+conc_core_twoclass,setup_slack_ns,0.099532
+conc_core_twoclass,synth_cells,27087
+conc_core_twoclass,timed_endpoints,45817
+conc_core_twoclass,wire_length_um,3.16839e+06
 conc_core_twoclass_fe_mask,bench_accept_khz,771.8
 conc_core_twoclass_fe_mask,bench_accepts,1000
 conc_core_twoclass_fe_mask,bench_cycles,161189
