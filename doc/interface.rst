@@ -132,8 +132,9 @@ address     name                  type     reset                     contents
 
 Where a row gives two types or resets, the first is that of the base
 revision and the second that of the two-class revision. The map is that of
-release 1.1. Release 1.0 has no ``FE_MASK`` (address ``0x03`` reads as 0)
-and its ``VERSION`` reads ``0x0100`` and ``0x0200``. Counters (CNT) are
+release 1.3. Releases 1.1 and 1.2 read ``VERSION`` as ``0x0101`` and
+``0x0201``, and release 1.0 as ``0x0100`` and ``0x0200``, without
+``FE_MASK`` (address ``0x03`` reads as 0). Counters (CNT) are
 16 bits and count up. An increment that would pass ``0xFFFF`` leaves
 ``0xFFFF``. A write of any value clears a counter. Reserved registers (--) read as 0 and ignore writes.
 ``FC_PARITY_ERRORS`` and ``ACCEPTS`` count at edge *s* + 2 of the command's
