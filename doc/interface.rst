@@ -54,9 +54,9 @@ The control port is a four-phase request/acknowledge handshake on
 
 ``ctl_req`` is a level, so a request that is high while either domain is in
 reset is carried out once both resets have ended, and a request that meets a
-reset of either domain halfway is carried out again from the start. A read
-then returns the value after the reset, and a repeated write leaves the same
-result. A reset of one domain never changes a register of the other, so a
+reset of either domain halfway, and is not acknowledged during it, is
+carried out again from the start. A read then returns the value after the
+reset, and a repeated write leaves the same result. A reset of one domain never changes a register of the other, so a
 write that meets a ``clk_ctl`` reset leaves the register with either its old
 or its new value, whole. ``ctl_ack`` and ``ctl_rdata`` change only at
 ``clk_ctl`` edges, except that a ``clk_ctl`` reset clears them at once.
@@ -77,10 +77,10 @@ before the reset time to reach ``ctl_ack`` for ``clk_ctl`` periods up to
 A transfer takes three ``clk_main`` cycles on the main side, and ``ctl_ack``
 rises at the fifth ``clk_ctl`` edge, counting the edge that samples
 ``ctl_req``, or at the sixth when the acknowledge level changes too close to
-an edge for the port's synchronizer to take it there. The request level rises at the ``clk_ctl`` edge after the one
-that samples ``ctl_req``, and the ``clk_main`` side carries out the transfer
-(a write takes effect, a read takes its value) at the third ``clk_main`` edge
-after that, or at the fourth when the level changes too close to the first
+an edge for the port's synchronizer to take it there. The request level
+rises at the ``clk_ctl`` edge after the one that samples ``ctl_req``, and
+the ``clk_main`` side carries out the transfer (a write takes effect, a read
+takes its value) at the third ``clk_main`` edge after that, or at the fourth when the level changes too close to the first
 edge for its synchronizer to take it there. A master that lowers
 ``ctl_req`` before ``ctl_ack`` rises still has its transfer carried out, and
 ``ctl_ack`` is then high for one cycle. It must still hold ``ctl_we``,
