@@ -176,6 +176,22 @@ power               46.4 mW       46.5 mW       54.2 mW         54.6 mW
 The base's worst setup path is now the reset's recovery path shown above.
 The two-class revision meets setup without useful skew.
 
+One command from a clean checkout
+---------------------------------
+
+``make signoff`` in a fresh clone of commit ``49f31fb``, with an empty build
+folder, rebuilt both layouts, placed release 1.0 again from its commit, ran
+both sign-offs side by side and the own checks and comparisons, and ended
+with status 0 after 97 minutes::
+
+   SIGNOFF PASS conc_core: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS conc_core_twoclass: 30 passed; not applicable: lock, rebuilt, levels, faults
+   make signoff: status 0 after 97 minutes
+
+Its final DEFs are byte for byte those of the recorded runs. Its lock check
+was not applicable there, because the clone had no locked limits beside it
+to compare with; the recorded runs in the working checkout passed it.
+
 Not run: a sign-off run of release 1.2's layouts with the new constraints
 (the scan enable's timing and the crossing entry apply to release 1.3
 only), and the spare stage, which release 1.3 does not have.

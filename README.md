@@ -23,7 +23,8 @@ recorded in [runs/](runs/README.rst).
 
 ## Status
 
-Release 1.3 is signed off in both revisions (run r25). The one item that
+Release 1.3 is signed off in both revisions (run r25), and `make signoff`
+from a clean checkout rebuilt and signed off both in 97 minutes. The one item that
 stays open is the margin at the channel mouths, which is not a sign-off
 limit.
 
